@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "lite_clk", "period_ns": 1.8868, "target_ns": 1.8868}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.8868,
+      "target_ns": 1.8868
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sge_tb",
-    "files": ["tb/sge_tb.sv"],
+    "files": [
+      "tb/sge_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=review_passes",
+      "+test=review_errors",
+      "+test=arith",
+      "+test=saturation",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sge_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/sge_func.sdc"]},
-  "goal": {"figure": "bench_indices_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/sge_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_indices_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,80 @@
+PYTHON ?= python3
+
+BENCH_RUNS = workload idle review_passes review_errors arith saturation backpressure registers \
+  reset_traffic reset_min reset_sweep
+BENCH_RESET_RUNS = reset_traffic reset_min reset_sweep
+BENCH_FILES = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(sort $(wildcard tb/models/*.sv)) tb/sge_tb.sv
+BENCH_BUILD = build/bench
+BENCH_PERIOD_NS = 0.9434
+BENCH_THREADS = 3
+BENCH_SEEDS = 1 2 3
+
+.PHONY: bench bench-sim bench-random-start bench-cases bench-cases-check
+
+# A run passes when it exits cleanly and its last line, after the two-state
+# simulator's closing report, is BENCH PASS.
+bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+
+# two-state runs, as the sign-off runs them
+$(BENCH_BUILD)/two_state/sge_tb: $(BENCH_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module sge_tb \
+	  --Mdir $(@D) -o sge_tb $(BENCH_FILES) > $(BENCH_BUILD)/two_state.log 2>&1 \
+	  || (grep -A3 '%Error' $(BENCH_BUILD)/two_state.log; exit 1)
+
+bench-%: $(BENCH_BUILD)/two_state/sge_tb
+	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/two_state/$*.log 2>&1 \
+	  && $(call bench_verdict,$(BENCH_BUILD)/two_state/$*.log) \
+	  || (grep -v '^- ' $(BENCH_BUILD)/two_state/$*.log | tail -n 5; exit 1)
+	grep '^FIGURE\|^BENCH' $(BENCH_BUILD)/two_state/$*.log
+
+bench: $(BENCH_BUILD)/two_state/sge_tb
+	@failed=""; for run in $(BENCH_RUNS); do \
+	  verdict=pass; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run > /dev/null 2>&1 || { failed="$$failed $$run"; verdict=FAIL; }; \
+	  printf '%-14s %-4s %s\n' $$run $$verdict "$$(grep -v '^- ' $(BENCH_BUILD)/two_state/$$run.log | tail -n 1)"; \
+	done; test -z "$$failed" || (echo "failed:$$failed"; exit 1)
+
+# four-state runs; the simulator's command line comes from the tools include
+$(BENCH_BUILD)/files.f: $(BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) > $@
+
+bench_simulator_ready = $(if $(value simulate),,$(error the four-state simulator's command, simulate, is not defined))
+
+bench-sim-%: $(BENCH_BUILD)/files.f
+	$(bench_simulator_ready)
+	mkdir -p $(BENCH_BUILD)/four_state
+	$(call simulate,$<,sge_tb,1) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/four_state/$*.log 2>&1 \
+	  && $(call bench_verdict,$(BENCH_BUILD)/four_state/$*.log) \
+	  || (grep -v '^ ' $(BENCH_BUILD)/four_state/$*.log | tail -n 5; exit 1)
+
+bench-sim: $(BENCH_BUILD)/files.f
+	@failed=""; for run in $(BENCH_RUNS); do \
+	  verdict=pass; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-sim-$$run > /dev/null 2>&1 || { failed="$$failed $$run"; verdict=FAIL; }; \
+	  printf '%-14s %-4s %s\n' $$run $$verdict "$$(grep -v '^ ' $(BENCH_BUILD)/four_state/$$run.log | tail -n 1)"; \
+	done; test -z "$$failed" || (echo "failed:$$failed"; exit 1)
+
+# reset runs from a random start state of the block
+bench-random-start: $(BENCH_BUILD)/files.f
+	$(bench_simulator_ready)
+	@mkdir -p $(BENCH_BUILD)/random_start
+	@failed=""; for seed in $(BENCH_SEEDS); do for run in $(BENCH_RESET_RUNS); do \
+	  log=$(BENCH_BUILD)/random_start/$$run-$$seed.log; \
+	  verdict=pass; \
+	  $(call simulate_random_start,$<,sge_tb,$$seed,sge) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	    && $(call bench_verdict,$$log) || { failed="$$failed $$run/$$seed"; verdict=FAIL; }; \
+	  printf '%-14s seed %s %-4s %s\n' $$run $$seed $$verdict "$$(grep -v '^ ' $$log | tail -n 1)"; \
+	done; done; test -z "$$failed" || (echo "failed:$$failed"; exit 1)
+
+# the committed cases and their generator
+bench-cases:
+	$(PYTHON) tests/gen_cases.py
+
+bench-cases-check:
+	rm -rf $(BENCH_BUILD)/cases
+	$(PYTHON) tests/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
+	for file in $(BENCH_BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
