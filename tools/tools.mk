@@ -1,0 +1,13 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+synthesize = $(GATESYN) --run-record $(1)/run.json tools/synth.tcl
+layout = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(1)/$(2).log $(3) > /dev/null 2>&1 || (tail -20 $(1)/$(2).log; exit 1)
+reference = $(GATESYN) ref --top $(DESIGN) --threads $(NUM_THREADS) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) $(2)
+prove = $(EQCHECK) --config $(1)
+
+# four-state simulation of the bench
+simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3)
+simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) --two-state-module $(4)
