@@ -1,0 +1,131 @@
+PYTHON ?= python3
+include tools/tools.mk
+include flow/settings.mk
+
+BUILD = build/flow
+SYNTH = $(BUILD)/synth
+FLOORPLAN = $(BUILD)/floorplan
+SCAN = $(BUILD)/scan
+GRID = $(BUILD)/grid
+PLACE = $(BUILD)/place
+EQCHECK_DIR = $(BUILD)/eqcheck
+
+export DESIGN NUM_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS RC_TCL
+export SYNTH_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW SLVT_MAX_SHARE
+export CORE_UTILIZATION CORE_MARGIN MACRO_HALO PIN_CHANNEL PORT_STRIP SPINE_WIDTH
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_USE
+export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
+export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
+export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan grid place eqcheck early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
+
+all: place
+
+# content stamps: a stage reruns only when the stamp of its inputs changes
+stamp = @$(PYTHON) scripts/stamp.py $(1) --text "$(2)" $(3)
+
+# synthesis
+synth: $(SYNTH)/$(DESIGN).v
+
+$(SYNTH)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TIE_HIGH) $(TIE_LOW),tools/synth.tcl $(RTL_FILES) $(FLOW_SDC))
+
+$(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages
+	SYNTH_DIR=$(SYNTH) $(call synthesize,$(SYNTH)) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_report.py $@ $(SLOW_LIBS) --slvt-max $(SLVT_MAX_SHARE) > $(SYNTH)/summary.txt
+	cat $(SYNTH)/summary.txt
+
+# layout stages: each reads the one before and writes an .odb and a DEF
+layout_inputs = flow/setup.tcl $(FLOW_SDC) flow/settings.mk
+
+floorplan: $(FLOORPLAN)/$(DESIGN).odb
+
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v FORCE
+	$(call stamp,$@,floorplan,flow/floorplan.tcl $(layout_inputs) $<)
+
+$(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
+	STAGE_DIR=$(FLOORPLAN) STAGE_NETLIST=$(SYNTH)/$(DESIGN).v $(call layout,$(FLOORPLAN),floorplan,flow/floorplan.tcl)
+
+scan: $(SCAN)/$(DESIGN).odb
+
+$(SCAN)/inputs.sha: $(FLOORPLAN)/$(DESIGN).odb FORCE
+	$(call stamp,$@,scan,flow/scan_replace.tcl $(layout_inputs) $<)
+
+$(SCAN)/$(DESIGN).odb: $(SCAN)/inputs.sha
+	STAGE_DIR=$(SCAN) STAGE_INPUT=$(FLOORPLAN)/$(DESIGN).odb $(call layout,$(SCAN),scan,flow/scan_replace.tcl)
+
+grid: $(GRID)/$(DESIGN).odb
+
+$(GRID)/inputs.sha: $(SCAN)/$(DESIGN).odb FORCE
+	$(call stamp,$@,grid,flow/power_grid.tcl $(layout_inputs) $<)
+
+$(GRID)/$(DESIGN).odb: $(GRID)/inputs.sha
+	STAGE_DIR=$(GRID) STAGE_INPUT=$(SCAN)/$(DESIGN).odb $(call layout,$(GRID),grid,flow/power_grid.tcl)
+
+place: $(PLACE)/$(DESIGN).odb
+
+$(PLACE)/inputs.sha: $(GRID)/$(DESIGN).odb FORCE
+	$(call stamp,$@,place,flow/place.tcl $(layout_inputs) $<)
+
+$(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
+	STAGE_DIR=$(PLACE) STAGE_INPUT=$(GRID)/$(DESIGN).odb $(call layout,$(PLACE),place,flow/place.tcl)
+	$(PYTHON) scripts/cell_report.py $(PLACE)/$(DESIGN).v $(SLOW_LIBS) --slvt-max $(SLVT_MAX_SHARE) >> $(PLACE)/summary.txt
+	cat $(PLACE)/area.txt >> $(PLACE)/summary.txt
+	sed -n '/Final congestion report/,/^Total/p' $(PLACE)/place.log >> $(PLACE)/summary.txt
+	cat $(PLACE)/summary.txt
+
+# equivalence of the placed netlist with the RTL; the prover wants a real folder with its inputs one below
+comma = ,
+quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(SLOW_LIBS) $(SCAN_OUTPUTS),tools/eqcheck.yaml.in scripts/drop_ports.py $(RTL_FILES) $(PLACE)/$(DESIGN).v)
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha
+	rm -rf $(EQCHECK_DIR)/in $@ && mkdir -p $(EQCHECK_DIR)/in
+	$(call reference,$(EQCHECK_DIR)/in/reference.v,$(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_FILES)) > $(EQCHECK_DIR)/reference.log 2>&1
+	$(PYTHON) scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQCHECK_DIR)/in/$(DESIGN).v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH)/stages $(EQCHECK_DIR)/in/stages
+	sed -e 's#@DESIGN@#$(DESIGN)#g' -e "s#@LIBLIST@#$(quoted_libs)#" -e 's#@THREADS@#$(NUM_THREADS)#' tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	cd $(realpath $(EQCHECK_DIR)) && $(call prove,job.yaml) > eqcheck.log 2>&1 || (tail -20 eqcheck.log; exit 1)
+	tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
+
+# sign-off's early checks on the placed DEF
+early: $(PLACE)/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
+
+picture: $(PLACE)/$(DESIGN).png
+
+$(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(PLACE)/picture.log 2>&1
+
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk
+floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+check-floorplan: $(PLACE)/$(DESIGN).odb
+	$(floorplan_check) $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def $(floorplan_lefs)
+
+# the check must fail on a floorplan that breaks its rules, and name each rule that it breaks
+check-floorplan-fails:
+	mkdir -p $(BUILD)
+	$(floorplan_check) tests/cases/bad_floorplan.def --start tests/cases/bad_floorplan.def $(floorplan_lefs) \
+	  > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
+	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_floorplan.txt tests/cases/bad_floorplan.expected
+
+# continuous integration
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci-flow: place eqcheck check-floorplan check-floorplan-fails early
+
+clean:
+	rm -rf $(BUILD)
+
+# bench
+include tb/bench.mk

@@ -1,0 +1,216 @@
+source flow/setup.tcl
+
+# core size from the scan-inserted cell area and the macros
+set scan_twin {}
+foreach pair $::env(SCAN_FLOPS) {
+    lassign [split $pair :] plain scan
+    dict set scan_twin $plain $scan
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^(\w+?)_(ASAP7_75t_\w+)$} [$master getName] -> kind flavour] && [dict exists $scan_twin $kind]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_twin $kind]_$flavour]
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+
+# Widths step by 0.432 um (8 sites) and heights by 2.16 um (8 rows, 45 M4 tracks), so that
+# macros on that grid stand on sites and have their M4 pins on tracks.
+set step_x 0.432
+set step_y 2.16
+set side [expr {sqrt($core_area)}]
+set core_width [expr {round($side / $step_x) * $step_x}]
+set core_height [expr {round($core_area / $core_width / $step_y) * $step_y}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set plan [open $stage_dir/plan.txt w]
+puts $plan [format "cell area %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
+puts $plan [format "core %.3f x %.3f um for %s%% start utilization, die %.3f x %.3f um" \
+    $core_width $core_height $::env(CORE_UTILIZATION) $die_width $die_height]
+
+# macros, found by the instance paths of their wrappers
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# The kit's SRAMs have every signal pin on their left edge, so R0 faces west and MY faces east.
+proc put_macro {inst x y orientation} {
+    global step_x step_y plan
+    set x [snap $x $step_x]
+    set y [snap $y $step_y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus LOCKED
+    puts $plan [format "%-48s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+set center_x [expr {($core_left + $core_right) / 2}]
+set center_y [expr {($core_bottom + $core_top) / 2}]
+set halo $::env(MACRO_HALO)
+
+# west column: mask banks above the gradient bank, pins facing east toward compressor and scheduler
+set column {*u_ram_mask_0*u_ram *u_ram_mask_1*u_ram *u_ram_grad*u_ram}
+set column_width 0.0
+set column_height 0.0
+foreach pattern $column {
+    lassign [macro_size [find_macro $pattern]] width height
+    set column_width [expr {max($column_width, $width)}]
+    set column_height [expr {$column_height + $height + 2 * $halo}]
+}
+set column_pins_x [expr {$core_left + $::env(PORT_STRIP) + $column_width}]
+set top [expr {$center_y + $column_height / 2}]
+foreach pattern $column {
+    set inst [find_macro $pattern]
+    lassign [macro_size $inst] width height
+    set y [expr {floor(($top - $halo - $height) / $step_y) * $step_y}]
+    put_macro $inst [expr {$column_pins_x - $width}] $y MY
+    set top [expr {$y - $halo}]
+}
+
+# operand banks: 2 x 2 at the center, facing each other across the spine
+set spine $::env(SPINE_WIDTH)
+foreach {pattern side row} {
+    *u_bank_0*u_ram west north
+    *u_bank_1*u_ram east north
+    *u_bank_2*u_ram west south
+    *u_bank_3*u_ram east south
+} {
+    set inst [find_macro $pattern]
+    lassign [macro_size $inst] width height
+    if {$side eq "west"} {
+        set x [expr {$center_x - $spine / 2 - $width}]
+        set orientation MY
+    } else {
+        set x [expr {$center_x + $spine / 2}]
+        set orientation R0
+    }
+    if {$row eq "north"} {
+        set y [expr {ceil(($center_y + $halo) / $step_y) * $step_y}]
+    } else {
+        set y [expr {floor(($center_y - $halo - $height) / $step_y) * $step_y}]
+    }
+    put_macro $inst $x $y $orientation
+}
+
+# psum bank on the east side, pins facing west toward write-back, egress in the strip behind it
+set inst [find_macro *u_ram_psum*u_ram]
+lassign [macro_size $inst] width height
+put_macro $inst [expr {$core_right - $::env(PORT_STRIP) - $width}] [expr {$center_y - $height / 2}] R0
+close $plan
+
+# every macro inside the core, on the site and row grid, with its halo clear of the others
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+set reach [expr {round(2 * $halo * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+        error "floorplan: $name is off the site and row grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] + $reach && [$next xMin] < [$box xMax] + $reach &&
+            [$box yMin] < [$next yMax] + $reach && [$next yMin] < [$box yMax] + $reach} {
+            error "floorplan: $name and [$other getName] come closer than their halos"
+        }
+    }
+}
+
+# keep-outs: a halo on every macro and no rows under it
+set keep [expr {round($halo * $dbu)}]
+foreach inst $macros {
+    odb::dbBox_create $inst $keep $keep $keep $keep
+}
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo
+
+# pin channels: a soft blockage along every macro's pin edge keeps room for the SRAM hold buffers
+foreach inst $macros {
+    set box [$inst getBBox]
+    set low_y [expr {double([$box yMin]) / $dbu}]
+    set high_y [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "R0"} {
+        set edge [expr {double([$box xMin]) / $dbu - $halo}]
+        set region [list [expr {$edge - $::env(PIN_CHANNEL)}] $low_y $edge $high_y]
+    } else {
+        set edge [expr {double([$box xMax]) / $dbu + $halo}]
+        set region [list $edge $low_y [expr {$edge + $::env(PIN_CHANNEL)}] $high_y]
+    }
+    create_blockage -region $region -soft
+}
+
+# scan ports below the strip that their chain will take
+set strip [expr {$core_width / $::env(SCAN_CHAINS)}]
+set chain_ports {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set low [expr {$core_left + $chain * $strip}]
+    set names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $low [expr {$low + $strip}]]
+    lappend chain_ports {*}$names
+}
+
+# other pins by edge
+foreach {edge ports} [list \
+    left $::env(PINS_WEST) right $::env(PINS_EAST) top $::env(PINS_NORTH) bottom $::env(PINS_SOUTH)] {
+    set names {}
+    foreach port [get_ports $ports] {
+        set name [get_full_name $port]
+        if {$name ni $chain_ports} {
+            lappend names $name
+        }
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:*
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
+
+write_db $stage_dir/$::env(DESIGN).odb.part
+write_def $stage_dir/$::env(DESIGN).def
+file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb

@@ -1,0 +1,227 @@
+source flow/setup.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# MAC row guides: for the first global placement rows 0 and 1 are held north of the operand cluster and
+# rows 2 and 3 south of it, between the pin channels of the SRAM column and of the psum bank.
+proc macro_box {pattern} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+}
+
+set keep [expr {round(($::env(MACRO_HALO) + $::env(PIN_CHANNEL)) * $dbu)}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+set cluster [macro_box *u_bank_*]
+set left [expr {[lindex [macro_box *u_ram_mask_*] 2] + $keep}]
+set right [expr {[lindex [macro_box *u_ram_psum*] 0] - $keep}]
+set bands [list \
+    north [list $left [expr {[lindex $cluster 3] + $halo}] $right [$core yMax]] {0 1} \
+    south [list $left [$core yMin] $right [expr {[lindex $cluster 1] - $halo}]] {2 3}]
+set guides {}
+foreach {name box rows} $bands {
+    set region [odb::dbRegion_create $block mac_$name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region mac_$name]
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row] && $row in $rows} {
+            $group addInst $inst
+        }
+    }
+    lappend guides $region
+}
+
+# first global placement, to give the scan flops their places
+global_placement -density $::env(PLACE_DENSITY)
+
+foreach region $guides {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# scan chains, stitched by location
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [clock_source [$inst findITerm CLK]]
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return [clock_source [$inst findITerm A]]
+        }
+        return $master
+    }
+    return none
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Each chain takes a vertical strip of equal flop count and runs up and down its columns in turn,
+# so that it starts and ends at the south edge beside its scan ports.
+set chains $::env(SCAN_CHAINS)
+set columns 4
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [center $inst] x y
+    lappend flops [list $x $y [$inst getName] [clock_source [$inst findITerm CLK]]]
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+
+set report [open $stage_dir/scan_chains.txt w]
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set size [llength $strip]
+        set part [lrange $strip [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
+        if {$column % 2} {
+            lappend order {*}[lsort -integer -decreasing -index 1 $part]
+        } else {
+            lappend order {*}[lsort -integer -index 1 $part]
+        }
+    }
+
+    # The lite clock's flops of a chain are drawn together where the first of them stands, so the chain
+    # changes clock at most twice; a lockup latch on the launching clock holds the data there for half a cycle.
+    set first [lsearch -index 3 $order lite_clk]
+    if {$first >= 0} {
+        set lite [lsearch -all -inline -index 3 $order lite_clk]
+        set rest [lsearch -all -inline -not -index 3 $order lite_clk]
+        set order [concat [lrange $rest 0 [expr {$first - 1}]] $lite [lrange $rest $first end]]
+    }
+
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous {}
+    foreach flop $order {
+        set inst [$block findInst [lindex $flop 2]]
+        if {$previous ne "" && [lindex $previous 3] ne [lindex $flop 3]} {
+            set source [$block findInst [lindex $previous 2]]
+            lassign [center $source] x y
+            set latch [add_cell $::env(LOCKUP_CELL) scan_lockup_${chain}_$lockups $x $y]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+            set net [output_net $latch Q]
+            incr lockups
+        }
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+        set previous $flop
+    }
+
+    # the chain's end drives its scan output through a buffer, in place of the tie cell
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$tie getITerms] {
+            if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    lassign [center [$block findInst [lindex $previous 2]]] x y
+    set buffer [add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$chain $x $y]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+
+    set domains [lsort -unique [lmap flop $order {lindex $flop 3}]]
+    puts $report [format "chain %d: %d flops, clocks %s, first %s, last %s" \
+        $chain [llength $order] $domains [lindex $order 0 2] [lindex $order end 2]]
+}
+puts $report "lockup latches: $lockups"
+close $report
+
+# placement with the chains in, timing driven
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# repair at the slow corner
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+detailed_placement
+
+# second round of setup repair on legal places
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# new cells on the supplies
+global_connect
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose} {
+    error "place: $loose supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_dir/$::env(DESIGN).odb.part
+write_def $stage_dir/$::env(DESIGN).def
+write_verilog $stage_dir/$::env(DESIGN).v
+file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_ends.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $stage_dir/setup_paths.txt
+report_cell_usage -verbose > $stage_dir/cells.txt
+report_design_area > $stage_dir/area.txt
+set summary [open $stage_dir/summary.txt w]
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at the slow corner with OCV" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $summary
+
+# congestion of a trial global route, not kept
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt

@@ -1,0 +1,73 @@
+# design
+DESIGN = sge
+NUM_THREADS = 8
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC = constraints/sge_func.sdc
+
+# kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACROS = fakeram7_256x32 fakeram_256x64 fakeram_256x128
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# threshold flavours, LVT first since it gives the registers and clock buffers
+VT_TAGS = L R SL
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VT_TAGS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+SLVT_MAX_SHARE = 35
+
+# synthesis
+# Plain flops only: DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan.
+SYNTH_LIBS = $(SLOW_LIBS)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* DLL* DHL*
+TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+TIE_LOW = TIELOx1_ASAP7_75t_L L
+
+# floorplan
+CORE_UTILIZATION = 46
+CORE_MARGIN = 2.16
+MACRO_HALO = 2.16
+PIN_CHANNEL = 10
+PORT_STRIP = 12
+SPINE_WIDTH = 30
+PIN_LAYER_HORIZONTAL = M4
+PIN_LAYER_VERTICAL = M5
+TAP_CELL = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE = 25
+PINS_WEST = s_axis_*
+PINS_EAST = m_axis_*
+PINS_NORTH = s_axil_* irq lite_clk lite_rst_n
+PINS_SOUTH = clk rst_n scan_*
+
+# layout cells and routing layers
+PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DHL*
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+SUPPLY_LAYERS = M8 M9
+
+# power grid
+RAIL_WIDTH = 0.018
+STRAP_PITCH_M5 = 10.8
+STRAP_PITCH_M6 = 10.8
+STRAP_PITCH_M7 = 21.6
+MESH_PITCH = 21.6
+MESH_WIDTH = 1.6
+
+# scan
+SCAN_CHAINS = 8
+SCAN_FLOPS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
+LOCKUP_CELL = DLLx1_ASAP7_75t_L
+SCAN_OUTPUTS = scan_out
+SCAN_EXCLUDE = u_core_reset_sync u_lite_reset_sync
+
+# placement
+PLACE_DENSITY = 0.62
