@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R9
+are the faults found then. Rows R10 to R14 come from a second reading of the
+plan after those fixes. Each row gives the failing case, its severity, the fix
+now in the plan, and the bench run or flow run that covers it. A run named
+here belongs to the bench and is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With segments in order, a 64-beat mask occupies the 32-bit mask bank
+       for 256 cycles and the stream carries no gradients meanwhile. The
+       gradient port loses at least 128 slots a pass, a pass takes about
+       1,152 cycles, and a tile runs at 3.36 positions per cycle at most.
+     - Serious
+     - The next pass's mask beats are interleaved with the current pass's
+       gradient beats, one after every four, and ring refill goes first. The
+       budget is restated in the plan, Throughput budget.
+     - ``workload`` run, ``FIGURE indices_per_cycle`` against the sign-off
+       goal
+   * - R2
+     - A pass of 4,099 positions leaves 13 padding bytes, which an in-order
+       feed hands to the next pass's first positions. A window across a pass
+       end grants position 5 of one pass and 7 of the next in one cycle (or
+       8,186 and 3 at the wrap) and adds the second into the wrong channel.
+     - Serious
+     - The compressor marks each pass end, the window never spans it, and
+       the feed skips to the next 16-byte boundary at the marker.
+     - ``review_passes`` run (popcounts of 4,097, 17 and 1 across a tile
+       boundary, pass ends at adjacent positions and at the wrap)
+   * - R3
+     - With ``T`` = 1, ``M`` = 2 and mask 1 empty, no position is issued, so
+       no marker, write-back, drain or done follows and the job hangs.
+     - Serious
+     - The compressor emits an end-of-pass entry after word 255 for every
+       mask, and the scheduler issues the marker on it.
+     - ``review_passes`` run (empty masks in the middle and at the end of a
+       job, in clear mode, over channels filled by the job before)
+   * - R4
+     - The root gate was closed while no job ran, reset included, and its
+       enable was unknown at power-up, so the synchronous resets never
+       reached the engine. Egress could offer a stale beat, and port controls
+       would stay unknown in a four-state simulation.
+     - Serious
+     - Every gate enable is forced on while the synchronized core reset is
+       asserted, and the minimum reset length covers the synchronizer, the
+       gate latency and two gated edges.
+     - ``reset_min`` run (both resets at their minimum length from the start
+       state, with the bench's checks for unknown port controls). The
+       project's four-state simulation after reset is not yet covered.
+   * - R5
+     - With commands sent as a lite toggle and a core copy, one start leaves
+       both at 1. A core reset alone clears the copy, the two differ, and a
+       job starts that was never requested. A lite reset alone does the same
+       from the other side.
+     - Serious
+     - Commands cross as one-lite-cycle pulses, taken on the core edge after
+       a lite edge, found from a phase flop that stops in lite reset. Status
+       events are held until acknowledged. A start written during a core
+       reset is refused and flagged.
+     - ``review_errors`` run (each reset alone after a start, and with a
+       start on its way) and ``reset_sweep`` run (minimum-length resets in
+       each cycle around a start write)
+   * - R6
+     - A short operand segment ends the job, the root gate stops ingress, its
+       registered ready stays high while nothing counts, and the next job's
+       first segments are discarded.
+     - Serious
+     - Ingress stays clocked while a job or a discard is active, its ready is
+       low whenever it is not accepting, and a start is refused until the
+       discard ends.
+     - ``review_errors`` run (short operand segment, a start refused during
+       the discard, then a good job)
+   * - R7
+     - The conflict window was fixed at four positions while the grant went
+       up to ROWS. At ROWS = 5 the fifth row never received a position, and
+       the gradient port caps supply at 4 positions per cycle in any case.
+     - Minor
+     - The window holds ROWS positions. ROWS is 4, since 3 cannot reach 3.2
+       and 5 adds nothing sustained. An off-target cell count corrects the
+       planned size.
+     - Not yet covered. The cell count of the first synthesis goes into the
+       run table.
+   * - R8
+     - A full mask followed by an empty one brings two markers closer
+       together than write-back needs, and the single drain register of each
+       row is overwritten before it is read.
+     - Minor
+     - The marker waits while write-back is busy with the previous pass.
+     - ``review_passes`` run (a full mask followed by empty ones, with the
+       source pausing before the full pass's last gradient beat)
+   * - R9
+     - An 8 by 8 multiply in one stage takes about the whole clock period on
+       this kit after placement, which leaves no room for the accumulate at
+       SS.
+     - Minor
+     - The multiply takes two registered stages and the accumulate a third.
+     - Not yet covered. Placed timing at SS comes from the first placement
+       run.
+   * - R10
+     - After a segment-length error, ingress discards the rest of the job's
+       input, but nothing in the stream marked where that input ended. The
+       discard could stop inside the job or run into the next one.
+     - Serious
+     - Every job's input is closed by a one-beat end-of-job segment of type
+       3, and the discard runs up to and including it.
+     - ``review_errors`` run (a short operand segment with a stray ``tlast``
+       inside the discard, then a good job, and an early end-of-job beat with
+       no discard)
+   * - R11
+     - A second end-of-pass marker issued before write-back had become busy
+       reached the drain registers while the previous pass's sums were still
+       in them, and overwrote them.
+     - Serious
+     - The scheduler sets the busy flag when it issues a marker and clears it
+       only on write-back's release.
+     - ``review_passes`` run (a full mask followed by empty ones), with the
+       scheduler's and write-back's assertions on the marker and the drain
+   * - R12
+     - The single gradient beat of an empty mask is all padding. The skip at
+       the marker does not move a read point that is on a boundary. The beat
+       stayed in the ring and shifted the next pass's gradients by 16 bytes.
+     - Serious
+     - Ingress drops the single gradient beat of an empty mask.
+     - ``review_passes`` run (empty masks followed by further passes)
+   * - R13
+     - The reset ports were asserted asynchronously into flops that reset
+       synchronously. The assertion reached their data inputs on untimed
+       paths and could take effect in different flops on different edges.
+     - Serious
+     - The synchronizers are plain flip-flops, so assertion and release are
+       both clocked and timed. The minimum reset length counts those cycles.
+     - ``reset_min`` and ``reset_sweep`` runs. Timing of the reset paths by
+       the sign-off command is not yet run.
+   * - R14
+     - A registered ready output computed in the cycle before reset was still
+       high at the first edge in reset. A transfer could be accepted on that
+       edge and lost.
+     - Serious
+     - The port handshake flops are cleared one clock before the rest of
+       their domain, from the synchronizer's second stage.
+     - Not yet covered. The bench's port checks in every run, exercised by
+       the ``reset_traffic`` and ``reset_min`` runs, hold the ready and valid
+       outputs low from the fifth edge that samples a reset, which is one
+       edge after the first edge in reset.

@@ -1,0 +1,655 @@
+Plan
+====
+
+Mandaue-SGE is the sparse-gradient training engine of the edge-AI processor.
+During the backward pass of on-device fine-tuning it computes weight gradients
+from INT8 activations and INT8 activation gradients, and it spends no cycle on
+the positions that the ReLU mask has zeroed. The block is ``sge``, implemented
+flat in ASAP7 at 1.06 GHz with about 48,000 standard cells and eight SRAM
+macros. This plan is the specification of its function, architecture,
+floorplan and clocking. What is seen at the ports and in the registers is
+specified in Interface.
+
+Function
+--------
+
+An operand tile holds 8,192 signed INT8 activations ``x``. It is loaded once
+and then combined with a sequence of ReLU masks of 8,192 bits each. Each mask
+is one pass. For every set bit at position ``i`` the pass multiplies the
+8-byte window ``x[i]`` to ``x[i+7]`` by the gradient ``g(i)`` of that position
+and adds the products into the eight sums of one output channel ``c``::
+
+   dW[c][k] += g(i) * x[(i + k) mod 8192]      for k = 0 to 7
+
+Window bytes past position 8,191 wrap to position 0. A job holds ``T`` operand
+tiles with ``M`` masks each and runs ``T * M`` passes. Mask ``m`` of every
+tile adds into channel ``(CH_BASE + m) mod 128``. The partial-sum bank holds
+128 channels of eight 32-bit sums, 1,024 sums in all. The exact arithmetic and
+the saturation rule are given in Interface, Arithmetic.
+
+The accumulator widths follow from the largest pass. A product ``g * x`` has a
+magnitude of at most 2^14 (both operands at -128), and a pass has at most
+8,192 positions. One pass thus adds at most 2^27 in magnitude to any row
+accumulator, which a 32-bit accumulator holds without overflow. Write-back
+adds the four rows at 34 bits and the stored sum at 35 bits and saturates once
+per pass and sum, as the reference model does.
+
+Job and input stream
+--------------------
+
+A job is configured and started over AXI4-Lite (see Interface, Registers). Its
+input arrives as segments of typed beats, each segment ended by
+``s_axis_tlast``. A mask takes 64 beats and an operand tile 512 beats. A
+gradient segment carries one byte for each set position of its mask, in
+position order, padded with zero bytes to a whole beat, and has at least one
+beat. The segment order and the acceptance rules are given in Interface, Input
+stream.
+
+The job starts with the mask of its first pass and then the first operand
+tile. From then on the gradients of each pass are interleaved with the mask of
+the following pass, one mask beat after every four gradient beats while both
+remain. Ingress writes each beat to its own bank, so the mask load overlaps
+the gradient refill. A mask beat occupies the 32-bit mask bank for four
+cycles, and without the interleave the gradient ring would receive no refill
+for 256 cycles of every pass (see Throughput budget). Every beat of a mask
+still precedes the first gradient beat of its own pass. A tile's operand
+segment follows the gradients of the previous tile's last pass, because the
+engine could otherwise deadlock on a full gradient ring.
+
+Every job's input ends with a single end-of-job beat (type 3, with
+``s_axis_tlast``). It marks the end of the job's input in the stream whatever
+came before it. The output drain waits for it, and after an input error
+ingress discards beats up to and including it. When the last pass has been
+written back and the end-of-job beat has been accepted, the job's ``M``
+channels leave on the output stream (see Interface, Output stream).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``sge_axil_regs``
+     - lite_clk
+     - AXI4-Lite slave, configuration, status, results, interrupt, start
+       acceptance
+   * - ``sge_ctrl``
+     - clk
+     - Job sequencing, command and status transfer, counters, root-gate
+       enable, flush after an error
+   * - ``sge_ingress``
+     - engine
+     - Stream input, segment checks, popcount, steering of beats into the
+       operand, mask and gradient banks, discard
+   * - ``sge_mask_compress``
+     - engine
+     - Mask banks, one mask word per cycle into a list of set positions
+   * - ``sge_grad_feed``
+     - engine
+     - Gradient ring, refill from ingress, in-order read-out, padding skip
+   * - ``sge_scheduler``
+     - engine
+     - Position queue, conflict window, bank grant, row assignment, end-of-pass
+       marker, gradient delay line
+   * - ``sge_operand_banks``
+     - engine
+     - Four operand banks and their read-capture registers
+   * - ``sge_crossbar``
+     - engine
+     - Word select and funnel shift for each row
+   * - ``sge_mac_row``
+     - engine
+     - Eight lanes of signed 8 by 8 multiply and 32-bit accumulate, drain
+       registers, one instance per row
+   * - ``sge_writeback``
+     - engine
+     - Row sum, read, add, saturate and write of the partial sums, job drain
+   * - ``sge_egress``
+     - engine
+     - Stream output with a skid buffer
+   * - ``sge_sram_1rw``
+     - any
+     - Wrapper around one single-port SRAM macro
+   * - ``sge_clock_gate``
+     - any
+     - Wrapper around the integrated clock-gate cell
+   * - ``sge_reset_sync``
+     - any
+     - Reset synchronizer, bypassed in scan mode
+
+The engine clock is ``clk`` behind the root gate ``u_engine_gate``. Engine
+flops are cleared synchronously by ``engine_clear``, which is high while the
+core reset is asserted and for one cycle after an input error, and every
+engine unit then returns to idle. Ingress keeps its discard state through that
+flush. Only control state is cleared. Wide datapath registers have no reset.
+
+Index path
+^^^^^^^^^^
+
+The path from a grant to the MAC operand register has a fixed length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Unit
+   * - 0
+     - Grant decided from registered state and registered
+     - scheduler
+   * - 1
+     - Bank read enables and word addresses at the SRAM pins
+     - operand banks
+   * - 2
+     - Read data out of the macros, captured next to the banks
+     - operand banks
+   * - 3
+     - Low and high word selected for each row
+     - crossbar
+   * - 4
+     - Funnel shift by the window's byte offset into the operand register
+     - crossbar
+   * - 5
+     - Operand register valid, with the row's gradient, valid and marker
+     - MAC row
+   * - 5 and 6
+     - Two multiply stages (radix-4 Booth halves, then the product)
+     - MAC row
+   * - 7
+     - Accumulate
+     - MAC row
+
+Issue to operand register takes 5 cycles, one less than the 6-cycle bound to
+which the conflict window and the gradient delay line are sized. Each
+position's gradient travels beside it in a 5-stage delay line in the
+scheduler, clock-gated stage by stage behind a valid entry.
+
+Operand word ``w`` holds bytes ``8w`` to ``8w+7`` and is stored in bank ``w
+mod 4`` at address ``w div 4``. The window of position ``i`` needs the low
+word ``i div 8`` and the high word ``(i div 8 + 1) mod 1024``, shifted by ``i
+mod 8`` bytes. Any four consecutive words lie in four different banks.
+
+Mask compression
+^^^^^^^^^^^^^^^^
+
+The compressor reads one mask word per cycle while its four-word FIFO has
+room. It splits each word into 16-bit halves and skips halves without a set
+bit. A mask takes 256 to 512 cycles to scan while the scheduler keeps up. The
+set positions leave in ascending order in a window of the ROWS oldest
+positions of the current pass, which is refilled across word boundaries but
+never across the end of the pass. After word 255 the compressor always signals
+the end of the pass, even for an empty mask. The two mask banks alternate from
+bank 0 at each job start. One mask loads while the other is read.
+
+Conflict window and grant
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scheduler moves positions from the compressor's window into a queue of
+eight entries. The conflict window is the ROWS oldest entries of that queue.
+Because positions are sorted, a prefix of the window fits the four banks when
+every word it needs, low and high word of each position, lies within four
+consecutive word addresses (mod 1024). Each bank is then read at one address,
+which every row reading that word shares. The word distance between each entry
+and the three behind it is worked out when the entries are queued and is
+stored with them. The grant in cycle 0 therefore needs only registered flags,
+the gradient count and a short prefix chain, and it stays within one cycle.
+
+The grant takes the longest fitting prefix, up to ROWS positions, for which
+the gradient feed has as many bytes available. Granted positions go to the
+rows in rotating order, continuing from the row after the last one used, so
+the counts of any two rows differ by at most one. ``issue_count`` reports the
+number of positions issued in each cycle and feeds ``POSITIONS``.
+
+End of pass and write-back busy
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When the queue and the window are empty and the compressor signals the end of
+the pass, the scheduler issues one marker cycle to all rows. The marker takes
+the end entry and skips the gradient padding. It travels down the index path
+like a position. At the accumulate stage every row moves its accumulators into
+its drain register and restarts from zero, and one cycle later the rows signal
+write-back, in cycle 8 counted from the marker's grant. Positions of the next
+pass can issue in the cycle after the marker, so no pass waits for the
+pipeline to empty.
+
+One drain register per row is enough because of the write-back busy flag. The
+scheduler sets the flag when it issues a marker and clears it only on
+write-back's release pulse, which follows once write-back has taken the drain
+registers into its row sum, in cycle 9. A marker waits while the flag is set,
+so markers are at least ten cycles apart. Without the flag, a full mask
+followed by an empty one would bring two markers a few cycles apart, and the
+second drain would overwrite the first before write-back had read it.
+
+Gradient feed and padding skip
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gradient ring is the gradient bank, 256 words of 64 bits, which is 2,048
+bytes or 128 beats. A beat takes two writes. The feed keeps up to four read
+words ahead of the scheduler and presents the next ROWS gradient bytes with
+their count. Refill and read-out share the single port. The refill goes first
+whenever a beat is waiting and the read-out holds at least three words,
+counting reads in flight, and the read-out goes first otherwise.
+
+At the marker the feed moves its read point to the next 16-byte boundary of
+the ring, which skips the padding of the pass. It drops the words one per
+cycle only as they arrive in the read-out and never passes bytes that are not
+yet written. A read point already on a boundary does not move. The gradient
+segment of an empty mask is a single beat of padding, and ingress drops that
+beat so that it never reaches the ring and the next pass still starts on a
+boundary.
+
+MAC rows
+^^^^^^^^
+
+Each of the ROWS rows has eight lanes. A lane multiplies its signed operand
+byte by the row's signed gradient exactly, in two registered stages, and adds
+the 16-bit product to its 32-bit accumulator in a third. The rows drain at the
+same cycle, and write-back uses row 0's drain pulse. The multiply, the
+accumulate and the drain register each have their own clock gate.
+
+Write-back and drain
+^^^^^^^^^^^^^^^^^^^^
+
+Pass ``p`` of a job belongs to tile ``p div M`` and mask ``p mod M`` and
+writes channel ``(CH_BASE + p mod M) mod 128``. Channel ``c`` lies in the psum
+bank at addresses ``2c`` (sums 0 to 3) and ``2c+1`` (sums 4 to 7). On the
+drain pulse write-back registers the sum of the four rows per lane, which
+releases the drain registers one cycle later. It then reads both words of the
+channel, adds the stored sums (0 in the first tile of a job with
+``ACCUMULATE`` = 0), saturates to 32 bits and writes both words back. The
+writes reach the bank four and five cycles after the drain pulse.
+
+After the last pass has been written back and the end-of-job beat has been
+accepted, write-back reads the job's channels in order, two words each, and
+hands each word to egress. The SRAM wrapper holds the read word while egress
+is full. Egress is a registered output stage with a one-entry skid buffer, and
+``last_beat_accepted`` ends the job in ``sge_ctrl``.
+
+Operand reload
+^^^^^^^^^^^^^^
+
+An operand beat of tile ``t > 0`` is written only after every pass of tile
+``t-1`` has been issued, and at least three cycles after the last of those
+markers, so that no bank read of the old tile is in flight.
+
+Number of rows
+^^^^^^^^^^^^^^
+
+ROWS is 4. The requirements, Function, accept 3 to 5. With 3 rows the peak is
+3 positions per cycle, below the 3.2 required. With 5 rows nothing is gained
+in sustained throughput, because the single gradient port supplies at most 4
+positions per cycle (see Throughput budget), while the fifth row costs a row
+of multipliers, accumulators and crossbar. If the cell count at ROWS = 4 is
+off 48,000, the planned size is corrected and no logic is added to reach it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_operand_banks/u_bank_0`` to ``u_bank_3``
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - Active tile, word ``w`` in bank ``w mod 4`` at address ``w div 4``
+   * - ``u_grad_feed/u_ram_grad``
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - Gradient ring of 2,048 bytes
+   * - ``u_mask_compress/u_ram_mask_0`` and ``u_ram_mask_1``
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - Masks, one loading while the other is read, word ``4b+j`` from bits
+       ``32j+31`` to ``32j`` of mask beat ``b``
+   * - ``u_writeback/u_ram_psum``
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - Partial sums, four sums a word, channel ``c`` at ``2c`` and ``2c+1``
+
+The eight macros take 5 x 702.24 + 2 x 351.12 + 1,404.48 = 5,617.9 um2.
+
+Every macro sits behind ``sge_sram_1rw``, with the macro as ``u_ram`` inside.
+The macros are single-port and return read data one cycle after the address.
+Their models drive unknown read data after any cycle without a read. The
+wrapper therefore registers the last read word and returns it until the next
+read. The kit's simulation models OR a write into the old word. The project's
+simulation models write the new word plainly, which is the behaviour the
+design relies on.
+
+The macro views are typical-only. Every timing or power figure that rests on
+them is an estimate, and the constraints apply twice the on-chip-variation
+derate to the macro cells.
+
+Throughput budget
+-----------------
+
+The bench workload uses 50%-dense random masks, eight masks per tile and two
+tiles per job. A pass then has about 4,096 positions, 256 gradient beats and
+64 mask beats.
+
+The gradient bank binds. It has one 64-bit port, and each position costs one
+eighth of a read and one eighth of a write, so the bank supplies at most 4
+positions per cycle whatever ROWS is. A 4,096-position pass needs 1,024 port
+cycles. The mask bank takes four cycles per mask beat, 256 cycles per pass,
+and these overlap the refill only because mask and gradient beats are
+interleaved. Without the interleave the port has nothing to write during the
+256 cycles of each mask load, and the rows can use only half of those cycles
+for reads. About 128 port cycles are lost, and a pass takes about 1,152
+cycles.
+
+With the interleave a pass is assumed to run at about 3.9 positions per cycle,
+allowing for the marker, the padding skip and idle port cycles. The job then
+adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - First mask load, 64 beats at 4 cycles
+     - 256
+   * - Operand load of each tile, 512 beats and the pipeline
+     - 2 x 530
+   * - Passes, 16 x 4,096 positions at 3.9 per cycle
+     - 16,800
+   * - Last write-back and the 16-beat drain
+     - 30
+   * - Job, 65,536 positions
+     - 18,146
+
+The job gives about 3.6 positions per cycle against the 3.2 required, and a
+tile alone about 3.67. The same sum without the interleave gives at most 3.36
+per tile. These are derived figures. The measured figure is ``FIGURE
+indices_per_cycle`` of the bench's ``workload`` run, which is ``POSITIONS``
+divided by ``CYCLES``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 943.4 ps
+     - Port ``clk``, the core clock at 1.06 GHz
+   * - ``lite_clk``
+     - 1,886.8 ps
+     - Port ``lite_clk``, ``clk`` divided by two at chip level with rising
+       edges on rising edges of ``clk``, a generated clock of ``clk`` in the
+       constraints
+   * - engine clock
+     - 943.4 ps
+     - ``clk`` behind the root gate ``u_engine_gate``
+
+Both clocks form one synchronous family. Every path between them is an
+ordinary path, timed at one core period, which is the shortest interval
+between a launching edge of one clock and a capturing edge of the other. No
+multicycle or false path is declared between the clocks.
+
+A lite-domain value is seen by the core on two consecutive core edges. The
+commands ``start_pulse`` and ``event_ack`` therefore last one lite cycle, and
+``sge_ctrl`` takes them only on the core edge that follows a lite edge. It
+finds that edge by comparing the lite-domain phase flop ``lite_phase``, which
+toggles on every lite edge outside lite reset, with a copy registered in the
+core. At a sampled start the core copies ``TILES``, ``MASKS`` and ``CHANNEL``.
+The core's done and error events are levels, held until the lite domain
+acknowledges them with ``event_ack``. The status levels (core reset, job
+active, discard) and the counters are read by the lite domain directly. Each
+flag is reset in its own domain, so neither reset alone creates or repeats a
+command.
+
+Resets
+------
+
+Each reset port feeds an ``sge_reset_sync`` of three plain flip-flops without
+a reset of their own (``u_core_reset_sync`` on ``clk``, ``u_lite_reset_sync``
+on ``lite_clk``). Assertion and release both pass through the stages and take
+effect on clock edges, and every path from the synchronizer is timed like any
+other. Only the port into the first stage is asynchronous, bounded by
+``set_max_delay`` to one core period with the hold check removed. The domain's
+reset follows the third stage. The early reset asserts one clock before it,
+from the second stage, and releases with it. In scan mode both outputs follow
+the port directly.
+
+Every flop is reset synchronously, because the ASAP7 scan flops have no reset
+pin. ``sge_ctrl`` resets from ``core_reset``, the engine units from
+``engine_clear``, and ``sge_axil_regs`` from ``lite_reset``. The port
+handshake flops (``s_axis_tready``, ``m_axis_tvalid``, the AXI4-Lite ready and
+valid outputs) are cleared from the early reset. They are therefore low before
+the first edge at which the rest of their domain is in reset, and no port
+completes a handshake while the logic behind it is in reset. The engine's port
+flops need the engine clock for this, which runs whenever they can be high. At
+power-up the root gate is certain to open only at the fifth edge that samples
+the reset, so ``s_axis_tready`` and ``m_axis_tvalid`` may be unknown until
+then.
+
+A core reset alone ends a running job and any discard. The engine units return
+to idle through ``engine_clear``, the root gate is held open, and the psum
+bank keeps what write-back had stored. The lite domain sees the core reset as
+a status level. ``CORE_RESET`` reads 1, ``BUSY`` clears, ``ABORTED`` is set if
+a job was busy or a start was on its way, and a start written meanwhile is
+refused. A lite reset alone returns the registers, status and ``irq`` to their
+reset values and holds ``lite_phase`` with both command flags cleared. The
+core then takes no command. A running job goes on. Its done or error event
+stays held in the core until the lite domain, out of reset, acknowledges it.
+The effects at the ports are listed in Interface, Resets.
+
+The minimum lengths in Interface, Resets are counted from the assertion at the
+port to the last edge that the reset must reach, as if the release took effect
+at once. For the core reset the count is as follows:
+
+#. one ``clk`` edge that an assertion close to it may miss,
+#. three edges through the synchronizer stages, after which the port
+   handshake flops are already clear and ``core_reset`` is asserted,
+#. one edge at which ``sge_ctrl`` sets the root-gate enable, whose latch
+   passes the next edge,
+#. two gated edges, the first clearing every engine control flop through
+   ``engine_clear`` and the second settling the flops without a reset that
+   follow them, such as each SRAM wrapper's read flag.
+
+That makes 7 edges, and the 8 ``clk`` cycles of the specification leave one in
+hand. The lite domain has no clock gate and needs one missed edge, three
+stages and one edge in reset, 5 ``lite_clk`` cycles. Its minimum is set to 8
+``lite_clk`` cycles, the same count as the core's. The synchronizer delays the
+release by three edges as well, which adds further margin to both.
+
+Modes and port budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - ``clk`` 943.4 ps, ``lite_clk`` 1,886.8 ps
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - shift
+     - ``clk`` and ``lite_clk`` at 10 ns (100 MHz), both driven by the tester
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget each way, func mode
+     - Output load
+   * - West
+     - ``s_axis_*``
+     - clk
+     - 380 ps
+     - 4 fF
+   * - East
+     - ``m_axis_*``
+     - clk
+     - 420 ps
+     - 8 fF
+   * - North
+     - ``s_axil_*``, ``irq``
+     - lite_clk
+     - 940 ps
+     - 8 fF
+   * - South
+     - ``scan_*``
+     - clk
+     - 40% of the period
+     - 8 fF
+
+In the shift mode every port is held to 40% of the period each way. Every
+input is driven by a BUFx2_ASAP7_75t_L. The stream and AXI4-Lite handshakes
+are registered at the ports. The reset inputs are bounded as described in
+Resets.
+
+Scan
+----
+
+Every flop except those of the two reset synchronizers is a mux-D scan flop,
+swapped in for the plain flop after the floorplan. The scan flops form eight
+chains of balanced length, from ``scan_in[n]`` to ``scan_out[n]``, stitched by
+location after the first global placement. A chain that passes between the
+``clk`` and ``lite_clk`` domains has a lockup latch at the crossing. The
+synchronizer flops stay out of the chains, which keeps any chain from ending
+on a synchronizer's first stage. In scan mode both synchronizers are bypassed.
+``scan_en`` drives the test enable of every clock gate and clocks every gated
+flop during shift. ``scan_out`` is tied low in the RTL until the chains are
+stitched. A simulation of a shift through every chain is one of the project's
+own checks.
+
+Clock gating and idle power
+---------------------------
+
+The root gate ``u_engine_gate`` sits near the clock root and gates every
+engine register and SRAM clock. Its enable, registered in ``sge_ctrl``, is on
+while a start is taken, a job or a discard is active, a flush runs, for seven
+cycles after these end so that the last pulses settle, and while the core
+reset is asserted. Only ``sge_ctrl``, the reset synchronizers and the lite
+domain run on free clocks.
+
+Finer gates cover each MAC row (multiply, accumulate and drain), each operand
+bank's capture register, the compressor's FIFO and list stages, the
+scheduler's delay line, the gradient feed's beat buffer and read words,
+ingress, write-back and egress. Every fine gate's enable includes
+``engine_clear`` to let gated flops see reset edges. Each gate wraps the kit's
+ICG cell with its test enable on ``scan_en``.
+
+The root gate adds insertion delay on the way to the SRAM clock pins. The SRAM
+clock pins are therefore connected to the register tree after clock tree
+synthesis, at the point that balances each macro's read path against its
+capture registers.
+
+Idle standard-cell power is measured on the bench's ``idle`` run, between its
+``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` marks, while no job is
+active and AXI4-Lite polls ``STATUS``. It is divided by the standard-cell
+power of the ``workload`` run between its own marks.
+
+First floorplan
+---------------
+
+The outline is nearly square and sized for a starting utilization of 46%,
+counting the scan-inserted standard-cell area and the macro area over the core
+area. About 48,000 cells of about 0.11 um2 take 5,280 um2, and with the 5,618
+um2 of macros the total is 10,898 um2. At 46% that needs a core of 23,690 um2,
+about 154 um on a side. The outline is fixed at RTL freeze from the cell area
+of the first scan-inserted synthesis.
+
+Data flows from west to east.
+
+* The west strip holds ingress. The gradient bank and the two mask banks
+  stand in a column inside it, 126 um of macro height in the 154 um side,
+  with their pins facing east towards the compressor and scheduler.
+* The four operand banks form a 2 by 2 cluster, 84 um high, at the center.
+  The western pair faces east and the eastern pair faces west, across a
+  vertical spine of about 30 um that holds the capture registers and the word
+  selects.
+* Rows 0 and 1 sit north of the cluster and rows 2 and 3 south of it, each
+  with its funnel shift next to its lanes.
+* The psum bank stands on the east edge, facing west towards write-back and
+  egress.
+
+Each macro has its pins on one long side on M4. In the kit's orientation (R0)
+they face west, and the macros that face east are mirrored (MY). Each pin side
+keeps a channel of about 10 um for the hold buffers that the SRAM inputs need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - Stream input
+     - 133
+     - M4
+   * - East
+     - Stream output
+     - 131
+     - M4
+   * - North
+     - AXI4-Lite, ``irq``, ``lite_clk``, ``lite_rst_n``
+     - 101
+     - M5
+   * - South
+     - ``clk``, ``rst_n``, scan ports
+     - 20
+     - M5
+
+The busiest edge, west, gives each pin about 1.2 um of its 154 um.
+
+The power grid uses the follow-pin rails of the cell rows on M1 and M2, straps
+on M5, M6 and M7 that also reach the macros' M4 supply pins, and a mesh on M8
+and M9. The block's supply pins are on M9. Signal routing uses M2 to M7. For
+IR analysis each 256x64 macro draws 3 mW, each 256x32 macro 2 mW and the
+256x128 macro 5 mW. The block is flat and takes the whole IR-drop limit at
+this level.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Measured by
+   * - Clock
+     - 1.06 GHz, setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+     - Sign-off command, with extracted parasitics, in both modes
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+     - Sign-off command
+   * - Size
+     - About 48,000 standard cells as placed, eight macros
+     - Project's own script on the placed design
+   * - Utilization
+     - 46% at start, nearly square outline
+     - Project's own floorplan check
+   * - SLVT share
+     - At most 35% of cells
+     - Project's own script
+   * - IR drop
+     - At most 2% static drop per rail
+     - Sign-off command
+   * - Idle power
+     - At most 15% of full-load standard-cell power
+     - Project's own script on the ``idle`` and ``workload`` runs
+   * - Throughput
+     - At least 3.2 positions per cycle on the bench workload
+     - ``FIGURE indices_per_cycle`` of the ``workload`` run, a goal of the
+       sign-off command
+
+No target has a measured result yet. Results are recorded with the run that
+made them.
