@@ -8,7 +8,7 @@ FLOORPLAN = $(BUILD)/floorplan
 SCAN = $(BUILD)/scan
 GRID = $(BUILD)/grid
 PLACE = $(BUILD)/place
-EQCHECK_DIR = $(BUILD)/eqcheck
+EQUIVALENCE_DIR = $(BUILD)/equivalence
 
 export DESIGN NUM_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS RC_TCL
 export SYNTH_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW SLVT_MAX_SHARE
@@ -19,7 +19,7 @@ export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_W
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place eqcheck early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
+.PHONY: all synth floorplan scan grid place equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
 
 all: place
 
@@ -81,19 +81,19 @@ $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
 comma = ,
 quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
-	$(call stamp,$@,$(SLOW_LIBS) $(SCAN_OUTPUTS),tools/eqcheck.yaml.in scripts/drop_ports.py $(RTL_FILES) $(PLACE)/$(DESIGN).v)
+$(EQUIVALENCE_DIR)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(SLOW_LIBS) $(SCAN_OUTPUTS),tools/equivalence_job.yaml.in scripts/drop_ports.py $(RTL_FILES) $(PLACE)/$(DESIGN).v)
 
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha
-	rm -rf $(EQCHECK_DIR)/in $@ && mkdir -p $(EQCHECK_DIR)/in
-	$(call reference,$(EQCHECK_DIR)/in/reference.v,$(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_FILES)) > $(EQCHECK_DIR)/reference.log 2>&1
-	$(PYTHON) scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQCHECK_DIR)/in/$(DESIGN).v $(SCAN_OUTPUTS)
-	cp -r $(SYNTH)/stages $(EQCHECK_DIR)/in/stages
-	sed -e 's#@DESIGN@#$(DESIGN)#g' -e "s#@LIBLIST@#$(quoted_libs)#" -e 's#@THREADS@#$(NUM_THREADS)#' tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
-	cd $(realpath $(EQCHECK_DIR)) && $(call prove,job.yaml) > eqcheck.log 2>&1 || (tail -20 eqcheck.log; exit 1)
-	tail -3 $(EQCHECK_DIR)/eqcheck.log
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
+	rm -rf $(EQUIVALENCE_DIR)/in $@ && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v,$(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_FILES)) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	$(PYTHON) scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQUIVALENCE_DIR)/in/$(DESIGN).v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH)/stages $(EQUIVALENCE_DIR)/in/stages
+	sed -e 's#@DESIGN@#$(DESIGN)#g' -e "s#@LIBLIST@#$(quoted_libs)#" -e 's#@THREADS@#$(NUM_THREADS)#' tools/equivalence_job.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(call prove,job.yaml) > equivalence.log 2>&1 || (tail -20 equivalence.log; exit 1)
+	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
 	touch $@
 
 # sign-off's early checks on the placed DEF
@@ -122,7 +122,7 @@ check-floorplan-fails:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-ci-flow: place eqcheck check-floorplan check-floorplan-fails early
+ci-flow: place equivalence check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(BUILD)

@@ -191,7 +191,8 @@ beats within those bounds is free and is not checked.
 
 Ingress accepts a beat only where the following rules allow it. A beat that
 breaks them is an order error, and a ``tlast`` that comes early or is missing
-on the last beat is a length error.
+on the last beat is a length error. A beat that breaks both is an order
+error.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,8 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - RO
      - 0
      - [1:0] type of the beat in error, [2] 1 for a length error and 0 for
-       an order error, [31:16] tile being received
+       an order error, [31:16] the tile whose gradients were being
+       received, or ``T`` once the gradients of every pass were complete
    * - 0x20
      - ``POSITIONS``
      - RO
@@ -360,9 +362,11 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
 ``irq`` is ``(DONE and IRQ_ENABLE.DONE) or (ERROR and IRQ_ENABLE.ERROR)``,
 registered in the lite domain.
 
-``POSITIONS`` and ``CYCLES`` are updated at the done event and are stable
-while ``DONE`` is set. The bench's throughput figure is ``POSITIONS``
-divided by ``CYCLES``.
+``POSITIONS``, ``CYCLES`` and ``ERROR_INFO`` are copied into the lite
+domain when the done or error event arrives there, and hold until the next
+such event or a lite reset. ``POSITIONS`` and ``CYCLES`` count modulo 2^32.
+The bench's throughput figure is ``POSITIONS`` divided by ``CYCLES``.
+Register bits that no field names read 0.
 
 Starting a job
 ^^^^^^^^^^^^^^
@@ -408,8 +412,9 @@ Requests that meet
    * - Write-back of a pass and the job's drain, on the partial-sum bank
      - The drain starts after the last write-back has been written
    * - Refill of the gradient ring and its read-out, on the gradient bank
-     - The refill goes first whenever a gradient beat is waiting and the
-       feed still holds a word
+     - The refill goes first whenever a gradient beat is waiting, unless the
+       feed's read-out buffer holds fewer than three words, counting reads
+       in flight
    * - A mask beat for a bank that the compressor still reads
      - The beat waits with ``s_axis_tready`` low
 
@@ -433,7 +438,9 @@ it is in reset.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Ends a running job and any discard. Ingress, egress and the engine
-       return to idle, ``s_axis_tready`` and ``m_axis_tvalid`` are low
+       return to idle, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A
+       write-back can be cut between its two words, so the ended job's
+       channels are undefined
      - ``CORE_RESET`` reads 1, ``BUSY`` clears, ``ABORTED`` is set if a job
        was busy, and a start written meanwhile is refused. Registers keep
        their values
@@ -441,8 +448,14 @@ it is in reset.
      - 8 ``lite_clk`` cycles
      - Registers, status and ``irq`` return to their reset values, and the
        AXI4-Lite ready and valid outputs are low
-     - A running job goes on. A done or error event that occurs meanwhile is
-       held by the core and reported once the lite domain leaves reset
+     - A running job goes on, and ``BUSY`` reads 1 again from the first
+       cycle after the reset while the job is still active. A done or error
+       event that occurs meanwhile is held by the core and reported once the
+       lite domain leaves reset
+
+A beat or request that a port accepts before its domain enters reset
+belongs to the work that the reset ends. Until a reset has been applied for
+its minimum length after power-up, the outputs of its domain are undefined.
 
 In scan mode (``scan_mode`` = 1) both synchronizers are bypassed and the
 reset ports act directly.

@@ -244,7 +244,7 @@ class _Ingress:
         return 0 if user == END else self.beat[user]
 
     def tile(self):
-        return min(self.done[GRADIENTS] // self.masks, self.tiles - 1)
+        return self.done[GRADIENTS] // self.masks
 
 
 class Engine:

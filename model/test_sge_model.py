@@ -219,12 +219,12 @@ def test_order_error_beyond_the_job():
 
     result = Engine().run_job(1, 2, 0, 0, extra)
 
-    assert result.error_info == MASK
+    assert result.error_info == MASK | (1 << 16)
     assert result.discard_beats == 1
 
     extra = stream[:-1] + [stream[100], stream[-1]]
     result = Engine().run_job(1, 2, 0, 0, extra)
-    assert result.error_info == OPERAND
+    assert result.error_info == OPERAND | (1 << 16)
 
 
 def test_length_error_on_operand_with_stray_tlast():
@@ -263,7 +263,7 @@ def test_end_beat_errors_have_no_discard():
     stream = two_pass_stream()
     no_tlast = stream[:-1] + [Beat(0, END, False)]
     result = Engine().run_job(1, 2, 0, 0, no_tlast)
-    assert result.error_info == END | 4
+    assert result.error_info == END | 4 | (1 << 16)
     assert result.discard_beats == 0
     assert result.beats_consumed == len(stream)
 
