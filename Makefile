@@ -120,7 +120,7 @@ check-floorplan-fails:
 
 # continuous integration
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 ci-flow: place equivalence check-floorplan check-floorplan-fails early
 

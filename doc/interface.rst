@@ -422,8 +422,13 @@ Resets
 ------
 
 Both resets are asserted asynchronously at the ports and enter the logic
-through a synchronizer of plain flip-flops, so assertion and release both
-take effect on clock edges. The stream and AXI4-Lite ready outputs are
+through a synchronizer of three plain flip-flops, so assertion and release
+both take effect on clock edges. Counting the first rising edge of the
+domain's clock that samples its reset input low as edge 1, the domain's
+ready and valid outputs are low after edge 3 and the rest of the domain is
+in reset after edge 4. Counting the first edge that samples the reset input
+high as edge 1, the domain leaves reset after edge 3, and its ready outputs
+may rise after edge 4 at the earliest. The stream and AXI4-Lite ready outputs are
 cleared one clock before the rest of their domain enters reset and are
 released after it, so no port completes a handshake while the logic behind
 it is in reset.

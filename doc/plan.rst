@@ -5,7 +5,7 @@ Mandaue-SGE is the sparse-gradient training engine of the edge-AI processor.
 During the backward pass of on-device fine-tuning it computes weight gradients
 from INT8 activations and INT8 activation gradients, and it spends no cycle on
 the positions that the ReLU mask has zeroed. The block is ``sge``, implemented
-flat in ASAP7 at 1.06 GHz with about 48,000 standard cells and eight SRAM
+flat in ASAP7 at 1.06 GHz with about 36,000 standard cells and eight SRAM
 macros. This plan is the specification of its function, architecture,
 floorplan and clocking. What is seen at the ports and in the registers is
 specified in Interface.
@@ -282,8 +282,13 @@ ROWS is 4. The requirements, Function, accept 3 to 5. With 3 rows the peak is
 3 positions per cycle, below the 3.2 required. With 5 rows nothing is gained
 in sustained throughput, because the single gradient port supplies at most 4
 positions per cycle (see Throughput budget), while the fifth row costs a row
-of multipliers, accumulators and crossbar. If the cell count at ROWS = 4 is
-off 48,000, the planned size is corrected and no logic is added to reach it.
+of multipliers, accumulators and crossbar.
+
+The architecture planned about 48,000 cells at ROWS = 4. The first synthesis
+of the full RTL gave 33,737 cells and the first placement 35,863 cells
+without taps (run 001 in ``runs/``), so the planned size is corrected to about
+36,000 cells as placed. No logic was added to reach the earlier figure. The
+limits' ceiling of 96,000 cells is twice the earlier plan and still holds.
 
 Memories
 --------
@@ -560,10 +565,11 @@ First floorplan
 
 The outline is nearly square and sized for a starting utilization of 46%,
 counting the scan-inserted standard-cell area and the macro area over the core
-area. About 48,000 cells of about 0.11 um2 take 5,280 um2, and with the 5,618
-um2 of macros the total is 10,898 um2. At 46% that needs a core of 23,690 um2,
-about 154 um on a side. The outline is fixed at RTL freeze from the cell area
-of the first scan-inserted synthesis.
+area. The plan's 48,000 cells of about 0.11 um2 gave 5,280 um2 and, with the
+5,618 um2 of macros, a core of 23,690 um2, about 154 um on a side. The first
+scan-inserted netlist has about 5,620 um2 of standard cells (run 001), so at 46% the
+core is 156.4 by 155.5 um and the die 160.7 by 159.8 um. The outline is fixed
+at RTL freeze from the cell area of the scan-inserted netlist.
 
 Data flows from west to east.
 
@@ -632,7 +638,8 @@ Targets
      - 28 ps setup, 8 ps hold
      - Sign-off command
    * - Size
-     - About 48,000 standard cells as placed, eight macros
+     - About 36,000 standard cells as placed (corrected from 48,000), eight
+       macros
      - Project's own script on the placed design
    * - Utilization
      - 46% at start, nearly square outline

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, from the
+flow's own timer unless the stage says sign-off. Cell counts leave out taps
+and fill. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - e9ffc4e
+     - synthesis
+     - +24.1 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 33,737
+     - 5,031
+   * - 001
+     - e9ffc4e
+     - global placement, repair, detailed placement (ideal clocks)
+     - +24.1
+     - 0
+     - not timed (no tree)
+     - 0 (trial global route, 12.5% of resources)
+     - not run
+     - 35,863
+     - 5,849
