@@ -89,8 +89,8 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - The window holds ROWS positions. ROWS is 4, since 3 cannot reach 3.2
        and 5 adds nothing sustained. An off-target cell count corrects the
        planned size.
-     - Not yet covered. The cell count of the first synthesis goes into the
-       run table.
+     - Run 001 in ``runs/``: 33,737 cells at the first synthesis and 35,863
+       as placed, so the planned size was corrected to about 36,000
    * - R8
      - A full mask followed by an empty one brings two markers closer
        together than write-back needs, and the single drain register of each
@@ -105,8 +105,8 @@ here belongs to the bench and is selected by ``+test=NAME``.
        SS.
      - Minor
      - The multiply takes two registered stages and the accumulate a third.
-     - Not yet covered. Placed timing at SS comes from the first placement
-       run.
+     - Run 001 in ``runs/``: placed setup slack +24.1 ps at SS with OCV and
+       ideal clocks, the worst path ending in a row's accumulator
    * - R10
      - After a segment-length error, ingress discards the rest of the job's
        input, but nothing in the stream marked where that input ended. The
