@@ -8,6 +8,14 @@ layout = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(1)/$(2).log $
 reference = $(GATESYN) ref --top $(DESIGN) --threads $(NUM_THREADS) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) $(2)
 prove = $(EQCHECK) --config $(1)
 
+# the tree builder's own limits on skew and on the slew at the registers
+CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW)
+
 # four-state simulation of the bench
 simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3)
 simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) --two-state-module $(4)
+
+# four-state simulation on a given number of threads, and of a gate netlist with the kit's cell models,
+# their timing paths and checks off
+simulate_on = $(call simulate,$(1),$(2),$(3)) --threads $(4) --build-threads $(4)
+simulate_netlist = $(call simulate_on,$(1),$(2),$(3),$(4)) -nospecify
