@@ -1,0 +1,144 @@
+CHECKS = build/checks
+CHECK_THREADS = 4
+FINAL ?= $(BUILD)/final
+OWN_CHECKS = check-xprop check-scan check-size check-idle-power
+OWN_CHECK_FAILS = check-xprop-fails check-scan-fails check-size-fails check-idle-power-fails
+
+# the routed netlist once the flow has reached it, the placed one until then
+CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(PLACE)/$(DESIGN).v)
+CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
+CHAIN_LIST = $(PLACE)/scan_chains.txt
+
+# simulation models: the kit's cells, the project's SRAM models, and for the RTL its clock-gate model
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SRAM_MODELS = $(sort $(wildcard tb/models/fakeram*.sv))
+RTL_MODELS = $(sort $(wildcard tb/models/*.sv))
+TYPICAL_LIBS = $(call corner_libs,TT) $(MACRO_LIBS)
+
+.PHONY: own-checks own-check-fails $(OWN_CHECKS) $(OWN_CHECK_FAILS) check-xprop-rtl check-xprop-netlist
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; test -z "$$failed" || (echo "own checks failed:$$failed"; exit 1)
+
+own-check-fails:
+	@failed=""; for check in $(OWN_CHECK_FAILS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; test -z "$$failed" || (echo "bad inputs not caught:$$failed"; exit 1)
+
+# The kit has Verilog models for its RVT cells only. The LVT and SLVT cells have the same functions,
+# so the copy of the netlist for simulation names every cell by its RVT twin.
+simulation_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL $(1): no netlist at $(CHECK_NETLIST)"; exit 1; }; \
+	echo "netlist $(CHECK_NETLIST)"; \
+	mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(CHECK_NETLIST) > $(2)
+
+# four-state check of the control outputs after both resets
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	@mkdir -p $(CHECKS)/xprop
+	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) tb/xprop_tb.sv > $(CHECKS)/xprop/rtl.f
+	@$(call simulate_on,$(CHECKS)/xprop/rtl.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_rtl > $(CHECKS)/xprop/rtl.log 2>&1; \
+	  $(PYTHON) checks/verdict.py xprop_rtl $(CHECKS)/xprop/rtl.log $$?
+
+check-xprop-netlist:
+	@$(call simulation_netlist,xprop_netlist,$(CHECKS)/xprop/netlist/$(DESIGN).v)
+	@printf '%s\n' $(CHECKS)/xprop/netlist/$(DESIGN).v $(SRAM_MODELS) tb/xprop_tb.sv $(CELL_MODELS) > $(CHECKS)/xprop/netlist.f
+	@$(call simulate_netlist,$(CHECKS)/xprop/netlist.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_netlist \
+	  > $(CHECKS)/xprop/netlist.log 2>&1; \
+	  $(PYTHON) checks/verdict.py xprop_netlist $(CHECKS)/xprop/netlist.log $$?
+
+# the check must name the outputs of an RTL copy whose stream output register has lost its reset
+check-xprop-fails:
+	@rm -rf $(CHECKS)/xprop/fault && mkdir -p $(CHECKS)/xprop/fault
+	@cp -r rtl $(CHECKS)/xprop/fault/rtl && patch -s -p1 -d $(CHECKS)/xprop/fault < tests/cases/xprop_no_reset.patch
+	@printf '%s\n' $(addprefix $(CHECKS)/xprop/fault/,$(RTL_FILES)) $(RTL_MODELS) tb/xprop_tb.sv > $(CHECKS)/xprop/fault.f
+	@$(call simulate_on,$(CHECKS)/xprop/fault.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_fault > $(CHECKS)/xprop/fault.log 2>&1; \
+	  $(PYTHON) checks/verdict.py xprop_fault $(CHECKS)/xprop/fault.log $$? > $(CHECKS)/xprop/fault.txt; \
+	  test $$? -eq 1
+	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/xprop/fault.txt tests/cases/xprop_no_reset.expected
+
+# shift through every chain at the shift period, twice its length
+shift_simulation = printf '%s\n' $(1) $(SRAM_MODELS) tb/scan_tb.sv $(CELL_MODELS) > $(2:.log=.f); \
+	cycles=$$(awk '/^chain [0-9]+:/ { if ($$3 > longest) longest = $$3 } END { print 2 * longest + 16 }' $(CHAIN_LIST)); \
+	$(call simulate_netlist,$(2:.log=.f),scan_tb,1,$(CHECK_THREADS)) +cycles=$$cycles > $(2) 2>&1 \
+	|| { echo "FAIL scan_shift: the shift simulation stopped, see $(2)"; exit 1; }
+
+check-scan:
+	@$(call simulation_netlist,scan_shift,$(CHECKS)/scan/netlist/$(DESIGN).v)
+	@test -f $(CHAIN_LIST) || { echo "FAIL scan_shift: no chain list at $(CHAIN_LIST)"; exit 1; }
+	@$(call shift_simulation,$(CHECKS)/scan/netlist/$(DESIGN).v,$(CHECKS)/scan/shift.log)
+	@$(PYTHON) checks/scan_shift.py $(CHECKS)/scan/shift.log $(CHAIN_LIST)
+
+# the check must find the chain in which one flop is bypassed
+check-scan-fails:
+	@$(call simulation_netlist,scan_shift,$(CHECKS)/scan/netlist/$(DESIGN).v)
+	@mkdir -p $(CHECKS)/scan/broken
+	@$(PYTHON) tests/cases/break_scan_chain.py $(CHECKS)/scan/netlist/$(DESIGN).v $(CHECKS)/scan/broken/$(DESIGN).v \
+	  --flop "$$(sed -n 's/^chain 4: .* last //p' $(CHAIN_LIST))"
+	@$(call shift_simulation,$(CHECKS)/scan/broken/$(DESIGN).v,$(CHECKS)/scan/broken/shift.log)
+	@$(PYTHON) checks/scan_shift.py $(CHECKS)/scan/broken/shift.log $(CHAIN_LIST) > $(CHECKS)/scan/broken/verdict.txt; \
+	  test $$? -eq 1
+	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/scan/broken/verdict.txt tests/cases/scan_broken_chain.expected
+
+# cell count, starting floorplan and SLVT share of the placed design
+SIZE_TOLERANCE_PCT = 10
+size_check = $(PYTHON) checks/size.py --libs $(SLOW_LIBS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	--settings flow/settings.mk --plan doc/plan.rst --limits signoff/$(DESIGN).limits.toml --tolerance $(SIZE_TOLERANCE_PCT)
+
+check-size:
+	@$(size_check) --netlist $(PLACE)/$(DESIGN).v --placed $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def
+
+# the check must fail a small netlist of mostly SLVT cells on a wide, nearly empty floorplan
+check-size-fails:
+	@mkdir -p $(CHECKS)/size
+	@$(size_check) --netlist tests/cases/bad_size.v --placed tests/cases/bad_floorplan.def \
+	  --start tests/cases/bad_floorplan.def > $(CHECKS)/size/bad.txt; test $$? -eq 1
+	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/size/bad.txt tests/cases/bad_size.expected
+
+# idle standard-cell power over the workload's, from the netlist's activity in each run's window
+IDLE_POWER_LIMIT_PCT = 15
+POWER = $(CHECKS)/power
+
+# The window of each run comes from its marks in a simulation of the RTL, and the netlist simulation
+# checks that it prints the same start mark.
+$(POWER)/%_rtl.log: $(RTL_FILES) $(RTL_MODELS) tb/sge_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) tb/sge_tb.sv > $(POWER)/$*_rtl.f
+	@$(call simulate_on,$(POWER)/$*_rtl.f,sge_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@.part 2>&1 \
+	  || { echo "FAIL idle_power: the $* run of the RTL failed, see $@.part"; exit 1; }
+	@mv $@.part $@
+
+$(POWER)/%.vcd: $(POWER)/%_rtl.log $(wildcard $(CHECK_NETLIST)) $(SRAM_MODELS) tb/sge_tb.sv tb/activity_tb.sv \
+  checks/activity_pins.py
+	@$(call simulation_netlist,idle_power,$(POWER)/$*/$(DESIGN).v)
+	@printf '%s\n' $(POWER)/$*/$(DESIGN).v $(SRAM_MODELS) tb/sge_tb.sv tb/activity_tb.sv $(CELL_MODELS) > $(POWER)/$*_netlist.f
+	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); to=$$(sed -n 's/^FIGURE $*_end_ns //p' $<); \
+	  test -n "$$from" -a -n "$$to" || { echo "FAIL idle_power: no window marks in $<"; exit 1; }; \
+	  $(call simulate_netlist,$(POWER)/$*_netlist.f,activity_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	    +activity_from_ns=$$from +activity_to_ns=$$to +activity_file=$(POWER)/$*_nets.vcd > $(POWER)/$*_netlist.log 2>&1 \
+	  || { echo "FAIL idle_power: the $* run of the netlist failed, see $(POWER)/$*_netlist.log"; exit 1; }
+	@$(PYTHON) checks/activity_pins.py $(CHECK_NETLIST) $(POWER)/$*_nets.vcd $@ \
+	  || { echo "FAIL idle_power: no pin activity from $(POWER)/$*_nets.vcd"; exit 1; }
+	@rm -f $(POWER)/$*_nets.vcd
+
+$(POWER)/%_power.txt: $(POWER)/%.vcd checks/idle_power.tcl $(FLOW_SDC)
+	@POWER_LIBS="$(TYPICAL_LIBS)" POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=$(FLOW_SDC) POWER_SPEF="$(CHECK_SPEF)" \
+	  POWER_SCOPE=activity_tb/bench/dut POWER_VCD=$< \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) checks/idle_power.tcl > $@.part 2>&1 \
+	  || { echo "FAIL idle_power: power analysis of $< stopped, see $@.part"; exit 1; }
+	@mv $@.part $@
+
+idle_power = $(PYTHON) checks/idle_power.py --limit $(IDLE_POWER_LIMIT_PCT) \
+	$(if $(wildcard $(FINAL)/$(DESIGN).v),,--before-clock-tree)
+
+check-idle-power: $(POWER)/idle_power.txt $(POWER)/workload_power.txt
+	@$(idle_power) --idle $(POWER)/idle_power.txt --idle-log $(POWER)/idle_netlist.log \
+	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log
+
+# the check must fail when the idle window is the workload's own
+check-idle-power-fails: $(POWER)/workload_power.txt
+	@$(idle_power) --idle $(POWER)/workload_power.txt --idle-log $(POWER)/workload_netlist.log --idle-run workload \
+	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log > $(POWER)/bad.txt; test $$? -eq 1
+	@$(PYTHON) scripts/expect_lines.py $(POWER)/bad.txt tests/cases/idle_power_workload.expected
