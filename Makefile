@@ -8,6 +8,10 @@ FLOORPLAN = $(BUILD)/floorplan
 SCAN = $(BUILD)/scan
 GRID = $(BUILD)/grid
 PLACE = $(BUILD)/place
+CTS = $(BUILD)/cts
+ROUTE = $(BUILD)/route
+TIMING = $(BUILD)/timing
+FINAL = $(BUILD)/final
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 
 export DESIGN NUM_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS RC_TCL
@@ -17,9 +21,10 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
+export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
+.PHONY: all synth floorplan scan grid place cts route timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
 
 all: place
 
@@ -77,6 +82,68 @@ $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
 	sed -n '/Final congestion report/,/^Total/p' $(PLACE)/place.log >> $(PLACE)/summary.txt
 	cat $(PLACE)/summary.txt
 
+# From the clock tree on, every stage times the slow and the fast corner.
+corners = STAGE_CORNERS="$(TIMING_CORNERS)"
+
+cts: $(CTS)/$(DESIGN).odb
+
+$(CTS)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
+	$(call stamp,$@,cts $(FAST_LIBS) $(CTS_ARGS),flow/cts.tcl scripts/clock_report.tcl scripts/timing_summary.tcl $(layout_inputs) $<)
+
+$(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha
+	$(corners) STAGE_DIR=$(CTS) STAGE_INPUT=$(PLACE)/$(DESIGN).odb $(call layout,$(CTS),cts,flow/cts.tcl)
+	cat $(CTS)/clocks.txt $(CTS)/timing.txt
+
+route: $(ROUTE)/$(DESIGN).odb
+
+$(ROUTE)/inputs.sha: $(CTS)/$(DESIGN).odb FORCE
+	$(call stamp,$@,route $(FAST_LIBS),flow/route.tcl scripts/timing_summary.tcl $(layout_inputs) $<)
+
+$(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
+	$(corners) STAGE_DIR=$(ROUTE) STAGE_INPUT=$(CTS)/$(DESIGN).odb $(call layout,$(ROUTE),route,flow/route.tcl)
+	cat $(ROUTE)/global_route/timing.txt $(ROUTE)/route.txt
+
+# timing of the routed layout on extracted wires, in both modes
+timing: $(TIMING)/timing.txt
+
+mode_sdc = constraints/$(DESIGN)_$(1).sdc
+
+$(TIMING)/inputs.sha: $(ROUTE)/$(DESIGN).odb FORCE
+	$(call stamp,$@,timing $(FAST_LIBS) $(RCX_RULES),flow/timing.tcl scripts/clock_report.tcl scripts/timing_summary.tcl \
+	  $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $<)
+
+$(TIMING)/timing.txt: $(TIMING)/inputs.sha
+	rm -f $@.part
+	for mode in $(MODES); do \
+	  mkdir -p $(TIMING)/$$mode && \
+	  $(corners) STAGE_SDC=$(call mode_sdc,$$mode) STAGE_DIR=$(TIMING)/$$mode STAGE_INPUT=$(ROUTE)/$(DESIGN).odb \
+	    $(call layout,$(TIMING)/$$mode,timing,flow/timing.tcl) || exit 1; \
+	  (echo "mode $$mode"; cat $(TIMING)/$$mode/timing.txt; echo) >> $@.part; \
+	done
+	mv $@.part $@
+	cat $@
+
+# hand-off layout: the route's DEF and netlist, the GDS with the kit's cell layouts merged in, and a picture
+final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
+
+gds: final
+
+$(FINAL)/$(DESIGN).def: $(ROUTE)/$(DESIGN).odb
+	mkdir -p $(FINAL)
+	cp $(ROUTE)/$(DESIGN).v $(FINAL)/$(DESIGN).v
+	cp $(ROUTE)/$(DESIGN).def $@
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --empty '$(GDS_EMPTY)' --out $@ > $(FINAL)/merge.log 2>&1 || (tail -20 $(FINAL)/merge.log; exit 1)
+	tail -3 $(FINAL)/merge.log
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) \
+	  openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(FINAL)/picture.log 2>&1
+
+layout: final timing
+
 # equivalence of the placed netlist with the RTL; the prover wants a real folder with its inputs one below
 comma = ,
 quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
@@ -103,7 +170,7 @@ early: $(PLACE)/$(DESIGN).odb
 picture: $(PLACE)/$(DESIGN).png
 
 $(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(PLACE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(PLACE)/picture.log 2>&1
 
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -129,3 +196,6 @@ clean:
 
 # bench
 include tb/bench.mk
+
+# the project's own sign-off checks
+include checks/checks.mk

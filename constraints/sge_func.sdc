@@ -30,8 +30,8 @@ if {![info exists flow_scan_free]} {
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
 set_load 4 [get_ports s_axis_tready]
-set_load 8 [get_ports {m_axis_* s_axil_* irq scan_out*}]
 
 # port delays from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl

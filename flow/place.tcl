@@ -148,7 +148,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $flop
     }
 
-    # the chain's end drives its scan output through a buffer, in place of the tie cell
+    # The chain's end drives its scan output through an AND with scan_mode, in place of the tie cell, so
+    # the output stays low in functional mode instead of showing a flop that no reset clears.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
         set tie [$iterm getInst]
@@ -164,9 +165,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
     lassign [center [$block findInst [lindex $previous 2]]] x y
-    set buffer [add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$chain $x $y]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set gate [add_cell AND2x2_ASAP7_75t_L scan_out_gate_$chain $x $y]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm Y] connect $port_net
 
     set domains [lsort -unique [lmap flop $order {lindex $flop 3}]]
     puts $report [format "chain %d: %d flops, clocks %s, first %s, last %s" \

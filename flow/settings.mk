@@ -22,7 +22,11 @@ corner_libs = $(foreach vt,$(VT_TAGS),\
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLVT_MAX_SHARE = 35
 
 # synthesis
@@ -71,3 +75,26 @@ SCAN_EXCLUDE = u_core_reset_sync u_lite_reset_sync
 
 # placement
 PLACE_DENSITY = 0.62
+
+# clock tree, timed at the slow and fast corners from here on
+TIMING_CORNERS = slow fast
+CLOCK_PORT = clk
+ROOT_GATE = u_engine_gate
+BALANCED_CLOCKS = lite_clk
+CLOCK_WIRE_LAYER = M5
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CLOCK_MAX_SKEW = 30
+# The slew limit at the registers is sign-off's at the typical corner, and the tree meets it at the slow one.
+CLOCK_MAX_SLEW = 60
+# The hold margin covers the slack that extracted wires take from the estimates of placement and global route.
+HOLD_MARGIN = 15
+
+# routing and filler cells
+FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# timing of the routed layout, in each mode of the constraints
+MODES = func shift
+
+# The kit ships no layout of its SRAMs, so they stay empty in the GDS.
+GDS_EMPTY = fakeram.*
+FINAL_PICTURE_WIDTH = 480

@@ -12,4 +12,11 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 1200 $::env(PICTURE_PNG)
+
+# Of the signal wires only the clock nets' are kept, which shows the clock tree over the cells.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
