@@ -406,6 +406,10 @@ Requests that meet
      - Refused, ``REFUSED`` is set
    * - A core reset while a start is on its way to the core
      - The job does not run, ``BUSY`` clears and ``ABORTED`` is set
+   * - A start whose write is accepted in the lite cycle in which the core
+       domain enters reset
+     - The job does not run. Either ``REFUSED`` or ``ABORTED`` is set, and
+       which one is free
    * - Several rows whose windows need one operand word
      - The bank reads the word once, and every such row takes its bytes
        from that read

@@ -251,8 +251,7 @@ module sge_tb;
   int lite_last_low = 0;
   bit core_quiet = 1'b0;
   bit lite_quiet = 1'b0;
-  bit core_recent_low = 1'b0;
-  bit lite_recent_low = 1'b0;
+  bit irq_quiet = 1'b0;
   logic         previous_m_valid = 1'b0;
   logic         previous_m_ready = 1'b0;
   logic [127:0] previous_m_data = '0;
@@ -267,11 +266,19 @@ module sge_tb;
   int writes_outstanding = 0;
   int reads_outstanding = 0;
 
-  // The reset is taken as in effect at the ports from the fifth edge that
-  // samples it asserted until the second edge after its release, which leaves
-  // room for a synchronizer of up to three flops.
+  // The windows in which Interface, Resets holds an output low. A check at a
+  // rising edge sees what the previous edge left, so an output low after edge
+  // N shows from the check at edge N + 1. In scan mode the reset acts at the
+  // first edge that samples it.
+  function automatic bit reset_window(input bit reset_low, input int low_run, input int high_run,
+                                      input int last_low, input int after_edge, input bit scan);
+    if (scan) begin
+      return reset_low ? low_run >= 2 : (high_run == 1 && last_low >= 1);
+    end
+    return reset_low ? low_run > after_edge : (high_run <= 4 && last_low >= after_edge);
+  endfunction
+
   always @(posedge clk) begin
-    core_recent_low = !rst_n || core_low_run > 0 || core_high_run <= 3;
     if (!rst_n) begin
       core_low_run = core_low_run + 1;
       core_high_run = 0;
@@ -282,7 +289,7 @@ module sge_tb;
       core_low_run = 0;
       core_high_run = core_high_run + 1;
     end
-    core_quiet = (!rst_n && core_low_run >= 5) || (rst_n && core_high_run <= 2 && core_last_low >= 5);
+    core_quiet = reset_window(!rst_n, core_low_run, core_high_run, core_last_low, 3, scan_mode);
 
     if (checks_armed) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
@@ -295,7 +302,7 @@ module sge_tb;
         fail($sformatf("core reset in effect but s_axis_tready %b m_axis_tvalid %b",
                        s_axis_tready, m_axis_tvalid));
       end
-      if (previous_m_valid && !previous_m_ready && !core_recent_low) begin
+      if (previous_m_valid && !previous_m_ready && !core_quiet) begin
         if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== previous_m_data || m_axis_tlast !== previous_m_last) begin
           fail("m_axis beat changed or withdrawn before it was accepted");
         end
@@ -314,7 +321,6 @@ module sge_tb;
     bit read_address_handshake;
     bit read_data_handshake;
 
-    lite_recent_low = !lite_rst_n || lite_low_run > 0 || lite_high_run <= 3;
     if (!lite_rst_n) begin
       lite_low_run = lite_low_run + 1;
       lite_high_run = 0;
@@ -325,7 +331,8 @@ module sge_tb;
       lite_low_run = 0;
       lite_high_run = lite_high_run + 1;
     end
-    lite_quiet = (!lite_rst_n && lite_low_run >= 5) || (lite_rst_n && lite_high_run <= 2 && lite_last_low >= 5);
+    lite_quiet = reset_window(!lite_rst_n, lite_low_run, lite_high_run, lite_last_low, 3, scan_mode);
+    irq_quiet = reset_window(!lite_rst_n, lite_low_run, lite_high_run, lite_last_low, 4, scan_mode);
 
     write_address_handshake = s_axil_awvalid && s_axil_awready === 1'b1;
     write_data_handshake = s_axil_wvalid && s_axil_wready === 1'b1;
@@ -343,9 +350,11 @@ module sge_tb;
       if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp)) begin
         fail("write response unknown while valid");
       end
-      if (lite_quiet && ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== '0
-                         || irq !== 1'b0)) begin
-        fail("lite reset in effect but an AXI4-Lite ready or valid, or irq, is high");
+      if (lite_quiet && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== '0) begin
+        fail("lite reset in effect but an AXI4-Lite ready or valid is high");
+      end
+      if (irq_quiet && irq !== 1'b0) begin
+        fail("lite reset in effect but irq is high");
       end
       if (write_address_handshake != write_data_handshake) begin
         fail("write address and write data not accepted in the same cycle");
@@ -362,12 +371,12 @@ module sge_tb;
       if (read_data_handshake && s_axil_rresp !== 2'b00) begin
         fail($sformatf("read response %b, not OKAY", s_axil_rresp));
       end
-      if (previous_b_valid && !previous_b_ready && !lite_recent_low) begin
+      if (previous_b_valid && !previous_b_ready && !lite_quiet) begin
         if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== previous_b_resp) begin
           fail("write response changed or withdrawn before it was accepted");
         end
       end
-      if (previous_r_valid && !previous_r_ready && !lite_recent_low) begin
+      if (previous_r_valid && !previous_r_ready && !lite_quiet) begin
         if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== previous_r_data || s_axil_rresp !== previous_r_resp) begin
           fail("read data changed or withdrawn before it was accepted");
         end
@@ -1596,7 +1605,7 @@ module sge_tb;
   task automatic test_reset_min();
     logic [31:0] data;
     int status;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
 
     // from the start state, both resets at their minimum length
     fork
@@ -1656,6 +1665,251 @@ module sge_tb;
     status_clear(32'h7E);
     expect_no_job(0, "both resets at minimum length");
     run_job(1);
+
+    // exact latency of each reset, then both resets in scan mode
+    core_reset_latency();
+    core_release_sweep();
+    lite_reset_latency();
+    scan_mode_resets();
+  endtask
+
+  // Holds the first output beat of a job with m_axis_tready low.
+  task automatic hold_first_output(input int job);
+    sink_hold = 1'b1;
+    job_configure(job);
+    job_start(job);
+    job_launch(job);
+    while (m_axis_tvalid !== 1'b1) @(posedge clk);
+    while (source_busy) @(posedge clk);
+  endtask
+
+  // Holds a write response and read data with bready and rready low.
+  task automatic hold_lite_responses();
+    bit address_done;
+    bit read_done;
+    address_done = 1'b0;
+    read_done = 1'b0;
+    @(negedge clk);
+    s_axil_awaddr = ADDR_TILES;
+    s_axil_wdata = 32'h3;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = ADDR_ID;
+    s_axil_arvalid = 1'b1;
+    while (!(address_done && read_done)) begin
+      @(posedge lite_clk);
+      address_done = address_done || s_axil_awready === 1'b1;
+      read_done = read_done || s_axil_arready === 1'b1;
+      @(negedge clk);
+      s_axil_awvalid = s_axil_awvalid && !address_done;
+      s_axil_wvalid = s_axil_wvalid && !address_done;
+      s_axil_arvalid = s_axil_arvalid && !read_done;
+    end
+    while (!(s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1)) @(posedge lite_clk);
+    @(negedge clk);
+  endtask
+
+  // Core reset: with the sink holding a beat, m_axis_tvalid stays high after
+  // edges 1 and 2 that sample the reset low and is low after edge 3.
+  task automatic core_reset_latency();
+    logic [127:0] held_data;
+    hold_first_output(1);
+    @(negedge clk);
+    held_data = m_axis_tdata;
+    rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= CORE_RESET_MIN; edge_number++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_number <= 4) begin
+        if (m_axis_tvalid !== (edge_number < 3) || (edge_number < 3 && m_axis_tdata !== held_data)) begin
+          fail($sformatf("core reset edge %0d: m_axis_tvalid %b with a beat held", edge_number, m_axis_tvalid));
+        end
+        if (edge_number >= 3 && s_axis_tready !== 1'b0) begin
+          fail($sformatf("core reset edge %0d: s_axis_tready high", edge_number));
+        end
+      end
+    end
+    rst_n = 1'b1;
+    expect_nothing();
+    sink_hold = 1'b0;
+    repeat (8) @(posedge lite_clk);
+    status_expect(32'h40, 32'h7F, "core reset with an output beat held");
+    status_clear(32'h40);
+    expect_no_job(1, "core reset with an output beat held");
+  endtask
+
+  // Core release: a start accepted at edge 3 or earlier, counting the first
+  // edge that samples rst_n high as edge 1, meets the core in reset and is
+  // refused. From edge 4 on it is taken. The release moves against the write
+  // one core cycle a step, so both parities of the lite edge are met.
+  task automatic core_release_sweep();
+    logic [31:0] data;
+    int status;
+    int accept_edge;
+    longint unsigned first_high_edge;
+    bit third_seen;
+    bit fourth_seen;
+    third_seen = 1'b0;
+    fourth_seen = 1'b0;
+    for (int shift = -4; shift <= 2; shift++) begin
+      job_configure(0);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      @(posedge lite_clk);
+      fork
+        begin
+          repeat ((shift > 0) ? shift : 0) @(posedge clk);
+          @(negedge clk);
+          lite_write(ADDR_CTRL, 32'h1, 4'hF, 1'b1, status);
+        end
+        begin
+          repeat ((shift < 0) ? -shift : 0) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          first_high_edge = cycle + 1;
+        end
+      join
+      accept_edge = int'(longint'(write_accept_cycle) - longint'(first_high_edge)) + 1;
+      reg_read(ADDR_STATUS, data);
+      note($sformatf("start accepted at release edge %0d: STATUS %h", accept_edge, data));
+      third_seen = third_seen || accept_edge == 3;
+      fourth_seen = fourth_seen || accept_edge == 4;
+      if (status != 2) begin
+        fail("start write around the core release not completed");
+      end else if (accept_edge <= 3) begin
+        if (data[6:0] !== 7'h10) begin
+          fail($sformatf("start accepted at core release edge %0d: STATUS %h, expected REFUSED", accept_edge, data));
+        end
+        status_clear(32'h10);
+        expect_no_job(0, $sformatf("start at core release edge %0d", accept_edge));
+      end else begin
+        if (data[6:0] !== 7'h01) begin
+          fail($sformatf("start accepted at core release edge %0d: STATUS %h, expected BUSY", accept_edge, data));
+        end
+        job_launch(0);
+        job_finish(0);
+      end
+    end
+    if (!(third_seen && fourth_seen)) begin
+      fail("the release sweep met no start at edge 3 or none at edge 4");
+    end
+  endtask
+
+  // Lite reset: held responses stay valid after edges 1 and 2 and are gone
+  // after edge 3, and irq stays high up to edge 3 and is low after edge 4.
+  // After the release a waiting read is not accepted before edge 5.
+  task automatic lite_reset_latency();
+    logic [31:0] data;
+    int accept_edge;
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    run_job_keep_done(0);
+    repeat (4) @(posedge lite_clk);
+    if (irq !== 1'b1) begin
+      fail("irq low with DONE and IRQ_ENABLE.DONE set");
+    end
+    hold_lite_responses();
+    lite_reset_assert();
+    for (int edge_number = 1; edge_number <= LITE_RESET_MIN; edge_number++) begin
+      @(posedge lite_clk);
+      @(negedge clk);
+      if (edge_number <= 4) begin
+        if (s_axil_bvalid !== (edge_number < 3) || s_axil_rvalid !== (edge_number < 3)) begin
+          fail($sformatf("lite reset edge %0d: bvalid %b rvalid %b with both held", edge_number, s_axil_bvalid,
+                         s_axil_rvalid));
+        end
+        if (edge_number >= 3 && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+          fail($sformatf("lite reset edge %0d: a ready output high", edge_number));
+        end
+        if (irq !== (edge_number < 4)) begin
+          fail($sformatf("lite reset edge %0d: irq %b, set before the reset", edge_number, irq));
+        end
+      end
+    end
+
+    // a read waiting at the release
+    s_axil_araddr = ADDR_STATUS;
+    s_axil_arvalid = 1'b1;
+    lite_rst_n = 1'b1;
+    accept_edge = 0;
+    while (accept_edge < 20) begin
+      @(posedge lite_clk);
+      accept_edge = accept_edge + 1;
+      if (s_axil_arready === 1'b1) begin
+        break;
+      end
+    end
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    do begin
+      @(posedge lite_clk);
+    end while (s_axil_rvalid !== 1'b1);
+    data = s_axil_rdata;
+    @(negedge clk);
+    s_axil_rready = 1'b0;
+    if (accept_edge < 5) begin
+      fail($sformatf("read accepted at lite release edge %0d", accept_edge));
+    end
+    if (data[6:0] !== 7'h0) begin
+      fail($sformatf("STATUS %h after a lite reset", data));
+    end
+    reg_expect(ADDR_TILES, 32'h0, "TILES after a lite reset with its write held");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a lite reset");
+  endtask
+
+  // Scan mode with scan_en low: each reset acts at the first edge that
+  // samples it, then the block works on, and again after scan mode ends.
+  task automatic scan_mode_resets();
+    @(negedge clk);
+    scan_mode = 1'b1;
+
+    // lite reset, with responses held and irq high
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    run_job_keep_done(0);
+    hold_lite_responses();
+    if (irq !== 1'b1) begin
+      fail("scan mode: irq low with DONE and IRQ_ENABLE.DONE set");
+    end
+    lite_reset_assert();
+    @(posedge lite_clk);
+    @(negedge clk);
+    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'b0) begin
+      fail("scan mode: an AXI4-Lite ready or valid, or irq, high after the first edge of the lite reset");
+    end
+    repeat (LITE_RESET_MIN - 1) @(posedge lite_clk);
+    @(negedge clk);
+    lite_rst_n = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, "scan mode: ID after the lite reset");
+    status_expect(32'h0, 32'h7F, "scan mode: after the lite reset");
+    reg_write(ADDR_TILES, 32'h0000_0005);
+    reg_expect(ADDR_TILES, 32'h0000_0005, "scan mode: TILES written after the lite reset");
+
+    // core reset, with an output beat held
+    hold_first_output(1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    if (m_axis_tvalid !== 1'b0 || s_axis_tready !== 1'b0) begin
+      fail("scan mode: m_axis_tvalid or s_axis_tready high after the first edge of the core reset");
+    end
+    repeat (CORE_RESET_MIN - 1) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_nothing();
+    sink_hold = 1'b0;
+    repeat (8) @(posedge lite_clk);
+    status_expect(32'h40, 32'h7F, "scan mode: core reset with an output beat held");
+    status_clear(32'h40);
+    expect_no_job(1, "scan mode: core reset with an output beat held");
+    run_job(1);
+
+    // functional mode again
+    @(negedge clk);
+    scan_mode = 1'b0;
+    run_job(0);
   endtask
 
   // Sweeps the start of a minimum-length reset over the cycles around a start

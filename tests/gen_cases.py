@@ -52,6 +52,22 @@ def random_mask(rng, density):
     return value
 
 
+def spaced_mask(rng, low, high):
+    positions = []
+    position = rng.randint(0, high)
+    while position < model.TILE_BYTES:
+        positions.append(position)
+        position += rng.randint(low, high)
+    return bits(positions)
+
+
+def word_sparse_mask(rng, low, high):
+    positions = []
+    for word in range(model.TILE_BYTES // 32):
+        positions += [32 * word + bit for bit in rng.sample(range(32), rng.randint(low, high))]
+    return bits(positions)
+
+
 def popcount(mask):
     return bin(mask).count('1')
 
@@ -286,6 +302,12 @@ def run_arith(rng):
 
     # channels 127 and 0 accumulated over three tiles
     jobs.append(random_job(rng, 3, 2, 127, 1, 0.03))
+
+    # positions 8 to 24 bytes apart, sparse mask words, densities from 5% to 95%
+    masks = [spaced_mask(rng, 8, 24), spaced_mask(rng, 1, 24), word_sparse_mask(rng, 1, 3),
+             word_sparse_mask(rng, 0, 2)]
+    masks += [random_mask(rng, density) for density in (0.05, 0.35, 0.65, 0.95)]
+    jobs.append(good_job(rng, 1, len(masks), 40, 0, [masks]))
     return jobs, True
 
 
