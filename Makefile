@@ -24,7 +24,7 @@ export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean FORCE
+.PHONY: all synth floorplan scan grid place cts route timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean signoff FORCE
 
 all: place
 
@@ -199,3 +199,78 @@ include tb/bench.mk
 
 # the project's own sign-off checks
 include checks/checks.mk
+
+# whole sign-off: every stage from the RTL to the hand-off views, the sign-off command, then the own checks
+signoff: layout
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# hand-off views for chip integration
+HANDOFF = build/handoff
+HANDOFF_WORK = $(BUILD)/handoff
+HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN).spef \
+	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_views.sdc
+
+.PHONY: handoff check-handoff-fails
+
+handoff: $(HANDOFF)/manifest.txt
+
+# OpenROAD's write_timing_model counts the clock port's driving cell into every arc, which would make the views'
+# clock arrivals later than the block's own, so the views are written from a copy without set_driving_cell.
+$(HANDOFF)/$(DESIGN)_views.sdc: $(call mode_sdc,func)
+	mkdir -p $(HANDOFF)
+	sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# one session for each corner, since a session with both corners can give the fast view the slow clock-to-output
+handoff_inputs = $(FINAL)/$(DESIGN).def $(TIMING)/timing.txt $(HANDOFF)/$(DESIGN)_views.sdc flow/handoff.tcl
+handoff_session = HANDOFF_DEF=$(FINAL)/$(DESIGN).def HANDOFF_SPEF=$(TIMING)/func/$(DESIGN).spef \
+	HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_views.sdc $(call layout,$(HANDOFF_WORK),$(1),flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN).lef &: $(handoff_inputs)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF)/$(DESIGN)_ss.lib HANDOFF_LEF=$(HANDOFF)/$(DESIGN).lef \
+	  $(call handoff_session,slow)
+
+$(HANDOFF)/$(DESIGN)_ff.lib: $(handoff_inputs)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_CORNER=fast HANDOFF_LIB=$@ $(call handoff_session,fast)
+
+# layout, netlist, parasitics and the mode constraints as the flow wrote them
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
+	mkdir -p $(HANDOFF) && cp $(FINAL)/$(DESIGN).v $@
+
+$(HANDOFF)/$(DESIGN).spef: $(TIMING)/timing.txt
+	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN).spef $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	mkdir -p $(HANDOFF) && cp $< $@
+
+# the abstract's pins against the layout's ports, and the timing views in the timer against the routed timing
+handoff_check = $(PYTHON) scripts/check_handoff.py --top $(DESIGN) --def $(FINAL)/$(DESIGN).def \
+	--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN).spef --sdc $(HANDOFF)/$(DESIGN)_views.sdc \
+	--slow-libs $(SLOW_LIBS) --port m_axis_tvalid --threads $(NUM_THREADS)
+
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
+	$(handoff_check) --lef $(HANDOFF)/$(DESIGN).lef --slow-view $(HANDOFF)/$(DESIGN)_ss.lib \
+	  --fast-view $(HANDOFF)/$(DESIGN)_ff.lib --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
+	  || (cat $(HANDOFF_WORK)/check.txt; exit 1)
+	cat $(HANDOFF_WORK)/check.txt
+	(echo "file size sha256"; cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done) > $@.part
+	mv $@.part $@
+	column -t $@
+
+# the check must fail on views with a pin lost, turned or moved, the supply off M9 and the slow times in the fast view
+check-handoff-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
+	$(PYTHON) tests/cases/break_handoff_views.py --lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/bad/$(DESIGN).lef \
+	  --slow-view $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib
+	$(handoff_check) --lef $(HANDOFF_WORK)/bad/$(DESIGN).lef --slow-view $(HANDOFF)/$(DESIGN)_ss.lib \
+	  --fast-view $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib --work $(HANDOFF_WORK)/bad/check > $(HANDOFF_WORK)/bad/check.txt; \
+	  test $$? -eq 1
+	$(PYTHON) scripts/expect_lines.py $(HANDOFF_WORK)/bad/check.txt tests/cases/break_handoff_views.expected

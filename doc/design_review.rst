@@ -56,8 +56,9 @@ here belongs to the bench and is selected by ``+test=NAME``.
        asserted, and the minimum reset length covers the synchronizer, the
        gate latency and two gated edges.
      - ``reset_min`` run (both resets at their minimum length from the start
-       state, with the bench's checks for unknown port controls). The
-       project's four-state simulation after reset is not yet covered.
+       state, with the bench's checks for unknown port controls) and the
+       project's four-state check ``make check-xprop`` on the RTL and the
+       routed netlist
    * - R5
      - With commands sent as a lite toggle and a core copy, one start leaves
        both at 1. A core reset alone clears the copy, the two differ, and a
@@ -149,7 +150,9 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - Serious
      - The port handshake flops are cleared one clock before the rest of
        their domain, from the synchronizer's second stage.
-     - Not yet covered. The bench's port checks in every run, exercised by
-       the ``reset_traffic`` and ``reset_min`` runs, hold the ready and valid
-       outputs low from the fifth edge that samples a reset, which is one
-       edge after the first edge in reset.
+     - The bench's port checks in every run hold the ready and valid
+       outputs to the synchronizers' stated latency (low after edge 3, the
+       rest of the domain in reset after edge 4), and the ``reset_min`` run
+       holds output beats and responses across edges 1 to 3 of each reset.
+       That the rest of the domain enters reset exactly at edge 4 shows at
+       no port and is not checked
