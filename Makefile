@@ -192,7 +192,7 @@ ci-signoff:
 ci-flow: place equivalence check-floorplan check-floorplan-fails early
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/handoff build/checks build/bench
 
 # bench
 include tb/bench.mk
@@ -201,7 +201,7 @@ include tb/bench.mk
 include checks/checks.mk
 
 # whole sign-off: every stage from the RTL to the hand-off views, the sign-off command, then the own checks
-signoff: layout
+signoff: layout handoff
 	signoff run signoff/$(DESIGN).toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -39,3 +39,13 @@ and fill. Area is standard-cell area.
      - not run
      - 35,863
      - 5,849
+   * - 002
+     - 7f144dd
+     - routed, whole sign-off
+     - +26.9
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 39,758
+     - 6,222

@@ -1,0 +1,280 @@
+Integration
+===========
+
+The block ``sge`` is handed to chip integration as a hard macro, implemented
+flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Its function and
+ports are specified in the plan and in Interface. This document gives what
+the top needs to place, supply, clock and time it. Figures in it come from
+the routed layout of run 002 (commit 7f144dd) and the views that
+``make handoff`` wrote from it.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/``, checks them and
+lists each file with its size and SHA-256 in ``manifest.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sge.gds``
+     - Layout with the standard cells' layouts merged in. The SRAMs are
+       empty, since the kit has no layout of them
+   * - ``sge.lef``
+     - Abstract with the outline, the signal and supply pins and
+       obstructions
+   * - ``sge_ss.lib``
+     - Timing view at SS (0.63 V, 100 C)
+   * - ``sge_ff.lib``
+     - Timing view at FF
+   * - ``sge.v``
+     - Routed netlist
+   * - ``sge.spef``
+     - Parasitics extracted from the routed layout
+   * - ``sge_func.sdc``, ``sge_shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``sge_views.sdc``
+     - The functional constraints without ``set_driving_cell``, from which
+       the timing views were written
+
+Each timing view is written in a session of its own, with that corner's
+libraries alone, from the routed DEF and the SPEF. The input drivers are left
+out of the views' constraints, because OpenROAD's ``write_timing_model``
+counts the clock port's driving cell into every arc.
+
+``make handoff`` fails unless the abstract's pins equal the layout's ports in
+name, direction, edge and layer, both views load in OpenSTA with the same
+pins, the SS view's clock-to-output of ``m_axis_tvalid`` lies within the
+routed timing's early and late arrival at SS, and the FF view's lies below the
+SS view's. ``make check-handoff-fails`` shows that the check fails on views
+with a pin removed, a pin turned round, a pin moved to another edge, the
+supply on M8 and the slow times in the fast view.
+
+Outline and pins
+----------------
+
+The outline is 160.704 by 159.840 um. Each signal pin is a shape of 0.024 by
+0.084 um on the block's edge, on M4 along the west and east edges and on M5
+along the north and south edges. The pins stand at a pitch of 0.096 um or
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span along the edge (um)
+   * - West
+     - ``s_axis_*``
+     - 133
+     - M4
+     - 91.2 to 135.4
+   * - East
+     - ``m_axis_*``
+     - 131
+     - M4
+     - 55.0 to 131.3
+   * - North
+     - ``s_axil_*``, ``irq``, ``lite_clk``, ``lite_rst_n``
+     - 101
+     - M5
+     - 2.0 to 87.0
+   * - South
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 20
+     - M5
+     - 2.2 to 139.1
+
+The abstract obstructs M1 to M9 over the whole outline, so the top routes
+nothing across the block and reaches it only at its pins.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9, in vertical stripes 1.6 um wide that run
+from y = 2.151 to 157.689 um. ``VDD`` has seven stripes at x = 9.56 um and
+every 21.6 um after it. ``VSS`` has a stripe 3.2 um west of each of them and
+one more at x = 157.56 um. The top connects its supply to these stripes. The
+block's own mesh runs on M8 and M9 and its straps on M5 to M7. The
+specification's static IR-drop limit of 2% per rail applies to the block with
+its supply taken at these pins, so the top's own drop comes on top of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 943.4 ps
+     - Core clock, 1.06 GHz
+   * - ``lite_clk``
+     - ``lite_clk``
+     - 1,886.8 ps
+     - ``clk`` divided by two at chip level, rising edges aligned with
+       ``clk``
+
+The block takes ``lite_clk`` as a generated clock of ``clk``, and the top
+must define it so at its divider. Paths between the two clocks inside the
+block are ordinary synchronous paths timed at one core period. They are not
+in the timing views, so the top must bring the rising edges of both clocks to
+the block's pins together. Their hold slack at FF bounds the difference, as
+OpenSTA reads it from the routed netlist, the SPEF and ``sge_func.sdc``. A
+``lite_clk`` edge may reach its pin at most 22.9 ps after the ``clk`` edge
+(the ``clk`` to ``lite_clk`` paths) and at most 33.5 ps before it (the
+``lite_clk`` to ``clk`` paths). At SS the bounds are 51.8 and 103.4 ps.
+
+Every arc of the timing views counts from the block's clock pin and includes
+the block's clock tree. The views also give that tree's delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. The top
+must time the block with propagated clocks, because OpenSTA removes the tree's
+delay from the arcs for an ideal clock. At SS the clock-to-output of
+``m_axis_tvalid`` then reads 197 ps in place of 473 ps.
+
+The views hold delays without on-chip variation. The top applies its own
+derates to the block as to any other cell. With the 5% derates the SS view's
+clock-to-output of ``m_axis_tvalid`` equals the routed timing to 0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the views
+     - SS
+     - FF
+   * - Clock tree of ``clk``, early to late
+     - 242.5 to 275.4 ps
+     - 144.5 to 166.0 ps
+   * - Clock tree of ``lite_clk``, early to late
+     - 281.5 to 292.3 ps
+     - 164.8 to 170.0 ps
+   * - Minimum period of ``clk``
+     - 923.8 ps
+     - 538.3 ps
+   * - ``m_axis_tvalid`` after ``clk``, early to late, at 8 fF
+     - 435.1 to 472.8 ps
+     - 239.1 to 254.5 ps
+   * - Longest hold at a west input
+     - 162.2 ps
+     - 104.0 ps
+   * - Longest hold at ``m_axis_tready``
+     - 165.5 ps
+     - 104.7 ps
+   * - Longest hold at a north input, after ``lite_clk``
+     - 220.4 ps
+     - 136.3 ps
+   * - Longest hold at ``scan_in``
+     - 164.3 ps
+     - 107.0 ps
+
+Clock trees and hold times are at zero slew at the pins. The hold times are
+long because an input must hold until the block's own clock tree has
+delivered the edge to its registers. The top meets them with the delay of its
+own clock tree, when it times the block with propagated clocks.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
+domain. Both are active low, asserted asynchronously and released through a
+synchronizer of three flip-flops in their domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 8 ``lite_clk`` cycles
+
+What each reset does alone is given in Interface, Resets. The path from each
+reset pin to its synchronizer is bounded to one core period in the SDC, with
+no hold check. The views show it as a setup arc to the domain's clock and give
+it no hold arc. In scan mode both synchronizers are bypassed and the reset
+pins act directly.
+
+Port budgets
+------------
+
+The block's timing assumes the specification's port budgets, which are the
+time left outside the block on each port in the functional mode. They count
+from the mean clock arrival at the block's registers, not from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget each way
+     - Output load
+   * - West
+     - ``s_axis_*``
+     - ``clk``
+     - 380 ps
+     - 4 fF
+   * - East
+     - ``m_axis_*``
+     - ``clk``
+     - 420 ps
+     - 8 fF
+   * - North
+     - ``s_axil_*``, ``irq``
+     - ``lite_clk``
+     - 940 ps
+     - 8 fF
+   * - South
+     - ``scan_*``
+     - ``clk``
+     - 40% of the period
+     - 8 fF
+
+In the shift mode every port has 40% of the 10 ns period each way. Every
+input is specified as driven by a BUFx2_ASAP7_75t_L. The mode SDCs source the
+sign-off command's SDC helper to find the register nearest the mean clock
+arrival, so they are read where that command is installed.
+
+Some inputs have no arc in the views. The block does not read
+``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:16]`` and
+``s_axil_wstrb[3:2]``, and the functional mode holds ``scan_en`` and
+``scan_mode`` at 0. ``s_axil_bresp``, ``s_axil_rresp`` and ``scan_out`` are
+constant in that mode and have no arc either.
+
+SRAM timing
+-----------
+
+The kit gives its SRAMs a typical view only, and the SS and FF views of the
+block take their SRAM delays from it. The block's SDCs derate the SRAM cells
+by 10% instead of 5% for that reason. Every figure that rests on an SRAM's timing is therefore an
+estimate, in the views as in the block's own timing. The views' minimum
+periods cover the paths from and to the SRAMs as well. No path from an input
+ends at an SRAM and no path to an output starts at one, so the arcs at the
+pins rest on the standard cells alone.
+
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, of 1,021 or 1,022 scan flops each. Chains 3, 6 and 7 pass
+between the ``clk`` and ``lite_clk`` domains, through six lockup latches in
+all. In shift mode (``scan_en`` and ``scan_mode`` at 1) the tester drives both
+clock pins at 100 MHz, since the chip's divider is bypassed, and
+``sge_shift.sdc`` gives the constraints. ``scan_en`` also opens every clock
+gate. In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0,
+and ``scan_out`` then reads 0.
+
+The timing views cover the functional mode only. Shift timing at the top is
+taken from the netlist, the SPEF and ``sge_shift.sdc``.
