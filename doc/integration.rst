@@ -96,9 +96,9 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9, in vertical stripes 1.6 um wide that run
-from y = 2.151 to 157.689 um. ``VDD`` has seven stripes at x = 9.56 um and
-every 21.6 um after it. ``VSS`` has a stripe 3.2 um west of each of them and
-one more at x = 157.56 um. The top connects its supply to these stripes. The
+from y = 2.151 to 157.689 um. ``VDD`` has 14 stripes, centred at
+x = 10.36 um and every 10.8 um after it up to 150.76 um. ``VSS`` has 15
+stripes, centred at x = 6.36 um and every 10.8 um after it up to 158.36 um. The top connects its supply to these stripes. The
 block's own mesh runs on M8 and M9 and its straps on M5 to M7. The
 specification's static IR-drop limit of 2% per rail applies to the block with
 its supply taken at these pins, so the top's own drop comes on top of it.

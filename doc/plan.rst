@@ -616,8 +616,12 @@ keeps a channel of about 10 um for the hold buffers that the SRAM inputs need.
 The busiest edge, west, gives each pin about 1.2 um of its 154 um.
 
 The power grid uses the follow-pin rails of the cell rows on M1 and M2, straps
-on M5, M6 and M7 that also reach the macros' M4 supply pins, and a mesh on M8
-and M9. The block's supply pins are on M9. Signal routing uses M2 to M7. For
+on M5, M6 and M7 at pitches of 10.8, 5.4 and 10.8 um, and a mesh on M8 and M9
+at 10.8 um. An SRAM draws several times the current of the same area of
+cells, so each macro has a finer grid of its own from its M4 supply rails up
+to M7 (M5 at 2.16 um, M6 at 4.32 um, M7 at 5.4 um), which meets the M8 mesh.
+With the core grid alone the drop at the operand banks was 3.6% (run 002),
+and with the macro grids it is about 1.1% (run 003). The block's supply pins are on M9. Signal routing uses M2 to M7. For
 IR analysis each 256x64 macro draws 3 mW, each 256x32 macro 2 mW and the
 256x128 macro 5 mW. The block is flat and takes the whole IR-drop limit at
 this level.

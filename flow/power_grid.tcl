@@ -24,16 +24,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: their supply pins run across them on M4 and meet the M5 straps that pass over
+# SRAM grids
 set masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend masters [[$inst getMaster] getName]
     }
 }
+
+# The core straps stop half the keep-out short of each macro, so that the rails of the rows at the
+# keep-out's edge still get their vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $masters] \
-    -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -halo [lrepeat 4 [expr {$::env(MACRO_HALO) / 2}]]
+
+# A macro draws several times the current of the same area of cells, and its supply pins are thin M4 rails
+# across it. Each macro therefore gets its own fine grid from those rails up to M7, which meets the M8 mesh.
+# The M5 straps keep 0.6 um clear of both edges, where the signal pins are.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.7
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD

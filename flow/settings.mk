@@ -59,11 +59,14 @@ CLOCK_LAYERS = M4-M7
 SUPPLY_LAYERS = M8 M9
 
 # power grid
+# The M5 to M6 vias have two cuts each, so M6 straps at half the M5 pitch share the current of the rows,
+# and M7 straps at the M5 pitch keep the M6 runs short. M8 and M9 carry no signals, so the mesh is as
+# dense as the M7 straps, and each M8 stripe meets a pin on M9 within 5.4 um.
 RAIL_WIDTH = 0.018
 STRAP_PITCH_M5 = 10.8
-STRAP_PITCH_M6 = 10.8
-STRAP_PITCH_M7 = 21.6
-MESH_PITCH = 21.6
+STRAP_PITCH_M6 = 5.4
+STRAP_PITCH_M7 = 10.8
+MESH_PITCH = 10.8
 MESH_WIDTH = 1.6
 
 # scan

@@ -253,6 +253,7 @@ def check_layers(design, settings, errors, notes):
 def check_chains(design, lefs, settings, chains, errors, notes):
     components = design["components"]
     loads = defaultdict(list)
+    driver = {}
     net_of = {}
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
@@ -263,7 +264,18 @@ def check_chains(design, lefs, settings, chains, errors, notes):
             direction = lefs.get(master, {}).get("pins", {}).get(pin, {}).get("direction")
             if direction == "INPUT":
                 loads[name].append((inst, pin))
+            elif direction == "OUTPUT":
+                driver[name] = (inst, pin)
     port_net = {pin: net for (inst, pin), net in net_of.items() if inst == "PIN"}
+
+    # a chain's end may reach its port through an AND with scan_mode, which holds the port low in functional mode
+    def scan_mode_gated(inst, pin):
+        net = net_of.get((inst, "B" if pin == "A" else "A"))
+        inversions = 0
+        while net in driver and re.match(r"(BUF|INV)", components[driver[net][0]]["master"]):
+            inversions += components[driver[net][0]]["master"].startswith("INV")
+            net = net_of.get((driver[net][0], "A"))
+        return net is not None and net == port_net.get("scan_mode") and inversions % 2 == 0
 
     def next_stage(net):
         found = []
@@ -279,6 +291,8 @@ def check_chains(design, lefs, settings, chains, errors, notes):
                 if pin == "SI" or (master.startswith("DLL") and pin == "D"):
                     found.append(inst)
                 elif re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A" and (inst, "Y") in net_of:
+                    queue.append(net_of[(inst, "Y")])
+                elif master.startswith("AND2") and (inst, "Y") in net_of and scan_mode_gated(inst, pin):
                     queue.append(net_of[(inst, "Y")])
             found += [f"PIN {pin}" for (inst, pin) in design["nets"][current]["pins"]
                       if inst == "PIN" and pin.startswith("scan_out")]
