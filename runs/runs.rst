@@ -49,3 +49,13 @@ and fill. Area is standard-cell area.
      - 0
      - 39,758
      - 6,222
+   * - 003
+     - 0e00e7e
+     - routed, whole sign-off passed
+     - +28.4
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 39,773
+     - 6,227

@@ -11,42 +11,47 @@ AXI4-Stream input, results leave on a 128-bit AXI4-Stream output, and a
 32-bit AXI4-Lite port at half the core clock configures the job. The block,
 `sge`, is closed flat on ASAP7 at 1.06 GHz with eight SRAM macros.
 
-![Placed layout, run 001](doc/sge_placed.png)
+![Routed layout, run 003](doc/sge_layout.png)
 
-The picture is the placed layout of run 001 (`make picture`, reduced), with
-the mask and gradient banks west, the operand-bank cluster at the centre and
-the partial-sum bank east. The design is not signed off: it has not yet been
-routed.
+The picture is the routed layout of run 003 (`make final`, clock nets and the
+M8 and M9 mesh drawn), with the mask and gradient banks west, the operand-bank
+cluster at the centre and the partial-sum bank east.
+
+The block is signed off: run 003 gave SIGNOFF PASS from the sign-off command
+and every own check passed. The block is flat, so its own timing is the flat
+timing. Figures that rest on the SRAMs' timing or power are estimates, because
+their views are typical only. The RTL is frozen at commit 2547543, with a die
+of 160.704 by 159.84 um and a core of 156.384 by 155.52 um.
 
 ## Targets
 
-Figures come from commit e9ffc4e (run 001 in `runs/`) unless the row says
-otherwise.
+Figures come from run 003 at commit 0e00e7e (`runs/003_grid_and_signoff_pass.rst`).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, slack at least 0 | +24.1 ps after placement, ideal clocks | run 001, flow timer |
-| Hold at SS and FF | slack at least 0 | not measured: no clock tree yet | |
-| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs | `constraints/` |
-| Size | about 36,000 cells as placed (corrected from 48,000) | 33,737 synthesized, 35,863 placed | run 001 |
-| Starting utilization | 46%, nearly square | 46.2%, aspect 1.005 | run 001, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 6.5% placed | run 001 |
-| Static IR drop | at most 2% per rail | not measured: no routed layout yet | |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Throughput | at least 3.2 indices per cycle | 3.682 on the bench workload | `signoff run --only bench`, commit 9f5553a |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, slack at least 0 | +28.4 ps | sign-off command |
+| Hold at SS and FF | slack at least 0 | +9.6 ps (FF), +32.1 ps (SS) | sign-off command |
+| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs, judged by the sdc check | sign-off command |
+| Size | about 36,000 cells as placed (corrected from 48,000) | 33,789 synthesized, 36,038 placed, 39,773 routed | `make check-size`, sign-off command |
+| Starting utilization | 46%, nearly square | 46.2%, aspect 1.005 | `make check-size` |
+| SLVT share | at most 35% of cells | 5.6% | `make check-size` |
+| Static IR drop | at most 2% per rail | 0.95% VDD, 1.13% VSS | sign-off command |
+| Idle standard-cell power | at most 15% of full load | 2.98% (0.648 of 21.75 mW at TT, router-extracted wires, zero-delay activity) | `make check-idle-power` |
+| Throughput | at least 3.2 indices per cycle | 3.682 on the bench workload | sign-off goal |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the reference model, the full RTL, the bench
-(eleven runs, passing in the two-state and four-state simulators and from
-random start states), coverage and the mutant bars of the sign-off command,
-constraints for both modes, and the flow to a placed database whose netlist
-is proved equal to the RTL.
+table (`doc/design_review.rst`), integration notes (`doc/integration.rst`),
+verification notes (`doc/verification.rst`), the reference model, the RTL,
+the bench (eleven runs), coverage (100% of lines and branches) and mutants,
+constraints for both modes, the flow to GDS, the hand-off views and the whole
+sign-off with the own checks. No miss stands in `signoff/pending`, so nothing is listed
+as missed.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the project's own
-checks of scan shift, four-state outputs after reset, idle power and size;
-surviving mutants that need better tests.
+Open: six surviving mutants that no port can show are listed with their
+reasons in `doc/verification.rst`. The kit has no antenna rules and no SRAM
+layouts, so the GDS holds the SRAMs as empty cells.
 
 ## Use
 
@@ -61,4 +66,6 @@ a link to a folder elsewhere.
 | `make bench`, `make bench-sim` | The bench in the two-state and four-state simulators |
 | `make place` | Synthesis, floorplan, scan, grid and placement |
 | `make equivalence` | Placed netlist against the RTL |
-| `signoff run signoff/sge.toml` | The whole sign-off (needs a routed layout) |
+| `make layout`, `make handoff` | The flow to GDS, then the hand-off views in `build/handoff` |
+| `make signoff` | Layout, hand-off views, the sign-off command and the own checks |
+| `signoff run signoff/sge.toml` | The sign-off command alone, on the built layout |
