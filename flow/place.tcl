@@ -47,28 +47,29 @@ foreach region $guides {
     odb::dbRegion_destroy $region
 }
 
-# scan chains, stitched by location
-proc clock_source {iterm} {
+# scan chains, stitched by clock branch and location
+# the clock gate that a clock pin hangs on, or the clock port where no gate lies between, and the port at the root
+proc clock_branch {iterm} {
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return none
-    }
-    foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-    }
-    foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] [$bterm getName]]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
-            return [clock_source [$inst findITerm CLK]]
+            return [list [$driver getName] [lindex [clock_branch [$driver findITerm CLK]] 1]]
         }
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            return [clock_source [$inst findITerm A]]
-        }
-        return $master
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
     }
-    return none
+    return {none none}
 }
 
 proc center {inst} {
@@ -93,43 +94,70 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Each chain takes a vertical strip of equal flop count and runs up and down its columns in turn,
-# so that it starts and ends at the south edge beside its scan ports.
-set chains $::env(SCAN_CHAINS)
-set columns 4
-set flops {}
+# Consecutive flops of a chain share a clock gate wherever they can, so that a shift path starts and ends on
+# the same branch of the tree, and mostly on the same leaf buffer. The branches are visited one after the
+# other, each from the one nearest the last, and within a branch the flops are taken in columns of 5 um,
+# up one column and down the next. The whole order is then cut into chains of equal length.
+set flops_by_branch [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     lassign [center $inst] x y
-    lappend flops [list $x $y [$inst getName] [clock_source [$inst findITerm CLK]]]
+    lassign [clock_branch [$inst findITerm CLK]] branch root
+    dict lappend flops_by_branch $branch [list $x $y [$inst getName] $root]
 }
-set flops [lsort -integer -index 0 $flops]
+
+set column_width [expr {5 * $dbu}]
+set branches {}
+dict for {branch members} $flops_by_branch {
+    set x_min [tcl::mathfunc::min {*}[lmap flop $members {lindex $flop 0}]]
+    set columns [dict create]
+    foreach flop $members {
+        dict lappend columns [expr {([lindex $flop 0] - $x_min) / $column_width}] $flop
+    }
+    set order {}
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        if {$upward} {
+            lappend order {*}[lsort -integer -index 1 [dict get $columns $column]]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 1 [dict get $columns $column]]
+        }
+        set upward [expr {!$upward}]
+    }
+    lappend branches [list $branch $order]
+}
+
+set core [$block getCoreArea]
+set here [list [$core xMin] [$core yMin]]
+set flops {}
+while {[llength $branches]} {
+    set best {}
+    set index 0
+    foreach entry $branches {
+        lassign [lindex $entry 1 0] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $index]
+        }
+        incr index
+    }
+    set entry [lindex $branches [lindex $best 1]]
+    set branches [lreplace $branches [lindex $best 1] [lindex $best 1]]
+    foreach flop [lindex $entry 1] {
+        lappend flops [linsert $flop end [lindex $entry 0]]
+    }
+    set here [lrange [lindex $flops end] 0 1]
+}
 set count [llength $flops]
 
+set chains $::env(SCAN_CHAINS)
 set report [open $stage_dir/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set size [llength $strip]
-        set part [lrange $strip [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
-        if {$column % 2} {
-            lappend order {*}[lsort -integer -decreasing -index 1 $part]
-        } else {
-            lappend order {*}[lsort -integer -index 1 $part]
-        }
-    }
+    set order [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
 
-    # The lite clock's flops of a chain are drawn together where the first of them stands, so the chain
-    # changes clock at most twice; a lockup latch on the launching clock holds the data there for half a cycle.
-    set first [lsearch -index 3 $order lite_clk]
-    if {$first >= 0} {
-        set lite [lsearch -all -inline -index 3 $order lite_clk]
-        set rest [lsearch -all -inline -not -index 3 $order lite_clk]
-        set order [concat [lrange $rest 0 [expr {$first - 1}]] $lite [lrange $rest $first end]]
-    }
-
+    # Where a chain passes from one clock to the other, a lockup latch on the launching clock holds the
+    # data there for half a cycle.
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous {}
     foreach flop $order {
@@ -171,8 +199,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm Y] connect $port_net
 
     set domains [lsort -unique [lmap flop $order {lindex $flop 3}]]
-    puts $report [format "chain %d: %d flops, clocks %s, first %s, last %s" \
-        $chain [llength $order] $domains [lindex $order 0 2] [lindex $order end 2]]
+    set changes 0
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        if {[lindex $order $index 4] ne [lindex $order [expr {$index - 1}] 4]} {
+            incr changes
+        }
+    }
+    puts $report [format "chain %d: %d flops, clocks %s, %d changes of clock gate, first %s, last %s" \
+        $chain [llength $order] $domains $changes [lindex $order 0 2] [lindex $order end 2]]
 }
 puts $report "lockup latches: $lockups"
 close $report
