@@ -11,6 +11,10 @@ prove = $(EQCHECK) --config $(1)
 # the tree builder's own limits on skew and on the slew at the registers
 CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW)
 
+# The repair on extracted wires pads ends that already meet the hold margin, for coupling and variation that
+# sign-off does not time. This option keeps it to the margin.
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # four-state simulation of the bench
 simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3)
 simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) --two-state-module $(4)
