@@ -10,6 +10,7 @@ GRID = $(BUILD)/grid
 PLACE = $(BUILD)/place
 CTS = $(BUILD)/cts
 ROUTE = $(BUILD)/route
+ECO = $(BUILD)/eco
 TIMING = $(BUILD)/timing
 FINAL = $(BUILD)/final
 EQUIVALENCE_DIR = $(BUILD)/equivalence
@@ -21,10 +22,10 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
-export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN FILL_CELLS
+export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean signoff FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean signoff FORCE
 
 all: place
 
@@ -103,35 +104,45 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 	$(corners) STAGE_DIR=$(ROUTE) STAGE_INPUT=$(CTS)/$(DESIGN).odb $(call layout,$(ROUTE),route,flow/route.tcl)
 	cat $(ROUTE)/global_route/timing.txt $(ROUTE)/route.txt
 
-# timing of the routed layout on extracted wires, in both modes
+# last hold repair on the routed layout with extracted wires, routed again where it changed
+eco: $(ECO)/$(DESIGN).odb
+
+$(ECO)/inputs.sha: $(ROUTE)/$(DESIGN).odb FORCE
+	$(call stamp,$@,eco $(FAST_LIBS) $(RCX_RULES) $(HOLD_REPAIR_ARGS),flow/eco_hold.tcl scripts/timing_summary.tcl scripts/hold_report.tcl $(layout_inputs) $<)
+
+$(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha
+	$(corners) STAGE_DIR=$(ECO) STAGE_INPUT=$(ROUTE)/$(DESIGN).odb $(call layout,$(ECO),eco,flow/eco_hold.tcl)
+	cat $(ECO)/eco.txt
+
+# timing of the layout on extracted wires, in both modes
 timing: $(TIMING)/timing.txt
 
 mode_sdc = constraints/$(DESIGN)_$(1).sdc
 
-$(TIMING)/inputs.sha: $(ROUTE)/$(DESIGN).odb FORCE
+$(TIMING)/inputs.sha: $(ECO)/$(DESIGN).odb FORCE
 	$(call stamp,$@,timing $(FAST_LIBS) $(RCX_RULES),flow/timing.tcl scripts/clock_report.tcl scripts/timing_summary.tcl \
-	  $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $<)
+	  scripts/hold_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $<)
 
 $(TIMING)/timing.txt: $(TIMING)/inputs.sha
 	rm -f $@.part
 	for mode in $(MODES); do \
 	  mkdir -p $(TIMING)/$$mode && \
-	  $(corners) STAGE_SDC=$(call mode_sdc,$$mode) STAGE_DIR=$(TIMING)/$$mode STAGE_INPUT=$(ROUTE)/$(DESIGN).odb \
+	  $(corners) STAGE_SDC=$(call mode_sdc,$$mode) STAGE_DIR=$(TIMING)/$$mode STAGE_INPUT=$(ECO)/$(DESIGN).odb \
 	    $(call layout,$(TIMING)/$$mode,timing,flow/timing.tcl) || exit 1; \
 	  (echo "mode $$mode"; cat $(TIMING)/$$mode/timing.txt; echo) >> $@.part; \
 	done
 	mv $@.part $@
 	cat $@
 
-# hand-off layout: the route's DEF and netlist, the GDS with the kit's cell layouts merged in, and a picture
+# hand-off layout: the DEF and netlist after the hold repair, the GDS with the kit's cell layouts merged in, and a picture
 final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
 gds: final
 
-$(FINAL)/$(DESIGN).def: $(ROUTE)/$(DESIGN).odb
+$(FINAL)/$(DESIGN).def: $(ECO)/$(DESIGN).odb
 	mkdir -p $(FINAL)
-	cp $(ROUTE)/$(DESIGN).v $(FINAL)/$(DESIGN).v
-	cp $(ROUTE)/$(DESIGN).def $@
+	cp $(ECO)/$(DESIGN).v $(FINAL)/$(DESIGN).v
+	cp $(ECO)/$(DESIGN).def $@
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \

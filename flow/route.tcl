@@ -10,12 +10,11 @@ read_sdc $::env(FLOW_SDC)
 # global route, which stops on overflow
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
-# repair on the global routes
+# setup repair on the global routes, since hold is repaired last on extracted wires
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement
