@@ -268,9 +268,8 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[n]`` to
-``scan_out[n]``, of 1,021 or 1,022 scan flops each. Chains 3, 6 and 7 pass
-between the ``clk`` and ``lite_clk`` domains, through six lockup latches in
-all. In shift mode (``scan_en`` and ``scan_mode`` at 1) the tester drives both
+``scan_out[n]``, of 1,021 or 1,022 scan flops each. Chain 3 passes between
+the ``clk`` and ``lite_clk`` domains, through two lockup latches (run 004). In shift mode (``scan_en`` and ``scan_mode`` at 1) the tester drives both
 clock pins at 100 MHz, since the chip's divider is bypassed, and
 ``sge_shift.sdc`` gives the constraints. ``scan_en`` also opens every clock
 gate. In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0,

@@ -523,9 +523,16 @@ Scan
 
 Every flop except those of the two reset synchronizers is a mux-D scan flop,
 swapped in for the plain flop after the floorplan. The scan flops form eight
-chains of balanced length, from ``scan_in[n]`` to ``scan_out[n]``, stitched by
-location after the first global placement. A chain that passes between the
-``clk`` and ``lite_clk`` domains has a lockup latch at the crossing. The
+chains of balanced length, from ``scan_in[n]`` to ``scan_out[n]``, stitched
+after the first global placement. The stitching takes the flops clock gate by
+clock gate, each gate after the one nearest the last, and a gate's flops in
+columns of 5 um, up one column and down the next. It then cuts that order into
+eight chains of equal length. Consecutive flops of a chain therefore share a
+clock gate, except at about 45 changes of gate over all chains, and most share
+a leaf buffer of the clock tree. A shift path between two such flops has
+little skew and meets hold without a buffer (see Hold repair). A chain that
+passes between the ``clk`` and ``lite_clk`` domains has a lockup latch at the
+crossing. The
 synchronizer flops stay out of the chains, which keeps any chain from ending
 on a synchronizer's first stage. In scan mode both synchronizers are bypassed.
 ``scan_en`` drives the test enable of every clock gate and clocks every gated
@@ -559,6 +566,36 @@ Idle standard-cell power is measured on the bench's ``idle`` run, between its
 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` marks, while no job is
 active and AXI4-Lite polls ``STATUS``. It is divided by the standard-cell
 power of the ``workload`` run between its own marks.
+
+Hold repair
+-----------
+
+Hold binds at FF, checked against the 8 ps hold uncertainty of both modes.
+Hold buffers are added in two places. After the clock tree they are added on
+estimated wires to a margin of 5 ps. On the routed layout the ``eco`` stage
+extracts the wires, adds what is still short of a margin of 2 ps, and routes
+the changed nets again. No hold repair runs at global route.
+
+The first margin covers what extraction takes from the placement estimates.
+On the routed layout of run 003 the extracted hold slack fell below the
+estimated one by 3.4 ps or less at 95% of the ends within 30 ps of a miss.
+The last margin covers the difference between the flow's extraction and
+sign-off's, which read the worst hold slack 0.7 ps apart on run 003 and
+0.1 ps apart on run 004. The last repair keeps to its margin and pads no end
+that already meets it.
+
+Both corners are repaired. No hold buffer is needed at SS alone, but without
+any the SS corner misses on paths from input ports as well.
+
+After the scan stitching above, the hold buffers of run 004 (935 of them,
+77.7 um2) are almost all on two kinds of path, and each follows from a figure
+that the flow does not set:
+
+* SRAM address and write-data inputs, 527 buffers, since every SRAM input
+  has a hold time of 50 ps at every corner. They stand in the pin channels of
+  the macros.
+* Paths from the west stream inputs, 387 buffers, whose minimum input delay
+  is 0 at the registers' mean clock arrival.
 
 First floorplan
 ---------------

@@ -59,3 +59,13 @@ and fill. Area is standard-cell area.
      - 0
      - 39,773
      - 6,227
+   * - 004
+     - 117964c
+     - routed, hold ECO, sign-off slack check only
+     - +23.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - not run (0 router violations)
+     - 37,498
+     - 6,016
