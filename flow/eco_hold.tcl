@@ -34,7 +34,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_ARGS)
 
-# Only new and resized cells are legalized: every other cell is locked in place around the legalizer.
+# Every cell that the repair left alone is locked around the legalizer, so that only new and resized cells move.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

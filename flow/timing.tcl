@@ -15,5 +15,7 @@ timing_summary $stage_dir
 source scripts/clock_report.tcl
 clock_report $stage_dir/clocks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.txt
+
+# hold buffers by cause
 source scripts/hold_report.tcl
 hold_report $stage_dir $::env(ECO_HOLD_MARGIN)

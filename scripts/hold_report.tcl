@@ -53,6 +53,16 @@ proc clock_branch {iterm} {
     return [list $leaf none none]
 }
 
+proc clock_iterm {inst} {
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc early_clock_arrival {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene $pin}
     if {[regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -177,9 +187,9 @@ proc hold_report {dir margin} {
                 set start_branch [list port [get_full_name $start] [get_full_name $start]]
                 set launch 0.0
             } elseif {[set start_inst [$block findInst [get_full_name [$start instance]]]] ne "NULL" \
-                && [$start_inst findITerm CLK] ne "NULL"} {
-                set start_branch [clock_branch [$start_inst findITerm CLK]]
-                set launch [early_clock_arrival [get_pins [$start_inst getName]/CLK] $scene]
+                && [set start_clock [clock_iterm $start_inst]] ne "NULL"} {
+                set start_branch [clock_branch $start_clock]
+                set launch [early_clock_arrival [get_pins [$start_inst getName]/[[$start_clock getMTerm] getName]] $scene]
             }
             set capture [sta::time_sta_ui [expr {[$path target_clk_arrival] - [$path target_clk_time]}]]
             set end_branch {none none none}
@@ -187,14 +197,16 @@ proc hold_report {dir margin} {
             if {![$end is_top_level_port]} {
                 set end_inst [$block findInst [get_full_name [$end instance]]]
             }
-            if {$end_inst ne "NULL"} {
-                foreach clock_pin {CLK clk} {
-                    if {[$end_inst findITerm $clock_pin] ne "NULL"} {
-                        set end_branch [clock_branch [$end_inst findITerm $clock_pin]]
-                    }
-                }
+            if {$end_inst ne "NULL" && [clock_iterm $end_inst] ne "NULL"} {
+                set end_branch [clock_branch [clock_iterm $end_inst]]
             }
-            set data [expr {$launch eq "" ? "" : [sta::time_sta_ui [$path data_arrival_time]] - $launch}]
+            if {$launch eq ""} {
+                set launch n/a
+                set data n/a
+            } else {
+                set data [format %.1f [expr {[sta::time_sta_ui [$path data_arrival_time]] - $launch}]]
+                set launch [format %.1f $launch]
+            }
             lappend unbuffered $scene [expr {$slack - $buffer_delay}]
             if {[lindex $start_branch 0] eq "port"} {
                 set relation "from a port"
@@ -207,7 +219,7 @@ proc hold_report {dir margin} {
             } else {
                 set relation "other branch"
             }
-            puts $detail [format "  %-5s slack %7.1f unbuffered %7.1f buffers %6.1f launch %7.1f capture %7.1f data %7.1f" \
+            puts $detail [format "  %-5s slack %7.1f unbuffered %7.1f buffers %6.1f launch %7s capture %7.1f data %7s" \
                 $scene $slack [expr {$slack - $buffer_delay}] $buffer_delay $launch $capture $data]
             puts $detail "        from $start_name (leaf [lindex $start_branch 0], branch [lindex $start_branch 1])"
             puts $detail "        to [get_full_name $end] (leaf [lindex $end_branch 0], branch [lindex $end_branch 1])"
@@ -246,7 +258,7 @@ proc hold_report {dir margin} {
     }
     close $detail
 
-    # every scan hop: the flop or latch that drives a scan input, through buffers, against the one that takes it
+    # clock leaves at the two ends of every scan hop
     array set hops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
