@@ -532,9 +532,8 @@ clock gate, except at about 45 changes of gate over all chains, and most share
 a leaf buffer of the clock tree. A shift path between two such flops has
 little skew and meets hold without a buffer (see Hold repair). A chain that
 passes between the ``clk`` and ``lite_clk`` domains has a lockup latch at the
-crossing. The
-synchronizer flops stay out of the chains, which keeps any chain from ending
-on a synchronizer's first stage. In scan mode both synchronizers are bypassed.
+crossing. The synchronizer flops stay out of the chains, which keeps any
+chain from ending on a synchronizer's first stage. In scan mode both synchronizers are bypassed.
 ``scan_en`` drives the test enable of every clock gate and clocks every gated
 flop during shift. ``scan_out`` is tied low in the RTL until the chains are
 stitched. A simulation of a shift through every chain is one of the project's
