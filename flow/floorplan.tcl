@@ -8,6 +8,7 @@ foreach pair $::env(SCAN_FLOPS) {
 }
 set cell_area 0.0
 set macro_area 0.0
+set row_area {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -20,6 +21,9 @@ foreach inst [$block getInsts] {
         set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     }
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row]} {
+        dict lappend row_area $row $area
+    }
 }
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
@@ -104,8 +108,43 @@ foreach pattern $column {
     set top [expr {$y - $halo}]
 }
 
-# operand banks: 2 x 2 at the center, facing each other across the spine
+# MAC rows: 0 and 1 north of the operand cluster, 2 and 3 south, any further row in the band of EXTRA_ROW_BAND
+set rows [lsort -integer [dict keys $row_area]]
+if {[llength $rows] == 0 || [lindex $rows end] != [llength $rows] - 1} {
+    error "floorplan: the MAC rows found in the netlist are numbered {$rows}, not 0 upwards"
+}
+set extra_band $::env(EXTRA_ROW_BAND)
+if {$extra_band ni {north south}} {
+    error "floorplan: EXTRA_ROW_BAND is $extra_band, not north or south"
+}
+set band_rows {north {} south {}}
+set band_area {north 0.0 south 0.0}
+foreach row $rows {
+    if {$row < 2} {
+        set band north
+    } elseif {$row < 4} {
+        set band south
+    } else {
+        set band $extra_band
+    }
+    dict lappend band_rows $band $row
+    dict set band_area $band [expr {[dict get $band_area $band] + [tcl::mathop::+ {*}[dict get $row_area $row]]}]
+}
+
+# operand banks: 2 x 2, facing each other across the spine
 set spine $::env(SPINE_WIDTH)
+set bank_height 0.0
+foreach pattern {*u_bank_0*u_ram *u_bank_1*u_ram *u_bank_2*u_ram *u_bank_3*u_ram} {
+    set bank_height [expr {max($bank_height, [lindex [macro_size [find_macro $pattern]] 1])}]
+}
+
+# The cluster sits where it splits the height left beside it between the two bands in the ratio of
+# their rows' cell area, so a band with a third row is taller by half and the cluster moves off center.
+set cluster_height [expr {2 * $bank_height + 4 * $halo}]
+set band_height [expr {$core_height - $cluster_height}]
+set north_share [expr {[dict get $band_area north] / ([dict get $band_area north] + [dict get $band_area south])}]
+set split [snap [expr {$core_bottom + (1.0 - $north_share) * $band_height + $cluster_height / 2}] $step_y]
+
 foreach {pattern side row} {
     *u_bank_0*u_ram west north
     *u_bank_1*u_ram east north
@@ -122,9 +161,9 @@ foreach {pattern side row} {
         set orientation R0
     }
     if {$row eq "north"} {
-        set y [expr {ceil(($center_y + $halo) / $step_y) * $step_y}]
+        set y [expr {ceil(($split + $halo) / $step_y) * $step_y}]
     } else {
-        set y [expr {floor(($center_y - $halo - $height) / $step_y) * $step_y}]
+        set y [expr {floor(($split - $halo - $height) / $step_y) * $step_y}]
     }
     put_macro $inst $x $y $orientation
 }
@@ -133,6 +172,43 @@ foreach {pattern side row} {
 set inst [find_macro *u_ram_psum*u_ram]
 lassign [macro_size $inst] width height
 put_macro $inst [expr {$core_right - $::env(PORT_STRIP) - $width}] [expr {$center_y - $height / 2}] R0
+
+# MAC row guides: a region for each band, between the pin channels of the SRAM column and of the psum bank.
+# Placement holds the rows to them in its first global placement only, which then removes them.
+proc macro_edges {pattern} {
+    set boxes [lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+        $inst getBBox
+    }]
+    list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+}
+
+set channel_reach [expr {round(($halo + $::env(PIN_CHANNEL)) * $dbu)}]
+set halo_reach [expr {round($halo * $dbu)}]
+set cluster [macro_edges *u_bank_*]
+set band_left [expr {[lindex [macro_edges *u_ram_mask_*] 2] + $channel_reach}]
+set band_right [expr {[lindex [macro_edges *u_ram_psum*] 0] - $channel_reach}]
+set band_box [dict create \
+    north [list $band_left [expr {[lindex $cluster 3] + $halo_reach}] $band_right [[$block getCoreArea] yMax]] \
+    south [list $band_left [[$block getCoreArea] yMin] $band_right [expr {[lindex $cluster 1] - $halo_reach}]]]
+foreach band {north south} {
+    set region [odb::dbRegion_create $block mac_rows_$band]
+    odb::dbBox_create $region {*}[dict get $band_box $band]
+    set group [odb::dbGroup_create $region mac_rows_$band]
+    set members [dict get $band_rows $band]
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row] && $row in $members} {
+            $group addInst $inst
+        }
+    }
+    lassign [dict get $band_box $band] x1 y1 x2 y2
+    set width [expr {double($x2 - $x1) / $dbu}]
+    set height [expr {double($y2 - $y1) / $dbu}]
+    set used [dict get $band_area $band]
+    puts $plan [format "band %-5s rows %-6s %7.3f x %7.3f um, %6.1f um2 of row cells in %6.1f um2 (%.0f%%)" \
+        $band [join $members ,] $width $height $used [expr {$width * $height}] [expr {100.0 * $used / $width / $height}]]
+}
 close $plan
 
 # every macro inside the core, on the site and row grid, with its halo clear of the others

@@ -43,6 +43,9 @@ MACRO_HALO = 2.16
 PIN_CHANNEL = 10
 PORT_STRIP = 12
 SPINE_WIDTH = 30
+# The fifth row goes in the south band, because placed there its longest wire to the spine or to
+# write-back is a third shorter than in the north band and the placed setup slack is better.
+EXTRA_ROW_BAND = south
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
 TAP_CELL = TAPCELL_ASAP7_75t_L
