@@ -178,11 +178,13 @@ floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 check-floorplan: $(PLACE)/$(DESIGN).odb
 	$(floorplan_check) $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def $(floorplan_lefs)
 
-# the check must fail on a floorplan that breaks its rules, and name each rule that it breaks
+# the check must fail on a floorplan that breaks its rules, with settings that name no band for row 4,
+# and name each rule that it breaks
 check-floorplan-fails:
 	mkdir -p $(BUILD)
-	$(floorplan_check) tests/cases/bad_floorplan.def --start tests/cases/bad_floorplan.def $(floorplan_lefs) \
-	  > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
+	sed 's/^EXTRA_ROW_BAND = .*/EXTRA_ROW_BAND = east/' flow/settings.mk > $(BUILD)/bad_floorplan.mk
+	$(PYTHON) scripts/check_floorplan.py --settings $(BUILD)/bad_floorplan.mk tests/cases/bad_floorplan.def \
+	  --start tests/cases/bad_floorplan.def $(floorplan_lefs) > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_floorplan.txt tests/cases/bad_floorplan.expected
 
 # continuous integration

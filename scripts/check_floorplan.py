@@ -7,6 +7,15 @@ from collections import defaultdict
 
 SUPPLY_USES = {"POWER", "GROUND"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ROW_CELL = re.compile(r"^g_row\[(\d+)\]\.u_mac_row\.")
+OPERAND_BANKS = "*u_bank_*"
+
+# Timing-driven placement after the guides are removed can draw part of a row out of its band, so a
+# row passes with 80% of its cells in it.
+BAND_SHARE = 0.8
+
+# the floorplan sets the split between the bands on the 2.16 um grid of the macros
+BAND_STEP = 2.16
 
 
 def read_settings(path):
@@ -112,6 +121,7 @@ def read_def(path):
         if placed:
             pin["location"] = (int(placed.group(1)), int(placed.group(2)))
         design["pins"][clean(words[1])] = pin
+    design["regions"] = [clean(item.split()[1]) for item in statements(section(text, "REGIONS"))]
     for item in statements(section(text, "SPECIALNETS")):
         name = clean(item.split()[1])
         design["special"][name] |= set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", item))
@@ -128,13 +138,18 @@ def cell_area(lefs, master):
     return width * height
 
 
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
 def check_utilization(start, lefs, target, errors, notes):
     rows = start["rows"]
     if not rows:
         errors.append("start: the DEF has no rows, so the core is unknown")
         return
     dbu = start["dbu"]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core = core_box(start)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     used = 0.0
     for name, component in start["components"].items():
@@ -198,6 +213,94 @@ def check_macros(design, lefs, halo_target, errors, notes):
         wanted = "east" if (box[0] + box[2]) / 2 < die_center else "west"
         if faces != wanted:
             errors.append(f"macro {name} has its pins facing {faces}, away from its logic toward the {faces} edge")
+
+
+def mac_rows(design):
+    rows = defaultdict(list)
+    for name, component in design["components"].items():
+        found = ROW_CELL.match(name)
+        if found:
+            rows[int(found.group(1))].append(component)
+    return rows
+
+
+def planned_band(row, extra_band):
+    if row < 2:
+        return "north"
+    if row < 4:
+        return "south"
+    return extra_band
+
+
+def cluster_edges(design, lefs):
+    boxes = [placed_box(design, lefs, component) for name, component in design["components"].items()
+             if fnmatch.fnmatchcase(name, OPERAND_BANKS) and lefs.get(component["master"], {}).get("block")
+             and component["location"] is not None]
+    if not boxes:
+        return None
+    return min(box[1] for box in boxes), max(box[3] for box in boxes)
+
+
+def check_rows(design, start, lefs, settings, halo, errors, notes):
+    extra_band = settings.get("EXTRA_ROW_BAND")
+    if extra_band not in ("north", "south"):
+        errors.append(f"EXTRA_ROW_BAND is {extra_band}, not north or south, so rows past 3 have no band")
+        extra_band = None
+    rows = mac_rows(design)
+    numbers = sorted(rows)
+    if not numbers:
+        errors.append("no MAC row cells (g_row[N].u_mac_row) in the placed DEF")
+        return
+    if numbers != list(range(len(numbers))):
+        errors.append(f"the MAC rows are numbered {numbers}, not 0 to {len(numbers) - 1}")
+    for name in design["regions"]:
+        errors.append(f"region {name} is left in the placed design, past the first global placement")
+    edges = cluster_edges(design, lefs)
+    if edges is None:
+        errors.append("no operand bank macros, so the MAC row bands are unknown")
+        return
+    dbu = design["dbu"]
+    bottom, top = edges
+    shares = []
+    for row in numbers:
+        band = planned_band(row, extra_band)
+        if band is None:
+            continue
+        placed = [component for component in rows[row] if component["location"] is not None]
+        inside = 0
+        for component in placed:
+            middle = component["location"][1] + lefs[component["master"]]["size"][1] * dbu / 2
+            inside += middle >= top if band == "north" else middle <= bottom
+        share = inside / len(placed) if placed else 0.0
+        shares.append(f"{row} {band} {100 * share:.0f}%")
+        if share < BAND_SHARE:
+            errors.append(f"MAC row {row} has {100 * share:.0f}% of its cells in the {band} band, "
+                          f"less than {100 * BAND_SHARE:.0f}%")
+    notes.append("MAC rows in their bands: " + ", ".join(shares))
+
+    # band heights from the starting floorplan, against the split of the free height by the rows' cell area
+    if not start["rows"] or cluster_edges(start, lefs) is None:
+        errors.append("start: no rows or operand banks, so the band heights are unknown")
+        return
+    core = core_box(start)
+    bottom, top = cluster_edges(start, lefs)
+    reach = round(halo * dbu)
+    height = {"north": (core[3] - top - reach) / dbu, "south": (bottom - reach - core[1]) / dbu}
+    area = {"north": 0.0, "south": 0.0}
+    for row, components in mac_rows(start).items():
+        if planned_band(row, extra_band) is None:
+            continue
+        area[planned_band(row, extra_band)] += sum(cell_area(lefs, component["master"]) for component in components)
+    if not all(area.values()):
+        errors.append(f"start: a band holds no MAC row cells "
+                      f"({area['north']:.0f} um2 north, {area['south']:.0f} um2 south)")
+        return
+    planned = (height["north"] + height["south"]) * area["north"] / (area["north"] + area["south"])
+    notes.append(f"bands {height['north']:.2f} um north and {height['south']:.2f} um south, "
+                 f"{planned:.2f} um north by row area")
+    if abs(height["north"] - planned) > BAND_STEP:
+        errors.append(f"the north band is {height['north']:.2f} um high, not {planned:.2f} um "
+                      f"as the rows' cell area splits the height")
 
 
 def check_pins(design, settings, signal_layers, supply_top, errors, notes):
@@ -370,6 +473,7 @@ def main():
     signal = check_layers(placed, settings, errors, notes)
     supply_top = "M" + str(max(layer_index(name) for name in settings["SUPPLY_LAYERS"].split()))
     check_pins(placed, settings, signal, supply_top, errors, notes)
+    check_rows(placed, start, lefs, settings, float(settings["MACRO_HALO"]), errors, notes)
     check_chains(placed, lefs, settings, int(settings["SCAN_CHAINS"]), errors, notes)
 
     for note in notes:

@@ -1,7 +1,10 @@
 # A placed floorplan that breaks each rule of the floorplan check once: a wide outline,
-# 13% utilization, an SRAM without halo over rows with its pins toward the near edge, a west pin
+# low utilization, an SRAM without halo over rows with its pins toward the near edge, a west pin
 # on the east edge, a pin on M1, a signal wire on M8, the supply on M5 alone, and two scan chains
-# of unequal length instead of eight, with one scan flop left out.
+# of unequal length instead of eight, with one scan flop left out. An operand bank with its halo
+# leaves two bands of equal height, but the MAC row cells planned for them are three north to one
+# south. Row 2 is missing, row 0 stands in the south band, and a row guide is left behind. The check-floorplan-fails target reads it with settings that name no band for
+# the rows past the fourth. The file is written by hand.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -12,8 +15,17 @@ ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 1812 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 N DO 1812 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 FS DO 1812 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 58650 N DO 1812 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
+REGIONS 1 ;
+    - mac_rows_south ( 1080 1080 ) ( 98892 6840 ) ;
+END REGIONS
+COMPONENTS 11 ;
     - u_ram fakeram_256x64 + FIXED ( 2160 1080 ) N ;
+    - u_operand_banks.u_bank_0.g_256x64.u_ram fakeram_256x64 + FIXED ( 20088 9000 ) FN
+      + HALO 2160 2160 2160 2160 ;
+    - g_row\[0\].u_mac_row.lane_first INVx1_ASAP7_75t_L + PLACED ( 45036 1350 ) N ;
+    - g_row\[0\].u_mac_row.lane_second INVx1_ASAP7_75t_L + PLACED ( 45198 1350 ) N ;
+    - g_row\[1\].u_mac_row.lane_first INVx1_ASAP7_75t_L + PLACED ( 45036 58650 ) N ;
+    - g_row\[3\].u_mac_row.lane_first INVx1_ASAP7_75t_L + PLACED ( 50004 1620 ) FS ;
     - u_zeroth SDFHx1_ASAP7_75t_L + PLACED ( 45036 1080 ) FS ;
     - u_first SDFHx1_ASAP7_75t_L + PLACED ( 50004 1080 ) FS ;
     - u_second SDFHx1_ASAP7_75t_L + PLACED ( 60012 1080 ) FS ;
