@@ -167,10 +167,20 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
 
-picture: $(PLACE)/$(DESIGN).png
+# placement by unit for the README, copied to doc/
+picture: doc/$(DESIGN)_units.png
 
-$(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(PLACE)/picture.log 2>&1
+# The highlights need the viewer's own mode, which ends only where the script exits, so a time limit
+# stops a script that fails before its end, and the picture must be there afterwards.
+$(PLACE)/$(DESIGN)_units.png: $(PLACE)/$(DESIGN).odb scripts/unit_picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	  timeout 600 openroad -gui -no_splash -threads $(NUM_THREADS) scripts/unit_picture.tcl > $(PLACE)/picture.log 2>&1
+	test -s $@ || (tail -20 $(PLACE)/picture.log; exit 1)
+	grep 'cells named by unit' $(PLACE)/picture.log
+
+doc/$(DESIGN)_units.png: $(PLACE)/$(DESIGN)_units.png
+	cp $< $@
 
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
