@@ -17,7 +17,7 @@ EQUIVALENCE_DIR = $(BUILD)/equivalence
 
 export DESIGN NUM_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS RC_TCL
 export SYNTH_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW SLVT_MAX_SHARE
-export CORE_UTILIZATION CORE_MARGIN MACRO_HALO PIN_CHANNEL PORT_STRIP SPINE_WIDTH
+export CORE_UTILIZATION CORE_MARGIN MACRO_HALO PIN_CHANNEL PORT_STRIP SPINE_WIDTH EXTRA_ROW_BAND
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_USE
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
@@ -50,7 +50,7 @@ layout_inputs = flow/setup.tcl $(FLOW_SDC) flow/settings.mk
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
 
 $(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v FORCE
-	$(call stamp,$@,floorplan,flow/floorplan.tcl $(layout_inputs) $<)
+	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND),flow/floorplan.tcl $(layout_inputs) $<)
 
 $(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
 	STAGE_DIR=$(FLOORPLAN) STAGE_NETLIST=$(SYNTH)/$(DESIGN).v $(call layout,$(FLOORPLAN),floorplan,flow/floorplan.tcl)
@@ -178,10 +178,20 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
 
-picture: $(PLACE)/$(DESIGN).png
+# placement by unit for the README, copied to doc/
+picture: doc/$(DESIGN)_units.png
 
-$(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -exit -no_splash -threads $(NUM_THREADS) scripts/picture.tcl > $(PLACE)/picture.log 2>&1
+# The highlights need the viewer's own mode, which ends only where the script exits, so a time limit
+# stops a script that fails before its end, and the picture must be there afterwards.
+$(PLACE)/$(DESIGN)_units.png: $(PLACE)/$(DESIGN).odb scripts/unit_picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	  timeout 600 openroad -gui -no_splash -threads $(NUM_THREADS) scripts/unit_picture.tcl > $(PLACE)/picture.log 2>&1
+	test -s $@ || (tail -20 $(PLACE)/picture.log; exit 1)
+	grep 'cells named by unit' $(PLACE)/picture.log
+
+doc/$(DESIGN)_units.png: $(PLACE)/$(DESIGN)_units.png
+	cp $< $@
 
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -189,11 +199,13 @@ floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 check-floorplan: $(PLACE)/$(DESIGN).odb
 	$(floorplan_check) $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def $(floorplan_lefs)
 
-# the check must fail on a floorplan that breaks its rules, and name each rule that it breaks
+# the check must fail on a floorplan that breaks its rules, with settings that name no band for row 4,
+# and name each rule that it breaks
 check-floorplan-fails:
 	mkdir -p $(BUILD)
-	$(floorplan_check) tests/cases/bad_floorplan.def --start tests/cases/bad_floorplan.def $(floorplan_lefs) \
-	  > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
+	sed 's/^EXTRA_ROW_BAND = .*/EXTRA_ROW_BAND = east/' flow/settings.mk > $(BUILD)/bad_floorplan.mk
+	$(PYTHON) scripts/check_floorplan.py --settings $(BUILD)/bad_floorplan.mk tests/cases/bad_floorplan.def \
+	  --start tests/cases/bad_floorplan.def $(floorplan_lefs) > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_floorplan.txt tests/cases/bad_floorplan.expected
 
 # continuous integration
