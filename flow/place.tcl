@@ -1,46 +1,10 @@
 source flow/setup.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# MAC row guides: for the first global placement rows 0 and 1 are held north of the operand cluster and
-# rows 2 and 3 south of it, between the pin channels of the SRAM column and of the psum bank.
-proc macro_box {pattern} {
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
-        [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-}
-
-set keep [expr {round(($::env(MACRO_HALO) + $::env(PIN_CHANNEL)) * $dbu)}]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set core [$block getCoreArea]
-set cluster [macro_box *u_bank_*]
-set left [expr {[lindex [macro_box *u_ram_mask_*] 2] + $keep}]
-set right [expr {[lindex [macro_box *u_ram_psum*] 0] - $keep}]
-set bands [list \
-    north [list $left [expr {[lindex $cluster 3] + $halo}] $right [$core yMax]] {0 1} \
-    south [list $left [$core yMin] $right [expr {[lindex $cluster 1] - $halo}]] {2 3}]
-set guides {}
-foreach {name box rows} $bands {
-    set region [odb::dbRegion_create $block mac_$name]
-    odb::dbBox_create $region {*}$box
-    set group [odb::dbGroup_create $region mac_$name]
-    foreach inst [$block getInsts] {
-        if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row] && $row in $rows} {
-            $group addInst $inst
-        }
-    }
-    lappend guides $region
-}
-
-# first global placement, to give the scan flops their places
+# first global placement, to give the scan flops their places, with the MAC rows held to the floorplan's bands
 global_placement -density $::env(PLACE_DENSITY)
 
-foreach region $guides {
+foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }

@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
             dict set pins [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twin $kind]_$flavour] $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict for {pin net} $pins {
         [$scan_flop findITerm $pin] connect $net
     }
