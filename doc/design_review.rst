@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 are the faults found then. Rows R10 to R14 come from a second reading of the
-plan after those fixes. Each row gives the failing case, its severity, the fix
+plan after those fixes. Rows R15 to R20 come from the review of the change
+from four MAC rows to five. Each row gives the failing case, its severity, the fix
 now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
 
@@ -87,11 +88,13 @@ here belongs to the bench and is selected by ``+test=NAME``.
        up to ROWS. At ROWS = 5 the fifth row never received a position, and
        the gradient port caps supply at 4 positions per cycle in any case.
      - Minor
-     - The window holds ROWS positions. ROWS is 4, since 3 cannot reach 3.2
-       and 5 adds nothing sustained. An off-target cell count corrects the
-       planned size.
-     - Run 001 in ``runs/``: 33,737 cells at the first synthesis and 35,863
-       as placed, so the planned size was corrected to about 36,000
+     - The window holds ROWS positions. ROWS was first set to 4, since 3
+       cannot reach 3.2 and 5 adds little sustained rate. After the first
+       synthesis came out at 0.7 of the planned size, ROWS became 5 under
+       the sizing rule (R15), and the window follows it.
+     - ``peak_grants`` run at ROWS = 5 (five positions granted in one cycle,
+       every row given positions); run 001 for the first four-row count and
+       run 005 for the five-row count
    * - R8
      - A full mask followed by an empty one brings two markers closer
        together than write-back needs, and the single drain register of each
@@ -156,3 +159,68 @@ here belongs to the bench and is selected by ``+test=NAME``.
        holds output beats and responses across edges 1 to 3 of each reset.
        That the rest of the domain enters reset exactly at edge 4 shows at
        no port and is not checked
+   * - R15
+     - ROWS was fixed at 4 before trial synthesis. The first synthesis gave
+       33,737 cells, 0.7 of the planned 48,000, while the requirements
+       accept 3 to 5 rows after trial synthesis, and the block was signed off
+       at 36,038 cells as placed.
+     - Serious
+     - ROWS is 5, the accepted value nearest the planned size. The planned
+       size is corrected only to the five-row count, with no logic added.
+     - Run 005 (cell counts at four and five rows side by side) and the size
+       check ``make check-size`` on the five-row layout
+   * - R16
+     - The feed built the next gradient window from its two head words, 16
+       bytes. A grant of 5 at byte offset 7 needs bytes 12 to 16, and byte 16
+       lies in the third word. The index wrapped to byte 0, so the fifth row
+       took a used gradient and its channel's sums were wrong.
+     - Serious
+     - The window is built from the three head words.
+     - ``peak_grants`` run (full masks, grants of 5 at byte offset 7 checked
+       against the model), and the feed's assertion that every window byte
+       handed to a granted row comes from a loaded word
+   * - R17
+     - A queue of 2 x ROWS entries with 3-bit pointers lets 8 queued entries
+       read as an empty queue while the room flags allow two more, which
+       overwrite the oldest positions. Rows taken from the head pointer mod 8
+       give rows 0 to 2 twice the positions of rows 3 and 4, and a 2-bit
+       entry index stores entry 4 as entry 0.
+     - Serious
+     - The queue pointers wrap explicitly at the queue length, the row
+       rotation keeps its own counter modulo ROWS, and every entry index
+       holds 0 to ROWS.
+     - ``workload``, ``review_passes`` and ``peak_grants`` runs with the
+       scheduler's queue-order assertions and the bench's row-balance check
+       (counts of any two rows differ by at most one per pass)
+   * - R18
+     - At a core of about 161 um, the strip between the east operand banks'
+       halo and the psum bank's pin channel holds about 300 um2 of cells,
+       against about 330 um2 of row 4's flops alone, and the spine has
+       5.7 um free between its pin channels.
+     - Serious
+     - Row 4 is a third row in the south band, chosen from the placed wire
+       lengths of a trial in each band. The floorplan script derives the
+       bands from the row count.
+     - Run 005 (both trials, bin density, the floorplan check with each row
+       in its band)
+   * - R19
+     - A mask with positions 0 to 4 set grants 5 positions, 40 MACs, in one
+       cycle, against the requirements' four indices or 32 MACs per cycle. On
+       the bench job no ROWS can exceed about 3.70 positions per cycle,
+       against 3.682 measured at four rows.
+     - Serious
+     - The plan states that the accepted range of 3 to 5 rows governs the
+       peak, and that the fifth row is set by the sizing rule and adds at
+       most about 0.4% sustained rate on the bench job. The budget is
+       restated at 3.61 for a two-tile job.
+     - ``peak_grants`` run (five positions granted in one cycle, seen by the
+       bench), and the ``workload`` run's figure printed beside the 3.70
+       bound
+   * - R20
+     - The four-row sum's top bit had +41 ps of placed slack, and a fifth
+       operand adds a full-adder level of about 47 ps at SS.
+     - Minor
+     - Write-back registers the carry-save pair of the five rows and adds it
+       in the next cycle, keeping the release cycle and the ten-cycle marker
+       spacing.
+     - Run 005, placed and routed slack on the row-sum endpoints

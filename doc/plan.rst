@@ -31,8 +31,9 @@ The accumulator widths follow from the largest pass. A product ``g * x`` has a
 magnitude of at most 2^14 (both operands at -128), and a pass has at most
 8,192 positions. One pass thus adds at most 2^27 in magnitude to any row
 accumulator, which a 32-bit accumulator holds without overflow. Write-back
-adds the four rows at 34 bits and the stored sum at 35 bits and saturates once
-per pass and sum, as the reference model does.
+adds the five rows at 35 bits and the stored sum at 36 bits and saturates once
+per pass and sum, as the reference model does. In general the row sum takes
+``32 + ceil(log2(ROWS))`` bits and the total one more.
 
 Job and input stream
 --------------------
@@ -188,20 +189,30 @@ Conflict window and grant
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The scheduler moves positions from the compressor's window into a queue of
-eight entries. The conflict window is the ROWS oldest entries of that queue.
-Because positions are sorted, a prefix of the window fits the four banks when
-every word it needs, low and high word of each position, lies within four
+``2 x ROWS`` entries, ten at five rows. Room in the queue is decided from the
+fill before the grant, so the queue holds a whole window of ROWS arriving in
+the cycle in which a whole front of ROWS is granted. The queue is two halves
+of ROWS slots, and slot ``r`` of either half always feeds row ``r``. Each
+pointer is a half bit and a slot number from 0 to ROWS - 1, so it wraps
+explicitly at the queue length, and the head's slot number is the row
+rotation counter. Entry and row indices hold 0 to ROWS.
+
+The conflict window is the ROWS oldest entries of the queue. Because
+positions are sorted, a prefix of the window fits the four banks when every
+word it needs, low and high word of each position, lies within four
 consecutive word addresses (mod 1024). Each bank is then read at one address,
 which every row reading that word shares. The word distance between each entry
-and the three behind it is worked out when the entries are queued and is
-stored with them. The grant in cycle 0 therefore needs only registered flags,
-the gradient count and a short prefix chain, and it stays within one cycle.
+and the ROWS - 1 entries behind it is worked out when the entries are queued
+and is stored with them. The grant in cycle 0 therefore needs only registered
+flags, the gradient count and a short prefix chain, and it stays within one
+cycle.
 
 The grant takes the longest fitting prefix, up to ROWS positions, for which
 the gradient feed has as many bytes available. Granted positions go to the
 rows in rotating order, continuing from the row after the last one used, so
-the counts of any two rows differ by at most one. ``issue_count`` reports the
-number of positions issued in each cycle and feeds ``POSITIONS``.
+the counts of any two rows differ by at most one over a pass. ``issue_count``
+reports the number of positions issued in each cycle and feeds
+``POSITIONS``.
 
 End of pass and write-back busy
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -278,17 +289,32 @@ markers, so that no bank read of the old tile is in flight.
 Number of rows
 ^^^^^^^^^^^^^^
 
-ROWS is 4. The requirements, Function, accept 3 to 5. With 3 rows the peak is
-3 positions per cycle, below the 3.2 required. With 5 rows nothing is gained
-in sustained throughput, because the single gradient port supplies at most 4
-positions per cycle (see Throughput budget), while the fifth row costs a row
-of multipliers, accumulators and crossbar.
+ROWS is 5. The requirements, Function, plan four rows and accept 3 to 5 after
+trial synthesis, and the planned size of about 48,000 cells is what the
+parameter is set to come nearest. The first synthesis at ROWS = 4 gave 33,737
+cells and 35,863 as placed (run 001), about 0.7 of the planned size, so ROWS
+is set to 5, the largest accepted value. The size at both values is recorded
+in run 004. With 3 rows the peak is 3 positions per cycle, below the 3.2
+required.
 
-The architecture planned about 48,000 cells at ROWS = 4. The first synthesis
-of the full RTL gave 33,737 cells and the first placement 35,863 cells
-without taps (run 001 in ``runs/``), so the planned size is corrected to about
-36,000 cells as placed. No logic was added to reach the earlier figure. The
-limits' ceiling of 96,000 cells is twice the earlier plan and still holds.
+The requirements give the peak rate as four indices, or 32 MACs, per cycle,
+which describes the planned four rows. Their acceptance of 3 to 5 rows at
+eight MACs per row governs, so the peak becomes 5 positions, or 40 MACs, in a
+cycle. A mask with positions 0 to 4 set grants all five in one cycle. The
+sustained rate stays bounded by the single gradient port at 4 positions per
+cycle. On the bench job no value of ROWS can exceed about 3.70 positions per
+cycle (see Throughput budget), against 3.682 measured at four rows. The fifth
+row is therefore set by the sizing rule and not by throughput. It adds at most
+about 0.4% of sustained rate on the bench job, by recovering some of the
+cycles lost after markers and bank conflicts from the gradient words that the
+feed holds ahead.
+
+Every unit sized by ROWS follows it, and no unit relies on ROWS being a power
+of two. The scheduler queue's pointers wrap at the queue length, and entry
+indices hold 0 to ROWS. The row rotation keeps its own counter modulo ROWS.
+The gradient window is built from the three head words of the ring, because a
+grant of 5 at byte offset 7 needs byte 16. The write-back row sum registers a
+carry-save pair of the rows before the carry-propagate add.
 
 Memories
 --------
@@ -369,11 +395,19 @@ adds up as follows.
    * - Job, 65,536 positions
      - 18,146
 
-The job gives about 3.6 positions per cycle against the 3.2 required, and a
-tile alone about 3.67. The same sum without the interleave gives at most 3.36
-per tile. These are derived figures. The measured figure is ``FIGURE
+The job gives about 3.61 positions per cycle (65,536 positions in about
+18,150 cycles) against the 3.2 required, and a tile alone about 3.67. The same
+sum without the interleave gives at most 3.36 per tile.
+
+The bound for any number of rows follows from the port alone. The 16 passes
+need 16,384 port cycles for their gradients, and the job adds two operand
+loads, the first mask load and the drain, so the bench job cannot exceed about
+3.70 positions per cycle whatever ROWS is. A fifth row can raise the measured
+figure by at most about 0.014 over the four-row 3.682.
+
+These are derived figures. The measured figure is ``FIGURE
 indices_per_cycle`` of the bench's ``workload`` run, which is ``POSITIONS``
-divided by ``CYCLES``.
+divided by ``CYCLES``. The run prints the 3.70 bound beside it.
 
 Clocks
 ------
