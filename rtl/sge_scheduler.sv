@@ -29,15 +29,24 @@ module sge_scheduler
   output logic                               pass_issued
 );
 
-  // queue of two windows, pointers sized for four rows
+  // two halves of ROWS slots, so that a full window is queued in the cycle that a full front is granted
+  // slot r of either half always feeds row r, and the head pointer's row is the row rotation
   localparam int SLOTS = 2 * ROWS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int INDEX_BITS = $clog2(ROWS + 1);
   localparam int DEPTH = 5;
 
-  // position queue
+  // position queue, pointers as a half and a row
   logic [SLOTS-1:0][POSITION_BITS-1:0] slot_position;
   logic [SLOTS-1:0][ROWS-1:1]          slot_near;
-  logic [2:0]                          head;
-  logic [2:0]                          tail;
+  logic                                head_half;
+  logic [INDEX_BITS-1:0]               head_row;
+  logic                                tail_half;
+  logic [INDEX_BITS-1:0]               tail_row;
+  logic                                head_half_next;
+  logic [INDEX_BITS-1:0]               head_row_next;
+  logic                                tail_half_next;
+  logic [INDEX_BITS-1:0]               tail_row_next;
   logic [SLOTS-1:0]                    filled;
   logic [SLOTS:0]                      count_is;
   logic [ROWS-1:0]                     front_valid;
@@ -76,7 +85,7 @@ module sge_scheduler
   logic [ROWS-1:1]               front_near_next;
   logic [SLOTS-1:0]              filled_next;
   logic [SLOTS-1:0]              slot_append;
-  logic [SLOTS-1:0][1:0]         slot_append_index;
+  logic [SLOTS-1:0][INDEX_BITS-1:0] slot_append_index;
 
   // banks
   logic [7:0]                         base_address;
@@ -86,7 +95,7 @@ module sge_scheduler
   logic [BANKS-1:0][7:0]              bank_address_next;
 
   // rows
-  logic [ROWS-1:0][1:0]               row_index;
+  logic [ROWS-1:0][INDEX_BITS-1:0]    row_index;
   logic [ROWS-1:0][POSITION_BITS-1:0] row_position;
   logic [ROWS-1:0]                    row_valid;
   logic [ROWS-1:0][7:0]               row_gradient;
@@ -100,8 +109,37 @@ module sge_scheduler
   logic [DEPTH:1]                stage_clock;
   logic [DEPTH:1]                stage_enable;
 
-  // front entries for the checks
-  logic [ROWS-1:0][POSITION_BITS-1:0] front_position;
+  // queue in order for the checks
+  logic [SLOTS-1:0][POSITION_BITS-1:0] queue_position;
+  logic [ROWS-1:0][POSITION_BITS-1:0]  front_position;
+  logic [SLOTS-1:0]                    slot_filled;
+  logic [POSITION_BITS-1:0]            granted_last;
+
+  // pointer some places on, its row kept below ROWS
+  // no caller moves it by more than the queue length, so two wraps are enough
+  function automatic logic [INDEX_BITS:0] pointer_after(input logic half, input logic [INDEX_BITS-1:0] row,
+                                                        input int unsigned places);
+    logic        upper;
+    int unsigned column;
+    upper = half;
+    column = int'(row) + places;
+    for (int wrap = 0; wrap < 2; wrap++) begin
+      if (column >= ROWS) begin
+        column = column - ROWS;
+        upper = ~upper;
+      end
+    end
+    return {upper, INDEX_BITS'(column)};
+  endfunction
+
+  // slot of the entry some places after a pointer
+  function automatic logic [SLOT_BITS-1:0] slot_at(input logic half, input logic [INDEX_BITS-1:0] row,
+                                                    input int unsigned places);
+    logic                  upper;
+    logic [INDEX_BITS-1:0] column;
+    {upper, column} = pointer_after(half, row, places);
+    return upper ? SLOT_BITS'(column) + SLOT_BITS'(ROWS) : SLOT_BITS'(column);
+  endfunction
 
   // high_word - low_word below 3, split at the bank bits so that no borrow runs through the word
   function automatic logic words_near(input logic [9:0] low_word, input logic [9:0] high_word);
@@ -209,7 +247,7 @@ module sge_scheduler
     for (int step = 0; step <= ROWS; step++) begin
       stream_near[step] = '0;
       if (filled[step]) begin
-        stream_near[step] = slot_near[3'(head + 3'(step))];
+        stream_near[step] = slot_near[slot_at(head_half, head_row, step)];
         for (int back = 1; back < ROWS; back++) begin
           if (count_is[step+back]) begin
             for (int gap = back; gap < ROWS; gap++) begin
@@ -234,7 +272,7 @@ module sge_scheduler
   // word of each possible next front entry
   always_comb begin
     for (int step = 0; step <= ROWS; step++) begin
-      stream_word[step] = slot_position[3'(head + 3'(step))][POSITION_BITS-1:3];
+      stream_word[step] = slot_position[slot_at(head_half, head_row, step)][POSITION_BITS-1:3];
       if (~filled[step]) begin
         for (int entry = 0; entry <= step; entry++) begin
           if (count_is[step-entry]) begin
@@ -248,7 +286,7 @@ module sge_scheduler
   // low word bank of the entries that can reach the front
   always_comb begin
     for (int step = 0; step < SLOTS; step++) begin
-      stream_bank[step] = slot_position[3'(head + 3'(step))][4:3];
+      stream_bank[step] = slot_position[slot_at(head_half, head_row, step)][4:3];
       if (~filled[step]) begin
         for (int entry = 0; entry < ROWS; entry++) begin
           if ((entry <= step) && count_is[step-entry]) begin
@@ -280,15 +318,31 @@ module sge_scheduler
     end
   end
 
+  // pointers after each grant and take size, so that the grant only selects
+  always_comb begin
+    {head_half_next, head_row_next} = '0;
+    {tail_half_next, tail_row_next} = '0;
+    for (int size = 0; size <= ROWS; size++) begin
+      {head_half_next, head_row_next} = {head_half_next, head_row_next} |
+        (grant_is[size] ? pointer_after(head_half, head_row, size) : '0);
+      {tail_half_next, tail_row_next} = {tail_half_next, tail_row_next} |
+        (take_is[size] ? pointer_after(tail_half, tail_row, size) : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      head <= '0;
-      tail <= '0;
+      head_half <= 1'b0;
+      head_row <= '0;
+      tail_half <= 1'b0;
+      tail_row <= '0;
       filled <= '0;
       front_near <= '0;
     end else begin
-      head <= head + grant_count;
-      tail <= tail + take_count;
+      head_half <= head_half_next;
+      head_row <= head_row_next;
+      tail_half <= tail_half_next;
+      tail_row <= tail_row_next;
       filled <= filled_next;
       front_near <= front_near_next;
     end
@@ -300,9 +354,9 @@ module sge_scheduler
       slot_append[slot] = 1'b0;
       slot_append_index[slot] = '0;
       for (int entry = 0; entry < ROWS; entry++) begin
-        if ((3'(slot) == 3'(tail + 3'(entry))) & take_mask[entry]) begin
+        if ((slot_at(tail_half, tail_row, entry) == SLOT_BITS'(slot)) & take_mask[entry]) begin
           slot_append[slot] = 1'b1;
-          slot_append_index[slot] = 2'(entry);
+          slot_append_index[slot] = INDEX_BITS'(entry);
         end
       end
     end
@@ -320,14 +374,14 @@ module sge_scheduler
         for (int gap = 1; gap < ROWS; gap++) begin
           slot_near[slot][gap] <= 1'b0;
           for (int entry = 0; entry < ROWS - gap; entry++) begin
-            if (slot_append_index[slot] == 2'(entry)) begin
+            if (slot_append_index[slot] == INDEX_BITS'(entry)) begin
               slot_near[slot][gap] <= take_mask[entry+gap] & window_near[entry][entry+gap];
             end
           end
         end
       end else begin
         for (int back = 1; back < ROWS; back++) begin
-          if (3'(slot) == 3'(tail - 3'(back))) begin
+          if (slot_at(tail_half, tail_row, SLOTS - back) == SLOT_BITS'(slot)) begin
             for (int gap = back; gap < ROWS; gap++) begin
               if (take_mask[gap-back]) begin
                 slot_near[slot][gap] <= recent_near[back][gap-back];
@@ -378,13 +432,24 @@ module sge_scheduler
     end
   end
 
-  // rows in rotating order, row r takes entry (r - head) mod 4, which sits in slot r or r + 4
+  // rows in rotating order from head_row, each reading its own slot in the half that holds its entry
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      row_index[row] = 2'(row) - head[1:0];
-      row_position[row] = slot_position[{head[2] ^ (2'(row) < head[1:0]), 2'(row)}];
-      row_valid[row] = grant[row_index[row]];
-      row_gradient[row] = gradient_window[row_index[row]];
+      if (INDEX_BITS'(row) >= head_row) begin
+        row_index[row] = INDEX_BITS'(row) - head_row;
+        row_position[row] = slot_position[head_half ? row + ROWS : row];
+      end else begin
+        row_index[row] = INDEX_BITS'(row + ROWS - int'(head_row));
+        row_position[row] = slot_position[head_half ? row : row + ROWS];
+      end
+      row_valid[row] = 1'b0;
+      row_gradient[row] = gradient_window[0];
+      for (int entry = 0; entry < ROWS; entry++) begin
+        if (row_index[row] == INDEX_BITS'(entry)) begin
+          row_valid[row] = grant[entry];
+          row_gradient[row] = gradient_window[entry];
+        end
+      end
     end
   end
 
@@ -482,8 +547,17 @@ module sge_scheduler
 
   // checks
   always_comb begin
-    for (int entry = 0; entry < ROWS; entry++) begin
-      front_position[entry] = slot_position[3'(head + 3'(entry))];
+    slot_filled = '0;
+    for (int place = 0; place < SLOTS; place++) begin
+      queue_position[place] = slot_position[slot_at(head_half, head_row, place)];
+      slot_filled[slot_at(head_half, head_row, place)] = filled[place];
+    end
+    front_position = queue_position[ROWS-1:0];
+    granted_last = queue_position[0];
+    for (int size = 2; size <= ROWS; size++) begin
+      if (grant_is[size]) begin
+        granted_last = queue_position[size-1];
+      end
     end
   end
 
@@ -496,8 +570,67 @@ module sge_scheduler
   gradient_for_every_position : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     grant_count <= gradient_available);
 
+  grant_within_rows : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    grant_count <= 3'(ROWS));
+
   marker_alone : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     marker |-> (grant_count == 3'd0) && (take_count == 3'd0));
+
+  // queue pointers, fill and room
+  pointers_in_range : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    (head_row < INDEX_BITS'(ROWS)) && (tail_row < INDEX_BITS'(ROWS)));
+
+  queue_thermometer : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    (filled & (filled + 1'b1)) == '0);
+
+  queue_count : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    {tail_half, tail_row} == pointer_after(head_half, head_row, $countones(filled)));
+
+  take_within_room : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    $countones(filled) + int'(take_count) <= SLOTS);
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_check
+    no_overwrite : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      slot_append[slot] |-> !slot_filled[slot]);
+
+    append_index_in_range : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      slot_append[slot] |-> slot_append_index[slot] < INDEX_BITS'(ROWS));
+  end
+
+  // queue order: entries held, appended and issued in ascending position
+  for (genvar place = 1; place < SLOTS; place++) begin : g_queue_order
+    queue_ascending : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      filled[place] |-> queue_position[place-1] < queue_position[place]);
+  end
+
+  append_ascending : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    (take_mask[0] && filled[0]) |-> window_position[0] > slot_position[slot_at(tail_half, tail_row, SLOTS - 1)]);
+
+  issue_ascending : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    (grant_count != 3'd0) |=> !front_valid[0] || (front_position[0] > $past(granted_last)));
+
+  // row rotation
+  rows_rotate : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    $countones(row_valid) == int'(grant_count));
+
+  rotation_continues : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    1'b1 |=> int'(head_row) == (int'($past(head_row)) + int'($past(grant_count))) % ROWS);
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row_check
+    row_index_in_range : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      row_index[row] < INDEX_BITS'(ROWS));
+  end
+
+  for (genvar entry = 0; entry < ROWS; entry++) begin : g_rotation_check
+    logic [INDEX_BITS-1:0] entry_row;
+
+    assign entry_row = INDEX_BITS'(pointer_after(head_half, head_row, entry));
+
+    entry_to_row : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      (row_valid[entry_row] == grant[entry]) &&
+      (grant[entry] -> (row_position[entry_row] == front_position[entry]) &&
+                       (row_gradient[entry_row] == gradient_window[entry])));
+  end
 
   for (genvar entry = 0; entry < ROWS; entry++) begin : g_bank_check
     logic [9:0] low_word;
@@ -510,11 +643,6 @@ module sge_scheduler
       grant[entry] |->
         bank_read_next[low_word[1:0]] && (bank_address_next[low_word[1:0]] == low_word[9:2]) &&
         bank_read_next[high_word[1:0]] && (bank_address_next[high_word[1:0]] == high_word[9:2]));
-
-    if (entry > 0) begin : g_order
-      front_ascending : assert property (@(posedge clk) disable iff (clear !== 1'b0)
-        front_valid[entry] |-> front_position[entry-1] < front_position[entry]);
-    end
   end
 
 endmodule
