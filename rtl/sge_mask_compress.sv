@@ -549,6 +549,9 @@ module sge_mask_compress
   window_thermometer : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     (window_valid & (window_valid + 1'b1)) == '0);
 
+  window_count_bound : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+    window_count <= 3'(ROWS));
+
   window_take_bound : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     window_take <= window_count);
 
