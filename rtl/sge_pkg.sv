@@ -1,7 +1,7 @@
 package sge_pkg;
 
   // engine size
-  localparam int ROWS = 4;
+  localparam int ROWS = 5;
   localparam int LANES = 8;
   localparam int BANKS = 4;
 
