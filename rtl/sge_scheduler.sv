@@ -243,57 +243,54 @@ module sge_scheduler
   assign gradient_skip = marker;
 
   // distance flags of each possible next front entry
+  // the fill count is one-hot, so its cases are ORed in parallel rather than chained
   always_comb begin
     for (int step = 0; step <= ROWS; step++) begin
-      stream_near[step] = '0;
-      if (filled[step]) begin
-        stream_near[step] = slot_near[slot_at(head_half, head_row, step)];
-        for (int back = 1; back < ROWS; back++) begin
-          if (count_is[step+back]) begin
-            for (int gap = back; gap < ROWS; gap++) begin
-              if (take_mask[gap-back]) begin
-                stream_near[step][gap] = recent_near[back][gap-back];
-              end
-            end
-          end
-        end
-      end else begin
-        for (int entry = 0; entry <= step; entry++) begin
-          if (take_mask[entry] & count_is[step-entry]) begin
-            for (int gap = 1; gap < ROWS - entry; gap++) begin
-              stream_near[step][gap] = take_mask[entry+gap] & window_near[entry][entry+gap];
-            end
-          end
+      logic [ROWS-1:1] held_near;
+      logic [ROWS-1:1] update_hit;
+      logic [ROWS-1:1] update_near;
+      logic [ROWS-1:1] taken_near;
+      held_near = slot_near[slot_at(head_half, head_row, step)];
+      update_hit = '0;
+      update_near = '0;
+      for (int back = 1; back < ROWS; back++) begin
+        for (int gap = back; gap < ROWS; gap++) begin
+          update_hit[gap] = update_hit[gap] | (count_is[step+back] & take_mask[gap-back]);
+          update_near[gap] = update_near[gap] | (count_is[step+back] & take_mask[gap-back] & recent_near[back][gap-back]);
         end
       end
+      taken_near = '0;
+      for (int entry = 0; (entry <= step) && (entry < ROWS); entry++) begin
+        for (int gap = 1; gap < ROWS - entry; gap++) begin
+          taken_near[gap] = taken_near[gap] |
+            (count_is[step-entry] & take_mask[entry] & take_mask[entry+gap] & window_near[entry][entry+gap]);
+        end
+      end
+      stream_near[step] = filled[step] ? ((held_near & ~update_hit) | update_near) : taken_near;
     end
   end
 
   // word of each possible next front entry
   always_comb begin
     for (int step = 0; step <= ROWS; step++) begin
-      stream_word[step] = slot_position[slot_at(head_half, head_row, step)][POSITION_BITS-1:3];
-      if (~filled[step]) begin
-        for (int entry = 0; entry <= step; entry++) begin
-          if (count_is[step-entry]) begin
-            stream_word[step] = window_word[entry];
-          end
-        end
+      logic [9:0] taken_word;
+      taken_word = '0;
+      for (int entry = 0; (entry <= step) && (entry < ROWS); entry++) begin
+        taken_word = taken_word | (count_is[step-entry] ? window_word[entry] : '0);
       end
+      stream_word[step] = filled[step] ? slot_position[slot_at(head_half, head_row, step)][POSITION_BITS-1:3] : taken_word;
     end
   end
 
   // low word bank of the entries that can reach the front
   always_comb begin
     for (int step = 0; step < SLOTS; step++) begin
-      stream_bank[step] = slot_position[slot_at(head_half, head_row, step)][4:3];
-      if (~filled[step]) begin
-        for (int entry = 0; entry < ROWS; entry++) begin
-          if ((entry <= step) && count_is[step-entry]) begin
-            stream_bank[step] = window_position[entry][4:3];
-          end
-        end
+      logic [1:0] taken_bank;
+      taken_bank = '0;
+      for (int entry = 0; (entry <= step) && (entry < ROWS); entry++) begin
+        taken_bank = taken_bank | (count_is[step-entry] ? window_position[entry][4:3] : 2'd0);
       end
+      stream_bank[step] = filled[step] ? slot_position[slot_at(head_half, head_row, step)][4:3] : taken_bank;
     end
   end
 
