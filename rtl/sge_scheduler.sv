@@ -610,8 +610,9 @@ module sge_scheduler
   rows_rotate : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     $countones(row_valid) == int'(grant_count));
 
+  // the antecedent leaves out the clear cycle, since the disable term reads the current clear, which has fallen by the next edge
   rotation_continues : assert property (@(posedge clk) disable iff (clear !== 1'b0)
-    1'b1 |=> int'(head_row) == (int'($past(head_row)) + int'($past(grant_count))) % ROWS);
+    !clear |=> int'(head_row) == (int'($past(head_row)) + int'($past(grant_count))) % ROWS);
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row_check
     row_index_in_range : assert property (@(posedge clk) disable iff (clear !== 1'b0)
