@@ -244,6 +244,12 @@ only. The job is done when that beat is accepted.
 The output follows AXI4-Stream. Once ``m_axis_tvalid`` is high, it and the
 beat stay unchanged until ``m_axis_tready`` accepts the beat.
 
+While ``m_axis_tready`` stays high, the drain sends one beat every second
+cycle. If ``m_axis_tready`` is high in both cycles after a beat that is not the
+job's last is accepted, one of those two cycles accepts the next beat. Beats
+that the output register and its skid buffer hold while ``m_axis_tready`` is
+low can then follow each other in consecutive cycles.
+
 Arithmetic
 ^^^^^^^^^^
 

@@ -332,6 +332,47 @@ The macro views are typical-only. Every timing or power figure that rests on
 them is an estimate, and the constraints apply twice the on-chip-variation
 derate to the macro cells.
 
+Chip enables
+^^^^^^^^^^^^
+
+A macro's chip enable is high only in cycles in which its own unit reads or
+writes it for that unit's own sequence. It stays low in every other cycle,
+idle ones included, so no macro reads a word that nothing uses. Cycles are
+counted in ``clk`` from the event named in each rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Enabled in exactly these cycles
+   * - Operand bank ``b``
+     - A cycle in which ingress writes a tile word into the bank, and the
+       cycle after a grant that needs one of its words (cycle 1 of the index
+       path). A position needs its low word and the word after it, so every
+       word read from an operand bank is read in the same cycle as the word
+       before or after it in the tile, from a neighbouring bank.
+   * - Mask bank
+     - A cycle in which ingress writes a mask word into the bank, and a cycle
+       in which the compressor reads the next word of the mask that it scans.
+       A mask is written at addresses 0 to 255 in order. Once it is complete
+       it is read at addresses 0 to 255 in order, each word once, in cycles in
+       which the compressor's word FIFO has room. A write at address 0 begins
+       the next mask, and a flush can end a scan early.
+   * - Gradient bank
+     - A cycle in which the feed writes the next half of a buffered gradient
+       beat at the next ring address, and a cycle in which it reads the next
+       unread ring word into its read-out. Writes and reads each step through
+       the ring addresses in order, across jobs, and start again from address
+       0 after ``engine_clear``. A read never reaches a word that is not yet
+       written, and a write never reaches a word that is not yet read.
+   * - Psum bank
+     - For each pass, the first and second cycle after the rows' drain pulse
+       (reads of words ``2c`` and ``2c+1`` of the pass's channel ``c``) and the
+       fourth and fifth cycle after it (writes of the same words). For the job
+       drain, the cycle after the drain starts (read of its first word) and the
+       cycle after write-back hands each beat but the job's last to egress
+       (read of the next word in address order).
+
 Throughput budget
 -----------------
 
@@ -537,18 +578,75 @@ Clock gating and idle power
 ---------------------------
 
 The root gate ``u_engine_gate`` sits near the clock root and gates every
-engine register and SRAM clock. Its enable, registered in ``sge_ctrl``, is on
-while a start is taken, a job or a discard is active, a flush runs, for seven
-cycles after these end so that the last pulses settle, and while the core
-reset is asserted. Only ``sge_ctrl``, the reset synchronizers and the lite
-domain run on free clocks.
+engine register and SRAM clock. Its enable is registered in ``sge_ctrl`` and
+held for seven more cycles by a tail counter, so that the last pulses of a job
+settle. Counting rising edges of ``clk``, the root gate passes edge ``n``
+exactly when one of the edges ``n-8`` to ``n-1`` sampled at least one of the
+following:
 
-Finer gates cover each MAC row (multiply, accumulate and drain), each operand
-bank's capture register, the compressor's FIFO and list stages, the
-scheduler's delay line, the gradient feed's beat buffer and read words,
-ingress, write-back and egress. Every fine gate's enable includes
-``engine_clear`` to let gated flops see reset edges. Each gate wraps the kit's
-ICG cell with its test enable on ``scan_en``.
+* a start taken from the lite domain,
+* a job active, from the edge after its start is taken to its done or error
+  event,
+* a discard active,
+* the flush cycle after an input error,
+* the core reset asserted.
+
+It also passes every edge while ``scan_en`` is high. Only ``sge_ctrl``, the
+reset synchronizers and the lite domain run on free clocks, so while the
+engine waits, no engine register and no SRAM sees a clock edge.
+
+Finer gates cover each MAC row, each operand bank's capture register, the
+compressor's FIFO and list stages, the scheduler's delay line, the gradient
+feed's beat buffer, port data and read words, ingress, write-back and egress.
+Each gate wraps the kit's ICG cell with its test enable on ``scan_en``. Every
+finer gate is open while ``engine_clear`` is high, which lets gated flops see
+reset edges, and while ``scan_en`` is high. Apart from that, a finer gate is
+open only in the cycles that the table gives, in which a flop behind it loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open in a cycle in which
+   * - MAC row multiply gate
+     - The row's operand register or its first multiply stage holds a
+       position
+   * - MAC row accumulate gate
+     - The row's product stage holds a position or the end-of-pass marker
+   * - MAC row drain gate
+     - The row's product stage holds the marker
+   * - Operand bank capture gate
+     - Its bank was read for a grant in the cycle before
+   * - Compressor FIFO entry gates
+     - The mask word read in the cycle before goes into that entry
+   * - Compressor pair, list, next and current gates
+     - The stage takes a half word from the stage before it
+   * - Scheduler delay line, stage 1
+     - A grant is made
+   * - Scheduler delay line, stage ``k`` from 2 to 5
+     - Stage ``k-1`` holds a position
+   * - Gradient feed beat gate
+     - A gradient beat passes from ingress to the feed
+   * - Gradient feed port gate
+     - The feed decides to write a half beat into the ring
+   * - Gradient feed read-word gates
+     - The ring word read in the cycle before returns into that read word
+   * - Ingress input gate
+     - A beat is accepted on the input stream
+   * - Ingress mask stage gate
+     - A mask beat is taken
+   * - Ingress write gate
+     - An operand beat, or a gradient beat for the ring, is taken
+   * - Write-back control gate
+     - A job starts, the end-of-job beat is accepted, the rows' drain pulse or
+       a later write-back step comes, or the job drain starts or runs
+   * - Write-back row-sum gate
+     - The rows' drain pulse comes
+   * - Write-back merge gate
+     - The second to fourth cycle after the drain pulse
+   * - Egress gate
+     - Write-back offers a beat, the output register or the skid entry holds
+       one, the done pulse is high, or the early core reset is asserted
 
 The root gate adds insertion delay on the way to the SRAM clock pins. The SRAM
 clock pins are therefore connected to the register tree after clock tree
