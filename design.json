@@ -46,6 +46,7 @@
   "bench": {
     "top": "sge_tb",
     "files": [
+      "tb/sge_bench_pkg.sv",
       "tb/sge_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,8 @@
       "+test=registers",
       "+test=reset_traffic",
       "+test=reset_min",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=peak_grants"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,10 +1,10 @@
 PYTHON ?= python3
 
 BENCH_RUNS = workload idle review_passes review_errors arith saturation backpressure registers \
-  reset_traffic reset_min reset_sweep
+  reset_traffic reset_min reset_sweep peak_grants
 BENCH_RESET_RUNS = reset_traffic reset_min reset_sweep
 BENCH_FILES = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard tb/models/*.sv)) tb/sge_tb.sv
+  $(sort $(wildcard tb/models/*.sv)) tb/sge_bench_pkg.sv tb/sge_checks.sv tb/sge_tb.sv
 BENCH_BUILD = build/bench
 BENCH_PERIOD_NS = 0.9434
 BENCH_THREADS = 3
@@ -16,16 +16,16 @@ BENCH_SEEDS = 1 2 3
 # simulator's closing report, is BENCH PASS.
 bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-# two-state runs, as the sign-off runs them
+# two-state runs, built as the sign-off builds them, with the bound checkers added
+bench_build = rm -rf $(1) && mkdir -p $(1) && \
+  verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module sge_tb \
+  --Mdir $(1) -o sge_tb $(2) > $(1).log 2>&1 || (grep -A3 '%Error' $(1).log; exit 1)
+
 $(BENCH_BUILD)/two_state/sge_tb: $(BENCH_FILES)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module sge_tb \
-	  --Mdir $(@D) -o sge_tb $(BENCH_FILES) > $(BENCH_BUILD)/two_state.log 2>&1 \
-	  || (grep -A3 '%Error' $(BENCH_BUILD)/two_state.log; exit 1)
+	$(call bench_build,$(@D),$(BENCH_FILES))
 
 bench-%: $(BENCH_BUILD)/two_state/sge_tb
-	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/two_state/$*.log 2>&1 \
+	$< +test=$* +bound_checks=all +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/two_state/$*.log 2>&1 \
 	  && $(call bench_verdict,$(BENCH_BUILD)/two_state/$*.log) \
 	  || (grep -v '^- ' $(BENCH_BUILD)/two_state/$*.log | tail -n 5; exit 1)
 	grep '^FIGURE\|^BENCH' $(BENCH_BUILD)/two_state/$*.log
@@ -47,7 +47,7 @@ bench_simulator_ready = $(if $(value simulate),,$(error the four-state simulator
 bench-sim-%: $(BENCH_BUILD)/files.f
 	$(bench_simulator_ready)
 	mkdir -p $(BENCH_BUILD)/four_state
-	$(call simulate,$<,sge_tb,1) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/four_state/$*.log 2>&1 \
+	$(call simulate,$<,sge_tb,1) +test=$* +bound_checks=all +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/four_state/$*.log 2>&1 \
 	  && $(call bench_verdict,$(BENCH_BUILD)/four_state/$*.log) \
 	  || (grep -v '^ ' $(BENCH_BUILD)/four_state/$*.log | tail -n 5; exit 1)
 
@@ -78,3 +78,4 @@ bench-cases-check:
 	rm -rf $(BENCH_BUILD)/cases
 	$(PYTHON) tests/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
 	for file in $(BENCH_BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+

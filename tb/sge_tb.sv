@@ -47,6 +47,9 @@ module sge_tb;
   localparam int CORE_RESET = 5;
   localparam int ABORTED = 6;
 
+  // the gradient port's bound on the workload job's rate, for any number of rows
+  localparam real THROUGHPUT_BOUND = 3.70;
+
   localparam int CORE_RESET_MIN = 8;
   localparam int LITE_RESET_MIN = 8;
   localparam int MAX_ERRORS = 10;
@@ -169,7 +172,7 @@ module sge_tb;
     if (!run_finished) begin
       error_count = error_count + 1;
       $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
-      if (error_count >= MAX_ERRORS) begin
+      if (error_count + sge_bench_pkg::errors >= MAX_ERRORS) begin
         finish_run();
       end
     end
@@ -180,15 +183,27 @@ module sge_tb;
   task automatic finish_run();
     if (!run_finished) begin
       run_finished = 1'b1;
-      if (error_count == 0) begin
+      sge_bench_pkg::finished = 1'b1;
+      if (error_count + sge_bench_pkg::errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+        $display("BENCH FAIL: %0d errors in test %s", error_count + sge_bench_pkg::errors, test_name);
       end
       $finish(0);
     end
     forever @(posedge clk);
   endtask
+
+  // errors of the checkers bound into the block count towards the same limit
+  always @(posedge clk) begin
+    if (!run_finished && error_count + sge_bench_pkg::errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  end
+
+  always @(scan_en) begin
+    sge_bench_pkg::scan_enable = scan_en;
+  end
 
   int watchdog_cycles = 200000;
 
@@ -436,6 +451,7 @@ module sge_tb;
   task automatic arm_after_reset();
     repeat (8) @(posedge lite_clk);
     checks_armed = 1'b1;
+    sge_bench_pkg::armed = 1'b1;
   endtask
 
   task automatic reset_both(input int core_cycles, input int lite_cycles);
@@ -890,6 +906,27 @@ module sge_tb;
 
   end
 
+  // With m_axis_tready high in both cycles after an accepted beat that is not
+  // the job's last, one of those cycles accepts the next beat.
+  int drain_watch = 0;
+
+  always @(posedge clk) begin
+    if (!checks_armed || !rst_n || core_quiet) begin
+      drain_watch = 0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      drain_watch = (m_axis_tlast === 1'b1) ? 0 : 1;
+    end else if (drain_watch > 0 && m_axis_tready) begin
+      if (drain_watch == 2) begin
+        fail("output drain: no beat in the two cycles after an accepted beat, with m_axis_tready high");
+        drain_watch = 0;
+      end else begin
+        drain_watch = 2;
+      end
+    end else begin
+      drain_watch = 0;
+    end
+  end
+
   always @(negedge clk) begin
     if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && sink_last_held < sink_last_hold) begin
       sink_last_held = sink_last_held + 1;
@@ -1093,6 +1130,7 @@ module sge_tb;
     note($sformatf("FIGURE workload_end_ns %0.1f", $realtime));
     rate = real'(job_field(0, F_POSITIONS)) / real'(job_cycles);
     note($sformatf("FIGURE indices_per_cycle %.3f", rate));
+    note($sformatf("NOTE indices_per_cycle bound %.2f", THROUGHPUT_BOUND));
   endtask
 
   task automatic test_idle();
@@ -1105,6 +1143,7 @@ module sge_tb;
 
     // the engine waits while status is polled
     note($sformatf("FIGURE idle_start_ns %0.1f", $realtime));
+    sge_bench_pkg::engine_idle = 1'b1;
     idle_end = lite_cycle + 4000;
     while (lite_cycle < idle_end) begin
       reg_read(ADDR_STATUS, data);
@@ -1115,6 +1154,7 @@ module sge_tb;
         fail("stream handshake active while idle");
       end
     end
+    sge_bench_pkg::engine_idle = 1'b0;
     note($sformatf("FIGURE idle_end_ns %0.1f", $realtime));
     run_job(1);
   endtask
@@ -1255,6 +1295,36 @@ module sge_tb;
       status_clear(32'h7E);
     end
     expect_nothing();
+  endtask
+
+  // Full masks, whose grants of all rows meet every byte offset of the
+  // gradient window, and masks of a few adjacent positions, one of them as
+  // many as there are rows. A job can be left out with +skip_job=N.
+  task automatic test_peak_grants();
+    int skip_job;
+    watchdog_cycles = 60000;
+    if (!$value$plusargs("skip_job=%d", skip_job)) begin
+      skip_job = -1;
+    end
+    reset_both(20, 10);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    for (int job = 0; job < job_count; job++) begin
+      if (job != skip_job) begin
+        run_job(job);
+      end
+    end
+
+    if (sge_bench_pkg::scheduler_bound) begin
+      note($sformatf("NOTE grants of all %0d rows: %0d, at gradient byte offset 7: %0d; passes of %0d positions granted in one cycle: %0d",
+                     sge_bench_pkg::rows, sge_bench_pkg::full_grants, sge_bench_pkg::full_grants_at_seven,
+                     sge_bench_pkg::rows, sge_bench_pkg::single_grant_passes));
+      if (sge_bench_pkg::full_grants_at_seven == 0) begin
+        fail("peak grants: no grant of all rows at gradient byte offset 7");
+      end
+      if (sge_bench_pkg::single_grant_passes == 0) begin
+        fail("peak grants: no pass of as many positions as rows was granted in one cycle");
+      end
+    end
   endtask
 
   task automatic test_arith();
@@ -2016,6 +2086,45 @@ module sge_tb;
     run_job(0);
   endtask
 
+  // The checkers of tb/sge_checks.sv are bound into the block only in builds
+  // that compile that file, and the unit checkers only where the block has
+  // its units, which the flat RTL of the sign-off's mutant build has not.
+  // +bound_checks=pins requires the pin checkers, and +bound_checks=all the
+  // unit checkers as well.
+  localparam int UNIT_CHECKERS = 6;
+  localparam int MASK_BANKS = 2;
+
+  task automatic checker_summary();
+    string required;
+    if (!$value$plusargs("bound_checks=%s", required)) begin
+      required = "";
+    end
+    if (required != "" && required != "pins" && required != "all") begin
+      fail($sformatf("+bound_checks=%s, expected pins or all", required));
+    end
+    if (required != "" && (sge_bench_pkg::operand_placed != 4'hF || sge_bench_pkg::mask_bank_checkers != MASK_BANKS
+                           || sge_bench_pkg::clock_gate_checkers == 0)) begin
+      fail($sformatf("bound checks required, but the pin checkers found operand banks %b, %0d mask banks and %0d clock gates",
+                     sge_bench_pkg::operand_placed, sge_bench_pkg::mask_bank_checkers,
+                     sge_bench_pkg::clock_gate_checkers));
+    end
+    if (sge_bench_pkg::unit_checkers == 0) begin
+      if (required == "all") begin
+        fail("bound checks required, but no unit checker is bound");
+      end else begin
+        note("NOTE no checker is bound into the units in this build; row balance and the unit rules are not checked");
+      end
+    end else if (sge_bench_pkg::unit_checkers != UNIT_CHECKERS
+                 || sge_bench_pkg::mac_gate_checkers != sge_bench_pkg::rows) begin
+      fail($sformatf("%0d of the %0d unit checkers and %0d of the %0d row gate checkers are bound",
+                     sge_bench_pkg::unit_checkers, UNIT_CHECKERS, sge_bench_pkg::mac_gate_checkers,
+                     sge_bench_pkg::rows));
+    end else begin
+      note($sformatf("NOTE row balance over %0d passes of %0d rows, widest spread %0d", sge_bench_pkg::passes,
+                     sge_bench_pkg::rows, sge_bench_pkg::widest_spread));
+    end
+  endtask
+
   // the block's own assertions mean nothing before its first reset, which matters from a random start state
   initial begin
     $assertoff;
@@ -2041,9 +2150,11 @@ module sge_tb;
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
+      "peak_grants": test_peak_grants();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
+    checker_summary();
     finish_run();
   end
 

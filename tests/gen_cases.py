@@ -336,6 +336,21 @@ def run_registers(rng):
             sparse_job(rng, 1, 1, 93, 0)], True
 
 
+def run_peak_grants(rng):
+    # Full masks, and full masks after three lone positions. Grants of all
+    # rows then meet every byte offset of the gradient window, for any number
+    # of rows, since the lone positions shift the offset by three.
+    shifted = bits([0, 64, 128] + list(range(192, model.TILE_BYTES)))
+    full = good_job(rng, 2, 2, 80, 0, [[FULL_MASK, shifted], [shifted, FULL_MASK]])
+
+    # as many adjacent positions as three, four or five rows take, alone in their masks,
+    # at the start, in the middle and at the wrap of the tile
+    masks = [bits(range(0, count)) for count in (3, 4, 5)]
+    masks += [bits(range(4100, 4105)), bits(range(8187, 8192))]
+    few = good_job(rng, 1, len(masks), 90, 0, [masks])
+    return [full, few], True
+
+
 def run_reset_traffic(rng):
     return [random_job(rng, 2, 2, 16, 0, 0.05), random_job(rng, 1, 8, 24, 0, 0.01)], False
 
@@ -360,6 +375,7 @@ RUNS = {
     'reset_traffic': (run_reset_traffic, 9),
     'reset_min': (run_reset_min, 10),
     'reset_sweep': (run_reset_sweep, 11),
+    'peak_grants': (run_peak_grants, 12),
 }
 
 
