@@ -10,7 +10,7 @@ BENCH_PERIOD_NS = 0.9434
 BENCH_THREADS = 3
 BENCH_SEEDS = 1 2 3
 
-.PHONY: bench bench-sim bench-random-start bench-cases bench-cases-check
+.PHONY: bench bench-sim bench-random-start bench-cases bench-cases-check bench-faults
 
 # A run passes when it exits cleanly and its last line, after the two-state
 # simulator's closing report, is BENCH PASS.
@@ -79,3 +79,25 @@ bench-cases-check:
 	$(PYTHON) tests/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
 	for file in $(BENCH_BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
+# Each forced fault must fail its run with the line that names the broken rule.
+BENCH_FAULT_FILES = $(filter-out tb/sge_tb.sv,$(BENCH_FILES)) tb/sge_faults.sv tb/sge_tb.sv
+
+$(BENCH_BUILD)/faults/sge_tb: $(BENCH_FAULT_FILES)
+	$(call bench_build,$(@D),$(BENCH_FAULT_FILES))
+
+bench-faults: $(BENCH_BUILD)/faults/sge_tb
+	@failed=0; number=0; \
+	while IFS='|' read -r arguments expected; do \
+	  case "$$arguments" in ''|'#'*) continue;; esac; \
+	  number=$$((number + 1)); \
+	  expected=$$(echo "$$expected" | sed 's/^ *//'); \
+	  log=$(BENCH_BUILD)/faults/fault-$$number.log; \
+	  $< $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && grep -qF "$$expected" $$log; then \
+	    verdict=fails; \
+	  else \
+	    verdict=MISSED; failed=1; \
+	  fi; \
+	  printf '%-6s %-45s %s\n' $$verdict "$$arguments" "$$expected"; \
+	done < tests/cases/bench_faults.txt; \
+	test $$failed -eq 0
