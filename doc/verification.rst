@@ -1,11 +1,20 @@
 Verification
 ============
 
-The block ``sge`` is verified at its ports by the self-checking testbench
+The block ``sge`` is verified by the self-checking testbench
 ``tb/sge_tb.sv``, whose top is ``sge_tb``. The bench instantiates the block
-once as ``dut``, drives and watches only its ports, and judges what it sees
+once as ``dut``, drives and watches its ports, and judges what it sees
 against Interface and against the reference model ``model/sge_model.py``. It
-uses no DPI, writes no files and does not reach inside the block.
+uses no DPI and writes no files.
+
+The bench itself does not reach inside the block. The checkers of
+``tb/sge_checks.sv`` do: they are bound into the block's units, its SRAM
+macros and its clock-gate cells, and check the rules of the plan that no port
+shows (see Bound checkers). They report into the bench's error count through
+the package ``tb/sge_bench_pkg.sv``. The project's own runs compile them. The
+sign-off command's bench does not, because its design check counts every
+bind as reaching inside the design, so the sign-off's bench runs check the
+ports alone.
 
 The cases are written by ``tests/gen_cases.py``, which builds each run's jobs,
 runs them through the model and writes the input beats, the expected output
@@ -50,6 +59,10 @@ Checks in every run
        rise again, and ``irq`` is low from the edge after which the lite
        domain is in reset. In scan mode they are low from the first edge
        that samples the reset.
+   * - Output drain
+     - If ``m_axis_tready`` is high in both cycles after a beat that is not
+       the job's last is accepted, one of them accepts the next beat
+       (Interface, Output stream).
 
 Runs
 ----
@@ -62,11 +75,14 @@ Runs
      - Covers
    * - ``workload``
      - One job of two tiles with eight 50%-dense random masks each. It prints
-       ``FIGURE indices_per_cycle`` and the marks of its power window.
+       ``FIGURE indices_per_cycle`` and the marks of its power window, and on
+       a line of its own the bound of 3.70 from the plan's throughput budget
+       (``NOTE indices_per_cycle bound 3.70``).
    * - ``idle``
      - A job, then about 4,000 lite cycles of ``STATUS`` polling with no job,
        which must read 0 with the stream handshakes low, then another job. It
-       prints the marks of the idle power window.
+       prints the marks of the idle power window. The polling is the bench's
+       idle window, in which no clock gate may pass an edge.
    * - ``review_passes``
      - The passes of the design review: popcounts of 4,097, 17 and 1 across a
        tile boundary, pass ends at adjacent positions and at the wrap, empty
@@ -104,6 +120,15 @@ Runs
    * - ``reset_sweep``
      - Minimum-length resets, core, lite and both, started in each cycle
        around a start write, after which the job runs whole or not at all.
+   * - ``peak_grants``
+     - A job of two tiles of full masks and full masks after three lone
+       positions, whose grants of all rows meet every byte offset of the
+       gradient window, byte offset 7 included. A job of masks that hold
+       only three, four or five adjacent positions, at positions 0, 4,100 and
+       8,187. Both are judged against the model. With the bound checkers the
+       run fails unless a grant of all rows came at gradient byte offset 7,
+       and a pass of as many positions as rows was granted in one cycle.
+       ``+skip_job=N`` leaves job ``N`` out.
 
 The ``reset_min`` run checks the latency rule of Interface, Resets edge by
 edge. With the sink holding an output beat, ``m_axis_tvalid`` and the beat
@@ -123,6 +148,152 @@ The rule that the rest of the core domain is in reset after edge 4 has no
 port that shows that edge. It is checked only through the outputs at edge 3
 and through ``STATUS`` after the reset.
 
+Bound checkers
+--------------
+
+The five-row change rests on rules that hold inside the block, and several
+mutants change nothing but power or the pace of the drain. The checkers below
+check those rules where they apply. Unit checkers are bound into the RTL's
+units and see their ports, the pins of their SRAM wrappers and the pins of
+their clock gates. Pin checkers are bound into the SRAM macros and the ICG
+cell and see only their own pins. The flat RTL of the sign-off command's
+mutant build has no units, so only the pin checkers can be bound there. No
+netlist simulation compiles the checkers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Checker
+     - Bound into
+     - Rule
+   * - ``sge_row_check``
+     - ``sge_scheduler``
+     - Counts each row's positions at the operand registers between markers.
+       At every marker the counts of any two rows differ by one at most. It
+       also counts grants of all rows, those at gradient byte offset 7 (the
+       offset follows the grants from the start of each pass, which begins on
+       a beat boundary), and passes of as many positions as rows that reach
+       the rows in one cycle.
+   * - ``sge_root_gate_check``
+     - ``sge_ctrl``
+     - The root gate's enable, against the rule of the plan's Clock gating
+       section, rebuilt from the start command, the job and discard status,
+       the flush and the core reset.
+   * - ``sge_operand_check``
+     - ``sge_operand_banks``
+     - Each bank's enable and write pins against the tile writes and the
+       granted reads, and each capture gate against the reads of the cycle
+       before.
+   * - ``sge_ring_check``
+     - ``sge_grad_feed``
+     - Gradient bank writes and reads each at the next ring address, no write
+       without a received beat half, no read of an unwritten word and no
+       write over an unread one.
+   * - ``sge_psum_check``
+     - ``sge_writeback``
+     - Every psum bank access belongs to a write-back (reads one and two
+       cycles after the drain pulse, writes four and five cycles after it) or
+       to the job drain (its first read once the end-of-job beat is in, then
+       one read in address order after each beat handed to egress).
+   * - ``sge_input_gate_check``
+     - ``sge_ingress``
+     - The input gate is open exactly in the cycles that accept a beat.
+   * - ``sge_mac_gate_check``
+     - ``sge_mac_row``, every row
+     - The multiply, accumulate and drain gates against the row's two
+       multiply stages, rebuilt from its valid and marker inputs.
+   * - ``sge_mask_bank_check``
+     - ``fakeram7_256x32``
+     - A mask bank is written at addresses 0 to 255 in order and then read
+       at 0 to 255 in order, each word once.
+   * - ``sge_operand_pin_check``
+     - ``fakeram_256x64``
+     - Every word read from an operand bank comes with the word before or
+       after it, read in the same cycle from a neighbouring bank. The banks
+       are told apart by their instance names (``u_bank_0`` to ``u_bank_3``),
+       and the gradient ring, which uses the same macro, is left to
+       ``sge_ring_check``.
+   * - ``sge_clock_gate_check``
+     - ``ICGx2_ASAP7_75t_L``
+     - Every gate's test enable equals ``scan_en``, and no gate passes an
+       edge in the ``idle`` run's idle window.
+
+Every rule of the plan's Chip enables section is checked, except that a mask
+bank is read only while the compressor's word FIFO has room, which rests on
+state that no port or pin shows. Of the finer gates
+in the Clock gating section, the MAC row gates, the capture gates and
+ingress's input gate are checked exactly. The compressor's gates, the
+scheduler's delay line, the gradient feed's gates, ingress's mask stage and
+write gates, write-back's gates and the egress gate are checked only through
+their test enable and the idle window. Their units are those that the
+five-row change rewrites, or their enables rest on state that no port or
+wrapper pin shows.
+
+The checkers judge nothing before the bench arms its checks after the first
+reset, and each reports a broken rule once until it holds again. With
+``+bound_checks=all`` the bench fails unless the six unit checkers, one MAC
+row gate checker per row and the pin checkers are all bound, and with
+``+bound_checks=pins`` unless the pin checkers are. Without the plusarg it
+prints which were absent.
+
+Forced faults
+-------------
+
+Each new check has been seen to fail. ``make bench-faults`` builds the bench
+with ``tb/sge_faults.sv``, which forces one fault inside the block for each
+``+fault=NAME``, and runs every line of ``tests/cases/bench_faults.txt``. A
+line passes only when its run ends in ``BENCH FAIL`` and prints the given
+line. Two lines leave a job of ``peak_grants`` out instead of forcing a
+fault. No fault touches the RTL files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Fault
+     - Run
+     - Check that fails
+   * - Row 0 alone valid for 40 cycles of a pass
+     - ``workload``
+     - Row balance, and the model
+   * - Root gate enable held high (as mutant 107)
+     - ``idle``
+     - Root gate rule, and the idle window at the root gate's cell
+   * - Capture gate 2 test enable high (as mutant 12)
+     - ``workload``
+     - Capture gate rule, and the test enable at the cell
+   * - Ingress input gate enable held high
+     - ``workload``
+     - Input gate rule
+   * - Row 1 accumulate gate enable held high
+     - ``workload``
+     - MAC row gate rule
+   * - Operand bank 0 chip enable held high (as mutant 4)
+     - ``workload``
+     - Operand bank enable rule, and the neighbouring-word rule at the pins
+   * - Mask bank 0 chip enable held high (as mutant 24)
+     - ``workload``
+     - Mask bank order rule at the pins
+   * - Gradient bank chip enable held high
+     - ``workload``
+     - Ring order rule
+   * - Psum bank chip enable held high
+     - ``workload``
+     - Psum access rule
+   * - Write-back's ``out_ready`` low in every third cycle (as mutant 109)
+     - ``workload``
+     - Output drain rule at the port
+   * - ``+skip_job=0``
+     - ``peak_grants``
+     - No grant of all rows at gradient byte offset 7
+   * - ``+skip_job=1``
+     - ``peak_grants``
+     - No pass of as many positions as rows granted in one cycle
+
+In ``make bench-faults`` on the RTL of commit 2547543, at four rows, all 15
+lines of ``tests/cases/bench_faults.txt`` fail as required.
+
 Running the bench
 -----------------
 
@@ -133,16 +304,25 @@ Running the bench
    * - Target
      - Runs
    * - ``make bench``
-     - Every run in Verilator, two-state, as the sign-off command runs them
+     - Every run in Verilator, two-state, built as the sign-off command
+       builds it, with the bound checkers and ``+bound_checks=all``
    * - ``make bench-sim``
-     - Every run in the four-state simulator
+     - Every run in the four-state simulator, with the bound checkers and
+       ``+bound_checks=all``
    * - ``make bench-random-start``
      - The three reset runs in the four-state simulator from a random start
-       state of the block, seeds 1 to 3
+       state of the block, seeds 1 to 3, with the bound checkers
+   * - ``make bench-faults``
+     - The forced faults above
 
-The bench has eleven runs of the twelve that the sign-off command allows.
-Together they take 1.5 s of simulation in Verilator (``make bench``, after the
-build), against the 40 s allowed.
+The bench has twelve runs, the most that the sign-off command allows. In
+``signoff run signoff/sge.toml --only design,bench`` on the RTL of commit
+2547543 they took 2.15 s of simulation together, against the 40 s allowed.
+
+The bound checkers and the ``peak_grants`` run take the number of rows from
+the width of the scheduler's ``mac_valid``, so they follow ``sge_pkg::ROWS``.
+At four rows every run passes with them, and no pass spreads its rows' counts
+by more than one.
 
 Own checks
 ----------
@@ -196,7 +376,13 @@ mutants as the first run, which caught 26 of 30 and 16 of 20.
      - 100%, 426 branches
 
 Every survivor of the first run is listed with its answer. The numbers are
-those of the sign-off command's mutant list.
+those of the sign-off command's mutant list. The answers to survivors 4, 12,
+24, 107 and 109 rest on the rules of the plan's Chip enables and Clock gating
+sections and of Interface, Output stream, and the figures above predate them.
+The output drain rule is part of the sign-off command's bench. The bound
+checkers are not, so its mutant check counts survivors 4, 12, 24 and 107 as
+caught only where the checkers run as an extra bench of the sign-off
+configuration, which ``signoff/sge.toml`` does not declare yet.
 
 .. list-table::
    :header-rows: 1
@@ -227,30 +413,38 @@ those of the sign-off command's mutant list.
        to three to a word and densities from 5% to 95% pass with the mutant.
    * - 4
      - Operand bank 0, chip enable stuck at 1
-     - It changes power only. The bank reads in every idle cycle, but its
-       capture register loads only in the cycle after a granted read, so no
-       output changes.
+     - No port shows it, since the bank's extra reads reach no capture
+       register. It breaks the operand bank rule of the plan's Chip enables
+       section, which ``sge_operand_check`` checks in the units, and the
+       extra read has no neighbouring word, which ``sge_operand_pin_check``
+       checks at the macro pins in every run with a pass.
    * - 24
      - A mask bank, chip enable stuck at 1
-     - It changes power only. The bank reads in every idle cycle, but the
-       word FIFO loads only after a read of the compressor's own sequence.
+     - No port shows it, since the word FIFO loads only after a read of the
+       compressor's own sequence. It breaks the mask bank rule of Chip
+       enables, which ``sge_mask_bank_check`` checks at the macro pins in
+       every run with a job.
    * - 12
      - Capture gate of operand bank 2, test enable inverted
-     - It changes power only. The gate stays open in functional mode and
-       the capture register reloads in every cycle, but the crossbar takes
-       the word only in the cycle after a granted read, when it holds that
-       read.
+     - No port shows it, since the crossbar takes the word only in the cycle
+       after a granted read. It breaks the capture gate rule and the test
+       enable rule of the plan's Clock gating section, which
+       ``sge_operand_check`` checks in the unit and ``sge_clock_gate_check``
+       at the cell, in every run.
    * - 107
      - Root clock gate, ``engine_needed`` stuck at 1 in its enable
-     - It changes power only. The engine is clocked while idle, with every
-       unit at rest, so no output changes. The idle power check would show
-       it, but that check is not part of the bench.
+     - No port shows it, since every unit rests while the engine is clocked
+       idle. It breaks the root gate rule of Clock gating, which
+       ``sge_root_gate_check`` checks in every run, and
+       ``sge_clock_gate_check`` sees the root gate's cell pass edges in the
+       ``idle`` run's idle window.
    * - 109
      - Write-back, the partial-sum enable inverted in the cycles outside a
        write-back
-     - Not shown by any port rule. The bank reads in idle cycles, and each
-       drain read comes one cycle later, so the drain sends a beat every
-       third cycle instead of every second. The ``workload`` run with the
-       mutant switched on, in the sign-off command's mutant build, reads
-       ``CYCLES`` of 17,818 instead of 17,802. Interface,
-       Output stream fixes no rate for the drain, so no check can fail it.
+     - The bank reads in idle cycles, and each drain read comes one cycle
+       later, so the drain sends a beat every third cycle instead of every
+       second. The ``workload`` run with the mutant switched on, in the
+       sign-off command's mutant build, reads ``CYCLES`` of 17,818 instead
+       of 17,802. Interface, Output stream gives the drain's rate, and
+       the bench's output drain rule fails it in every run that drains at
+       full rate. ``sge_psum_check`` also fails it on the idle reads.
