@@ -46,7 +46,6 @@
   "bench": {
     "top": "sge_tb",
     "files": [
-      "tb/sge_bench_pkg.sv",
       "tb/sge_tb.sv"
     ],
     "inc": [],

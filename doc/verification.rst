@@ -11,10 +11,10 @@ The bench itself does not reach inside the block. The checkers of
 ``tb/sge_checks.sv`` do: they are bound into the block's units, its SRAM
 macros and its clock-gate cells, and check the rules of the plan that no port
 shows (see Bound checkers). They report into the bench's error count through
-the package ``tb/sge_bench_pkg.sv``. The project's own runs compile them. The
-sign-off command's bench does not, because its design check counts every
-bind as reaching inside the design, so the sign-off's bench runs check the
-ports alone.
+the package ``sge_bench_pkg`` at the head of ``tb/sge_tb.sv``. The project's
+own runs compile them. The sign-off command's bench does not, because its
+design check counts every bind as reaching inside the design, so the
+sign-off's bench runs check the ports alone.
 
 The cases are written by ``tests/gen_cases.py``, which builds each run's jobs,
 runs them through the model and writes the input beats, the expected output
@@ -317,7 +317,7 @@ Running the bench
 
 The bench has twelve runs, the most that the sign-off command allows. In
 ``signoff run signoff/sge.toml --only design,bench`` on the RTL of commit
-2547543 they took 2.15 s of simulation together, against the 40 s allowed.
+2547543 they took 2.62 s of simulation together, against the 40 s allowed.
 
 The bound checkers and the ``peak_grants`` run take the number of rows from
 the width of the scheduler's ``mac_valid``, so they follow ``sge_pkg::ROWS``.

@@ -4,7 +4,7 @@ BENCH_RUNS = workload idle review_passes review_errors arith saturation backpres
   reset_traffic reset_min reset_sweep peak_grants
 BENCH_RESET_RUNS = reset_traffic reset_min reset_sweep
 BENCH_FILES = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard tb/models/*.sv)) tb/sge_bench_pkg.sv tb/sge_checks.sv tb/sge_tb.sv
+  $(sort $(wildcard tb/models/*.sv)) tb/sge_tb.sv tb/sge_checks.sv
 BENCH_BUILD = build/bench
 BENCH_PERIOD_NS = 0.9434
 BENCH_THREADS = 3
@@ -80,7 +80,7 @@ bench-cases-check:
 	for file in $(BENCH_BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 # Each forced fault must fail its run with the line that names the broken rule.
-BENCH_FAULT_FILES = $(filter-out tb/sge_tb.sv,$(BENCH_FILES)) tb/sge_faults.sv tb/sge_tb.sv
+BENCH_FAULT_FILES = $(BENCH_FILES) tb/sge_faults.sv
 
 $(BENCH_BUILD)/faults/sge_tb: $(BENCH_FAULT_FILES)
 	$(call bench_build,$(@D),$(BENCH_FAULT_FILES))
