@@ -19,6 +19,11 @@ module sge_grad_feed
   localparam int SLOTS = 4;
   localparam int RESERVE = 3;
 
+  // A take of ROWS at byte offset 7 starts the next window at byte 7 + ROWS, so with
+  // five rows the window reaches byte 16, in the third head word.
+  localparam int WINDOW_WORDS = (2 * ROWS + 14) / 8;
+  localparam int BYTE_INDEX_BITS = $clog2(8 * WINDOW_WORDS);
+
   // beat buffer
   logic [127:0] beat_data;
   logic         beat_valid;
@@ -68,12 +73,12 @@ module sge_grad_feed
   logic                   pop;
 
   // next window
-  logic [15:0][7:0]       head_bytes;
-  logic [7:0][7:0]        ahead;
-  logic [5:0]             present;
-  logic [ROWS:0][2:0]     available_after;
-  logic [ROWS-1:0][7:0]   window_next;
-  logic [2:0]             available_next;
+  logic [8*WINDOW_WORDS-1:0][7:0] head_bytes;
+  logic [2*ROWS-1:0][7:0]         ahead;
+  logic [5:0]                     present;
+  logic [ROWS:0][2:0]             available_after;
+  logic [ROWS-1:0][7:0]           window_next;
+  logic [2:0]                     available_next;
 
   // beat buffer
   assign gradient_write_ready = ~beat_valid;
@@ -231,13 +236,18 @@ module sge_grad_feed
     end
   end
 
-  // next window from the two head words
-  assign head_bytes = {slot_word[2'(slot_head + 2'd1)], slot_word[slot_head]};
+  // next window from the head words
+  always_comb begin
+    for (int word = 0; word < WINDOW_WORDS; word++) begin
+      head_bytes[8*word +: 8] = slot_word[2'(slot_head + 2'(word))];
+    end
+  end
+
   assign present = {slot_count, 3'b000} - {3'b000, byte_offset};
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      ahead[index] = head_bytes[4'({1'b0, byte_offset} + 4'(index))];
+    for (int index = 0; index < 2 * ROWS; index++) begin
+      ahead[index] = head_bytes[BYTE_INDEX_BITS'(byte_offset) + BYTE_INDEX_BITS'(index)];
     end
     for (int take = 0; take <= ROWS; take++) begin
       if (present >= 6'(take + ROWS)) begin
@@ -287,5 +297,25 @@ module sge_grad_feed
 
   skip_without_take : assert property (@(posedge clk) disable iff (clear !== 1'b0)
     gradient_skip |-> (gradient_take == 3'd0));
+
+  // every byte handed to a granted row comes from a loaded word at its place in the ring
+  logic [SLOTS-1:0] slot_loaded;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_loaded
+    assign slot_loaded[slot] = {1'b0, 2'(2'(slot) - slot_head)} < slot_count;
+  end
+
+  for (genvar entry = 0; entry < ROWS; entry++) begin : g_window_check
+    logic [BYTE_INDEX_BITS-1:0] byte_index;
+    logic [1:0]                 source_slot;
+    logic [7:0]                 source_byte;
+
+    assign byte_index = BYTE_INDEX_BITS'(byte_offset) + BYTE_INDEX_BITS'(entry);
+    assign source_slot = slot_head + 2'(byte_index[BYTE_INDEX_BITS-1:3]);
+    assign source_byte = slot_word[source_slot][8 * byte_index[2:0] +: 8];
+
+    window_byte_loaded : assert property (@(posedge clk) disable iff (clear !== 1'b0)
+      (gradient_take > 3'(entry)) |-> slot_loaded[source_slot] && (gradient_window[entry] == source_byte));
+  end
 
 endmodule
