@@ -27,6 +27,7 @@ module sge_writeback
   localparam int WORD_SUMS = LANES / 2;
 
   logic         control_clk;
+  logic         row_carry_clk;
   logic         row_sum_clk;
   logic         merge_clk;
 
@@ -59,7 +60,9 @@ module sge_writeback
   logic [127:0] psum_read_data;
 
   // sums
-  logic [LANES-1:0][SUM_BITS-1:0]       row_total;
+  logic [LANES-1:0][SUM_BITS-1:0]       reduced_sum;
+  logic [LANES-1:0][SUM_BITS-1:0]       reduced_carry;
+  logic [LANES-1:0][SUM_BITS-1:0]       row_carry;
   logic [LANES-1:0][SUM_BITS-1:0]       row_sum;
   logic [WORD_SUMS-1:0][ACC_BITS-1:0]   stored;
   logic [WORD_SUMS-1:0][TOTAL_BITS-1:0] total;
@@ -73,9 +76,16 @@ module sge_writeback
     .clk_out     (control_clk)
   );
 
-  sge_clock_gate u_row_sum_gate (
+  sge_clock_gate u_row_carry_gate (
     .clk_in      (clk),
     .enable      (drain_loaded | clear),
+    .test_enable (scan_en),
+    .clk_out     (row_carry_clk)
+  );
+
+  sge_clock_gate u_row_sum_gate (
+    .clk_in      (clk),
+    .enable      (drain_loaded | step[1] | clear),
     .test_enable (scan_en),
     .clk_out     (row_sum_clk)
   );
@@ -225,18 +235,33 @@ module sge_writeback
 
   assign out_data = psum_read_data;
 
-  // row sum
+  // row sum, carry-save over the rows
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      row_total[lane] = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        row_total[lane] = row_total[lane] + {{(SUM_BITS - ACC_BITS){drain_sum[row][lane][ACC_BITS-1]}}, drain_sum[row][lane]};
+      reduced_sum[lane] = SUM_BITS'($signed(drain_sum[0][lane]));
+      reduced_carry[lane] = SUM_BITS'($signed(drain_sum[1][lane]));
+      for (int row = 2; row < ROWS; row++) begin
+        logic [SUM_BITS-1:0] addend;
+        logic [SUM_BITS-1:0] majority;
+
+        addend = SUM_BITS'($signed(drain_sum[row][lane]));
+        majority = (reduced_sum[lane] & reduced_carry[lane]) | (addend & (reduced_sum[lane] | reduced_carry[lane]));
+        reduced_sum[lane] = reduced_sum[lane] ^ reduced_carry[lane] ^ addend;
+        reduced_carry[lane] = majority << 1;
       end
     end
   end
 
+  // The sum register takes the carry-propagate result in the cycle after the drain pulse, so it
+  // holds the full row sum from step 2 on, and the merge reads it only in steps 3 and 4.
+  always_ff @(posedge row_carry_clk) begin
+    row_carry <= reduced_carry;
+  end
+
   always_ff @(posedge row_sum_clk) begin
-    row_sum <= row_total;
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_sum[lane] <= drain_loaded ? reduced_sum[lane] : row_sum[lane] + row_carry[lane];
+    end
   end
 
   // add stored sums, zero when the pass clears its channel
@@ -261,6 +286,18 @@ module sge_writeback
   assign psum_write_data = saturated;
 
   // write-back invariants
+  logic [LANES-1:0][SUM_BITS-1:0] row_reference;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_reference[lane] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        row_reference[lane] = row_reference[lane] + SUM_BITS'($signed(drain_sum[row][lane]));
+      end
+    end
+  end
+
+  row_sum_exact : assert property (@(posedge clk) disable iff (clear !== 1'b0) step[2] |-> row_sum == row_reference);
   assert property (@(posedge clk) disable iff (clear !== 1'b0) drain_loaded |-> (step == '0) && !passes_done && !draining);
   assert property (@(posedge clk) disable iff (clear !== 1'b0) out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last));
 
