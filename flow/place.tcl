@@ -156,11 +156,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
-    lassign [center [$block findInst [lindex $previous 2]]] x y
+    # The gate stands at its port, beside the scan_mode input, and is kept from timing repair, which would
+    # otherwise remap it into cells that the chain check cannot follow.
+    set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [expr {max([$port_box yMin], [$core yMin])}]
     set gate [add_cell AND2x2_ASAP7_75t_L scan_out_gate_$chain $x $y]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
     [$gate findITerm Y] connect $port_net
+    $gate setDoNotTouch 1
 
     set domains [lsort -unique [lmap flop $order {lindex $flop 3}]]
     set changes 0
