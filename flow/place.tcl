@@ -157,15 +157,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
     # The gate stands at its port, beside the scan_mode input, and is kept from timing repair, which would
-    # otherwise remap it into cells that the chain check cannot follow.
+    # otherwise remap it into cells that the chain check cannot follow. A buffer of its own drives the port.
     set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
     set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set y [expr {max([$port_box yMin], [$core yMin])}]
     set gate [add_cell AND2x2_ASAP7_75t_L scan_out_gate_$chain $x $y]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$gate findITerm Y] connect $port_net
+    set gate_net [odb::dbNet_create $block scan_out_gate_${chain}_Y]
+    [$gate findITerm Y] connect $gate_net
     $gate setDoNotTouch 1
+    set port_buffer [add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$chain $x $y]
+    [$port_buffer findITerm A] connect $gate_net
+    [$port_buffer findITerm Y] connect $port_net
 
     set domains [lsort -unique [lmap flop $order {lindex $flop 3}]]
     set changes 0
