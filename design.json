@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=reset_traffic",
       "+test=reset_min",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=peak_grants"
     ]
   },
   "spec": "doc/plan.rst",
