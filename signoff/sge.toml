@@ -61,3 +61,11 @@ reason = "every AXI4-Lite response is OKAY (Interface, Registers)"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "address bits 1 and 0 are ignored, and no register field lies in bytes 2 and 3 (Interface, Registers)"
+
+# The same bench with the checkers of tb/sge_checks.sv bound to the macro and clock-gate pins, for the design
+# rules that no port shows: when each SRAM is enabled and when each clock gate may be open (Plan, Memories and
+# Clock gating and idle power).
+[[extra_bench]]
+top = "sge_tb"
+files = ["tb/sge_tb.sv", "tb/sge_checks.sv"]
+plusargs = ["+test=workload +bound_checks=pins", "+test=idle +bound_checks=pins", "+test=review_passes +bound_checks=pins", "+test=peak_grants +bound_checks=pins"]
