@@ -356,10 +356,13 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and passes when the bench catches 26 and 14 of them. The figures below
-come from ``signoff run signoff/sge.toml --only mutants,coverage`` on the RTL
-of commit 16bde6f with the bench and cases of this document. It drew the same
-mutants as the first run, which caught 26 of 30 and 16 of 20.
+logic, and passes when the benches catch 26 and 14 of them. The benches are
+the bench itself and, declared as an extra bench in ``signoff/sge.toml``, the
+same bench with the pin checkers bound in (``+bound_checks=pins``, runs
+``workload``, ``idle``, ``review_passes`` and ``peak_grants``). The figures
+below come from ``signoff run signoff/sge.toml --only coverage,mutants`` on
+the five-row RTL of commit 83861b6. The edits for five rows moved the draw,
+so its numbers differ from those of the four-row draw further down.
 
 .. list-table::
    :header-rows: 1
@@ -367,22 +370,53 @@ mutants as the first run, which caught 26 of 30 and 16 of 20.
    * - Figure
      - Result
    * - Mutants, all modules
-     - 27 of 30 caught, one more proved equivalent
+     - 29 of 30 caught, one more proved equivalent, 26 of 30 by the bench
+       alone
    * - Mutants, control logic
-     - 17 of 20 caught
+     - 19 of 20 caught, 18 of 20 by the bench alone
    * - Line coverage
-     - 100%, 1,022 lines
+     - 100%, by the bench alone
    * - Branch coverage
-     - 100%, 426 branches
+     - 100%, by the bench alone
 
-Every survivor of the first run is listed with its answer. The numbers are
-those of the sign-off command's mutant list. The answers to survivors 4, 12,
-24, 107 and 109 rest on the rules of the plan's Chip enables and Clock gating
-sections and of Interface, Output stream, and the figures above predate them.
-The output drain rule is part of the sign-off command's bench. The bound
-checkers are not, so its mutant check counts survivors 4, 12, 24 and 107 as
-caught only where the checkers run as an extra bench of the sign-off
-configuration, which ``signoff/sge.toml`` does not declare yet.
+The two survivors of this draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 15
+     - Scheduler, ``~upper`` stuck at 0 after ``column >= ROWS`` in
+       ``pointer_after``, in the logic of ``slot_append``
+     - No input reaches it. ``pointer_after`` tries two wraps, but a row
+       number below ROWS moved by at most ROWS places wraps once, so the
+       second try never finds ``column >= ROWS``. The same change in the
+       first try, applied by hand in a scratch copy and built without
+       assertions, fails ``workload`` and ``review_passes`` on the output
+       sums, and only the change in the second try passes every run. The
+       sign-off's prover did not settle the mutant in its time, so it stays
+       a survivor.
+   * - 102
+     - Scheduler, ``take_mask[1]`` stuck at 1 as the condition that updates
+       a queued entry's distance flag from the entries being queued
+     - No port can show it. The flag that the mutant writes belongs to an
+       entry that is not yet in the queue, and it is written again, from the
+       real entry, in the cycle that entry is queued. The grant reads such a
+       flag only once the entry is queued, or through its own bypass in that
+       same cycle. This rests on reading the RTL and on the ``arith`` masks
+       with positions 8 to 24 bytes apart, which pass with the mutant. It is
+       not proved.
+
+The four-row draw, from the same command on the RTL of commit 16bde6f, caught
+27 of 30 and 17 of 20. Its survivors are listed below with their answers.
+Survivors 4, 12, 24, 107 and 109 are answered by the rules of the plan's Chip
+enables and Clock gating sections and of Interface, Output stream, which were
+stated after that draw. The output drain rule is part of the bench. The
+other rules are checked by the bound checkers, and ``make bench-faults``
+shows each checker failing on a forced break of its rule.
 
 .. list-table::
    :header-rows: 1
