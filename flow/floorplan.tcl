@@ -34,6 +34,11 @@ set step_y 2.16
 set side [expr {sqrt($core_area)}]
 set core_width [expr {round($side / $step_x) * $step_x}]
 set core_height [expr {round($core_area / $core_width / $step_y) * $step_y}]
+
+# After RTL freeze the core keeps the size derived at the freeze, and the check holds its start utilization.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    lassign $::env(FROZEN_CORE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -39,6 +39,8 @@ TIE_LOW = TIELOx1_ASAP7_75t_L L
 # floorplan
 CORE_UTILIZATION = 46
 CORE_MARGIN = 2.16
+# core width and height in um, as derived at RTL freeze from the five-row netlist at 46%
+FROZEN_CORE = 164.592 164.160
 MACRO_HALO = 2.16
 PIN_CHANNEL = 10
 PORT_STRIP = 12
