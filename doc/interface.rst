@@ -262,6 +262,18 @@ otherwise, and ``sat32`` clamps to the range from ``-2^31`` to ``2^31 - 1``.
 The partial-sum bank keeps its contents between jobs and through either
 reset, and is undefined after power-up.
 
+Rates
+^^^^^
+
+The engine has five MAC rows of eight lanes. It issues at most 5 positions,
+or 40 multiply-accumulates, in one cycle, for example when a mask word has
+positions 0 to 4 set. The sustained rate is bounded by the single port of the
+gradient bank, which supplies at most 4 positions per cycle. On the bench job
+(two tiles of eight 50%-dense masks) the plan's budget gives about 3.61
+positions per cycle and a bound of about 3.70 for any number of rows. The
+``POSITIONS`` and ``CYCLES`` registers give the rate of a job, which the
+bench's ``workload`` run reports as ``FIGURE indices_per_cycle``.
+
 Registers
 ---------
 

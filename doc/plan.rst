@@ -5,7 +5,7 @@ Mandaue-SGE is the sparse-gradient training engine of the edge-AI processor.
 During the backward pass of on-device fine-tuning it computes weight gradients
 from INT8 activations and INT8 activation gradients, and it spends no cycle on
 the positions that the ReLU mask has zeroed. The block is ``sge``, implemented
-flat in ASAP7 at 1.06 GHz with about 36,000 standard cells and eight SRAM
+flat in ASAP7 at 1.06 GHz with about 44,500 standard cells and eight SRAM
 macros. This plan is the specification of its function, architecture,
 floorplan and clocking. What is seen at the ports and in the registers is
 specified in Interface.
@@ -240,7 +240,9 @@ Gradient feed and padding skip
 The gradient ring is the gradient bank, 256 words of 64 bits, which is 2,048
 bytes or 128 beats. A beat takes two writes. The feed keeps up to four read
 words ahead of the scheduler and presents the next ROWS gradient bytes with
-their count. Refill and read-out share the single port. The refill goes first
+their count. It builds them from as many head words as a window can span,
+three at five rows, since a window of 5 bytes at byte offset 7 ends in byte
+16. The count covers only bytes of words that have arrived. Refill and read-out share the single port. The refill goes first
 whenever a beat is waiting and the read-out holds at least three words,
 counting reads in flight, and the read-out goes first otherwise.
 
@@ -267,8 +269,9 @@ Write-back and drain
 Pass ``p`` of a job belongs to tile ``p div M`` and mask ``p mod M`` and
 writes channel ``(CH_BASE + p mod M) mod 128``. Channel ``c`` lies in the psum
 bank at addresses ``2c`` (sums 0 to 3) and ``2c+1`` (sums 4 to 7). On the
-drain pulse write-back registers the sum of the four rows per lane, which
-releases the drain registers one cycle later. It then reads both words of the
+drain pulse write-back registers a carry-save pair of the ROWS rows' sums per
+lane, which releases the drain registers one cycle later, and adds the pair
+into the row sum in the next cycle. It then reads both words of the
 channel, adds the stored sums (0 in the first tile of a job with
 ``ACCUMULATE`` = 0), saturates to 32 bits and writes both words back. The
 writes reach the bank four and five cycles after the drain pulse.
@@ -294,8 +297,11 @@ trial synthesis, and the planned size of about 48,000 cells is what the
 parameter is set to come nearest. The first synthesis at ROWS = 4 gave 33,737
 cells and 35,863 as placed (run 001), about 0.7 of the planned size, so ROWS
 is set to 5, the largest accepted value. The size at both values is recorded
-in run 004. With 3 rows the peak is 3 positions per cycle, below the 3.2
-required.
+in run 005. The five-row netlist gave 41,702 cells at synthesis and 44,554 as
+placed, so the planned size is corrected to about 44,500 cells as placed. No
+logic was added to reach 48,000, and none was cut. The limits' ceiling of
+96,000 cells still holds. With 3 rows the peak is 3 positions per cycle,
+below the 3.2 required.
 
 The requirements give the peak rate as four indices, or 32 MACs, per cycle,
 which describes the planned four rows. Their acceptance of 3 to 5 rows at
@@ -733,23 +739,31 @@ First floorplan
 
 The outline is nearly square and sized for a starting utilization of 46%,
 counting the scan-inserted standard-cell area and the macro area over the core
-area. The plan's 48,000 cells of about 0.11 um2 gave 5,280 um2 and, with the
-5,618 um2 of macros, a core of 23,690 um2, about 154 um on a side. The first
-scan-inserted netlist has about 5,620 um2 of standard cells (run 001), so at 46% the
-core is 156.4 by 155.5 um and the die 160.7 by 159.8 um. The outline is fixed
-at RTL freeze from the cell area of the scan-inserted netlist.
+area. The floorplan script derives it from the netlist. At five rows the
+scan-inserted netlist has 6,849.5 um2 of standard cells and the macros
+5,617.9 um2, so the core is 164.592 by 164.160 um and the die 168.912 by
+168.480 um (run 005). At four rows the same rule gave a core of 156.4 by
+155.5 um. The outline is fixed at RTL freeze.
 
 Data flows from west to east.
 
 * The west strip holds ingress. The gradient bank and the two mask banks
-  stand in a column inside it, 126 um of macro height in the 154 um side,
-  with their pins facing east towards the compressor and scheduler.
+  stand in a column inside it, with their pins facing east towards the
+  compressor and scheduler.
 * The four operand banks form a 2 by 2 cluster, 84 um high, at the center.
   The western pair faces east and the eastern pair faces west, across a
   vertical spine of about 30 um that holds the capture registers and the word
   selects.
-* Rows 0 and 1 sit north of the cluster and rows 2 and 3 south of it, each
-  with its funnel shift next to its lanes.
+* The MAC rows stand in two bands, north and south of the cluster, between
+  the pin channels of the SRAM column and of the psum bank, each row with its
+  funnel shift next to its lanes. Rows 0 and 1 take the north band and rows
+  2 and 3 the south band. A fifth row goes to the south band, where trial
+  placements gave it a shorter longest wire and better slack than in the
+  north band (run 005). The script finds the rows in the netlist
+  and shares the free height between the bands by their rows' cell area, so
+  the north band is 29.3 um high and the south band 41.0 um, each about half
+  filled by its rows. The first global placement holds each row to its band,
+  and the later placement is free.
 * The psum bank stands on the east edge, facing west towards write-back and
   egress.
 
@@ -781,7 +795,7 @@ keeps a channel of about 10 um for the hold buffers that the SRAM inputs need.
      - 20
      - M5
 
-The busiest edge, west, gives each pin about 1.2 um of its 154 um.
+The busiest edge, west, gives each pin about 1.2 um of its 164.2 um.
 
 The power grid uses the follow-pin rails of the cell rows on M1 and M2, straps
 on M5, M6 and M7 at pitches of 10.8, 5.4 and 10.8 um, and a mesh on M8 and M9
@@ -810,8 +824,8 @@ Targets
      - 28 ps setup, 8 ps hold
      - Sign-off command
    * - Size
-     - About 36,000 standard cells as placed (corrected from 48,000), eight
-       macros
+     - About 44,500 standard cells as placed at five rows (corrected from
+       48,000), eight macros
      - Project's own script on the placed design
    * - Utilization
      - 46% at start, nearly square outline
