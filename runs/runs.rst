@@ -69,3 +69,23 @@ and fill. Area is standard-cell area.
      - not run (0 router violations)
      - 37,498
      - 6,016
+   * - 005
+     - 128bb1e
+     - placement, five rows, fifth row south
+     - +14.1
+     - 0
+     - not timed (no tree)
+     - 0 (trial global route, 13.4% of resources)
+     - not run
+     - 44,554
+     - 7,127
+   * - 005
+     - 128bb1e
+     - routed, hold ECO, whole sign-off passed from a clean checkout
+     - +13.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 46,330
+     - 7,348
