@@ -291,8 +291,9 @@ fault. No fault touches the RTL files.
      - ``peak_grants``
      - No pass of as many positions as rows granted in one cycle
 
-In ``make bench-faults`` on the RTL of commit 2547543, at four rows, all 15
-lines of ``tests/cases/bench_faults.txt`` fail as required.
+In ``make bench-faults`` on the five-row RTL of commit 8447099, all 15 lines
+of ``tests/cases/bench_faults.txt`` fail as required, as they did at four
+rows.
 
 Running the bench
 -----------------
@@ -316,13 +317,16 @@ Running the bench
      - The forced faults above
 
 The bench has twelve runs, the most that the sign-off command allows. In
-``signoff run signoff/sge.toml --only design,bench`` on the RTL of commit
-2547543 they took 2.62 s of simulation together, against the 40 s allowed.
+the whole sign-off of run 005, on the RTL of commit 128bb1e, they took 2.58 s
+of simulation together, against the 40 s allowed.
 
 The bound checkers and the ``peak_grants`` run take the number of rows from
 the width of the scheduler's ``mac_valid``, so they follow ``sge_pkg::ROWS``.
-At four rows every run passes with them, and no pass spreads its rows' counts
-by more than one.
+At five rows every run passes with them, and no pass spreads its rows' counts
+by more than one. The ``peak_grants`` run at five rows saw 4,554 grants of all
+five rows, 501 of them at gradient byte offset 7, and three passes with five
+positions granted in one cycle. The ``workload`` run gives 3.688 positions
+per cycle and prints the bound of 3.70 beside it.
 
 Own checks
 ----------
