@@ -150,9 +150,7 @@ check_placement
 
 connect_supplies
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage
 
 # reports
 estimate_parasitics -placement

@@ -117,10 +117,7 @@ connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-write_verilog $stage_dir/$::env(DESIGN).v
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage
 
 # reports on the wires as now routed
 extract_routed $stage_dir/$::env(DESIGN).spef

@@ -292,6 +292,4 @@ foreach {edge ports} [list \
 }
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage

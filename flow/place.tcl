@@ -201,25 +201,11 @@ detailed_placement
 check_placement
 
 # new cells on the supplies
-global_connect
-set loose 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr loose
-        }
-    }
-}
-if {$loose} {
-    error "place: $loose supply pins are not connected"
-}
+connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-write_verilog $stage_dir/$::env(DESIGN).v
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage
 
 # reports
 estimate_parasitics -placement

@@ -52,6 +52,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage

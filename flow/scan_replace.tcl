@@ -57,6 +57,4 @@ foreach name [lsort $kept] {
 }
 close $report
 
-write_db $stage_dir/$::env(DESIGN).odb.part
-write_def $stage_dir/$::env(DESIGN).def
-file rename -force $stage_dir/$::env(DESIGN).odb.part $stage_dir/$::env(DESIGN).odb
+save_stage

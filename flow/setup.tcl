@@ -59,3 +59,12 @@ proc connect_supplies {} {
         error "$loose supply pins are not connected"
     }
 }
+
+# the stage's database, written whole before it takes the final name, with its DEF and netlist
+proc save_stage {} {
+    set base $::stage_dir/$::env(DESIGN)
+    write_db $base.odb.part
+    write_def $base.def
+    write_verilog $base.v
+    file rename -force $base.odb.part $base.odb
+}
