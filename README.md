@@ -58,7 +58,10 @@ for both modes, the flow to GDS with the hold ECO stage, and the whole
 sign-off with the own checks. No miss stands in `signoff/pending`.
 
 Open: two surviving mutants that no input or port can show are listed with
-their reasons in `doc/verification.rst`. The hold slack at FF is thin
+their reasons in `doc/verification.rst`. The project's equivalence proof of
+the placed netlist takes unknown values of the RTL as don't care, since the
+scheduler reads an unknown value only from pointer states that nothing
+reaches (`tools/README.rst`). The hold slack at FF is thin
 (+3.3 ps). The integration notes (`doc/integration.rst`) and the hand-off
 views' checks against routed timing still describe the four-row layout of
 run 003 in places, and are brought to the five-row layout with the hand-off
