@@ -5,8 +5,9 @@ The block ``sge`` is handed to chip integration as a hard macro, implemented
 flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Its function and
 ports are specified in the plan and in Interface. This document gives what
 the top needs to place, supply, clock and time it. Figures in it come from
-the routed layout of run 002 (commit 7f144dd) and the views that
-``make handoff`` wrote from it.
+the routed layout of run 005 (five MAC rows, commit 128bb1e), which the flow
+rebuilds exactly from later commits, and the views that ``make handoff``
+wrote from it.
 
 Views
 -----
@@ -55,10 +56,10 @@ supply on M8 and the slow times in the fast view.
 Outline and pins
 ----------------
 
-The outline is 160.704 by 159.840 um. Each signal pin is a shape of 0.024 by
-0.084 um on the block's edge, on M4 along the west and east edges and on M5
-along the north and south edges. The pins stand at a pitch of 0.096 um or
-more.
+The outline is 168.912 by 168.480 um, fixed at the RTL freeze. Each signal
+pin is a shape of 0.024 by 0.084 um on the block's edge, on M4 along the west
+and east edges and on M5 along the north and south edges. The pins stand at a
+pitch of 0.096 um or more.
 
 .. list-table::
    :header-rows: 1
@@ -72,22 +73,22 @@ more.
      - ``s_axis_*``
      - 133
      - M4
-     - 91.2 to 135.4
+     - 96.1 to 145.4
    * - East
      - ``m_axis_*``
      - 131
      - M4
-     - 55.0 to 131.3
+     - 34.5 to 134.6
    * - North
      - ``s_axil_*``, ``irq``, ``lite_clk``, ``lite_rst_n``
      - 101
      - M5
-     - 2.0 to 87.0
+     - 2.0 to 166.9
    * - South
      - ``clk``, ``rst_n``, ``scan_*``
      - 20
      - M5
-     - 2.2 to 139.1
+     - 2.2 to 146.3
 
 The abstract obstructs M1 to M9 over the whole outline, so the top routes
 nothing across the block and reaches it only at its pins.
@@ -96,12 +97,22 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9, in vertical stripes 1.6 um wide that run
-from y = 2.151 to 157.689 um. ``VDD`` has 14 stripes, centred at
-x = 10.36 um and every 10.8 um after it up to 150.76 um. ``VSS`` has 15
-stripes, centred at x = 6.36 um and every 10.8 um after it up to 158.36 um. The top connects its supply to these stripes. The
-block's own mesh runs on M8 and M9 and its straps on M5 to M7. The
-specification's static IR-drop limit of 2% per rail applies to the block with
-its supply taken at these pins, so the top's own drop comes on top of it.
+from y = 2.151 to 166.329 um. ``VDD`` has 15 stripes, centred at
+x = 10.36 um and every 10.8 um after it up to 161.56 um. ``VSS`` has 15
+stripes, centred at x = 7.16 um and every 10.8 um after it up to 158.36 um.
+The top connects its supply to these stripes. The block's own mesh runs on
+M8 and M9, its straps on M5 to M7, and each SRAM has a finer grid of its own
+up to M7.
+
+The sign-off command analysed the static IR drop with the supply taken at
+these pins and the standard cells' power from the bench's ``workload`` run at
+TT. The specification sets the SRAMs' power for this analysis at 3 mW for each
+256x64 macro, 2 mW for each 256x32 macro and 5 mW for the 256x128 macro. The
+analysis of run 005 gave each macro more than that, about 6.0, 5.0 and
+8.0 mW, as read from the powers in its script. The drop was 1.07% on ``VDD``
+and 1.04% on ``VSS``, against the specification's 2% per rail. The block is
+flat and takes the whole limit at its own level, so the drop of the top's
+grid to these pins comes on top of it.
 
 Clocks
 ------
@@ -268,8 +279,12 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[n]`` to
-``scan_out[n]``, of 1,021 or 1,022 scan flops each. Chain 3 passes between
-the ``clk`` and ``lite_clk`` domains, through two lockup latches (run 004). In shift mode (``scan_en`` and ``scan_mode`` at 1) the tester drives both
+``scan_out[n]``, of 1,203 or 1,204 scan flops each, stitched by clock-gate
+branch and then by location. Chains 2 and 3 pass between the ``clk`` and
+``lite_clk`` domains, each through one lockup latch (``DLLx1_ASAP7_75t_L``).
+The synchronizer flops are not in the chains. Each ``scan_out`` pin is driven
+through an AND with ``scan_mode`` and a buffer, so it reads 0 outside scan
+mode. In shift mode (``scan_en`` and ``scan_mode`` at 1) the tester drives both
 clock pins at 100 MHz, since the chip's divider is bypassed, and
 ``sge_shift.sdc`` gives the constraints. ``scan_en`` also opens every clock
 gate. In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0,
@@ -277,3 +292,48 @@ and ``scan_out`` then reads 0.
 
 The timing views cover the functional mode only. Shift timing at the top is
 taken from the netlist, the SPEF and ``sge_shift.sdc``.
+
+Measurements
+------------
+
+Both figures come from the routed netlist of run 005 (commit 128bb1e), run
+in the four-state simulator with zero delay by ``make check-idle-power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Basis
+   * - Idle standard-cell power over full load
+     - 2.27% (0.570 of 25.05 mW), limit 15%
+     - TT libraries, router-extracted wires, zero-delay activity of the
+       ``idle`` run (engine waiting, AXI4-Lite polling ``STATUS`` for
+       7.6 us) against the ``workload`` run, SRAMs left out. An estimate,
+       since glitches are not counted
+   * - Throughput on the bench workload
+     - 3.688 positions per cycle, target 3.2
+     - Two tiles of eight 50%-dense random masks, ``POSITIONS`` over
+       ``CYCLES``. The RTL in the two-state simulator gives the same figure
+
+What the views leave out
+------------------------
+
+The timing views hold the functional mode alone, without on-chip variation,
+and without the paths between ``clk`` and ``lite_clk`` inside the block (see
+Clocks). The abstract has no antenna information, since the kit's technology
+LEF has no antenna rules. The GDS holds the SRAMs as empty cells, since the
+kit has no layout of them, and the netlist holds them as instances of the
+kit's macros.
+
+Open items
+----------
+
+* Every timing and power figure that rests on the SRAMs is an estimate, since
+  their views are typical only.
+* Hold at FF has 3.3 ps of slack in the block's own sign-off, on a path into
+  an operand bank's data pins. That is little against the differences that
+  timing the block flat inside the top can show, so the top should check the
+  block's hold flat, from the netlist and the parasitics.
+* Two surviving mutants that no input or port can show are listed in the
+  verification notes.
