@@ -242,9 +242,10 @@ bytes or 128 beats. A beat takes two writes. The feed keeps up to four read
 words ahead of the scheduler and presents the next ROWS gradient bytes with
 their count. It builds them from as many head words as a window can span,
 three at five rows, since a window of 5 bytes at byte offset 7 ends in byte
-16. The count covers only bytes of words that have arrived. Refill and read-out share the single port. The refill goes first
-whenever a beat is waiting and the read-out holds at least three words,
-counting reads in flight, and the read-out goes first otherwise.
+16. The count covers only bytes of words that have arrived. Refill and
+read-out share the single port. The refill goes first whenever a beat is
+waiting and the read-out holds at least three words, counting reads in
+flight, and the read-out goes first otherwise.
 
 At the marker the feed moves its read point to the next 16-byte boundary of
 the ring, which skips the padding of the pass. It drops the words one per
@@ -309,11 +310,11 @@ eight MACs per row governs, so the peak becomes 5 positions, or 40 MACs, in a
 cycle. A mask with positions 0 to 4 set grants all five in one cycle. The
 sustained rate stays bounded by the single gradient port at 4 positions per
 cycle. On the bench job no value of ROWS can exceed about 3.70 positions per
-cycle (see Throughput budget), against 3.682 measured at four rows. The fifth
-row is therefore set by the sizing rule and not by throughput. It adds at most
-about 0.4% of sustained rate on the bench job, by recovering some of the
-cycles lost after markers and bank conflicts from the gradient words that the
-feed holds ahead.
+cycle (see Throughput budget), against 3.682 measured at four rows and 3.688
+at five (run 005). The fifth row is therefore set by the sizing rule and not
+by throughput. It adds at most about 0.4% of sustained rate on the bench job,
+by recovering some of the cycles lost after markers and bank conflicts from
+the gradient words that the feed holds ahead.
 
 Every unit sized by ROWS follows it, and no unit relies on ROWS being a power
 of two. The scheduler queue's pointers wrap at the queue length, and entry
@@ -450,7 +451,8 @@ The bound for any number of rows follows from the port alone. The 16 passes
 need 16,384 port cycles for their gradients, and the job adds two operand
 loads, the first mask load and the drain, so the bench job cannot exceed about
 3.70 positions per cycle whatever ROWS is. A fifth row can raise the measured
-figure by at most about 0.014 over the four-row 3.682.
+figure by at most about 0.014 over the four-row 3.682, and run 005 measured
+3.688.
 
 These are derived figures. The measured figure is ``FIGURE
 indices_per_cycle`` of the bench's ``workload`` run, which is ``POSITIONS``
@@ -609,16 +611,16 @@ after the first global placement. The stitching takes the flops clock gate by
 clock gate, each gate after the one nearest the last, and a gate's flops in
 columns of 5 um, up one column and down the next. It then cuts that order into
 eight chains of equal length. Consecutive flops of a chain therefore share a
-clock gate, except at about 45 changes of gate over all chains, and most share
-a leaf buffer of the clock tree. A shift path between two such flops has
+clock gate, except at 46 changes of gate over all chains (run 005), and most
+share a leaf buffer of the clock tree. A shift path between two such flops has
 little skew and meets hold without a buffer (see Hold repair). A chain that
 passes between the ``clk`` and ``lite_clk`` domains has a lockup latch at the
-crossing. The synchronizer flops stay out of the chains, which keeps any
-chain from ending on a synchronizer's first stage. In scan mode both synchronizers are bypassed.
-``scan_en`` drives the test enable of every clock gate and clocks every gated
-flop during shift. ``scan_out`` is tied low in the RTL until the chains are
-stitched. A simulation of a shift through every chain is one of the project's
-own checks.
+crossing. The synchronizer flops stay out of the chains, which keeps any chain
+from ending on a synchronizer's first stage. In scan mode both synchronizers
+are bypassed. ``scan_en`` drives the test enable of every clock gate and
+clocks every gated flop during shift. ``scan_out`` is tied low in the RTL
+until the chains are stitched. A simulation of a shift through every chain is
+one of the project's own checks.
 
 Clock gating and idle power
 ---------------------------
@@ -713,26 +715,28 @@ estimated wires to a margin of 5 ps. On the routed layout the ``eco`` stage
 extracts the wires, adds what is still short of a margin of 2 ps, and routes
 the changed nets again. No hold repair runs at global route.
 
-The first margin covers what extraction takes from the placement estimates.
-On the routed layout of run 003 the extracted hold slack fell below the
-estimated one by 3.4 ps or less at 95% of the ends within 30 ps of a miss.
-The last margin covers the difference between the flow's extraction and
-sign-off's, which read the worst hold slack 0.7 ps apart on run 003 and
-0.1 ps apart on run 004. The last repair keeps to its margin and pads no end
-that already meets it.
+The first margin covers what extraction takes from the placement estimates. On
+the routed layout of run 003 the extracted hold slack fell below the estimated
+one by 3.4 ps or less at 95% of the ends within 30 ps of a miss. The last
+margin covers the difference between the flow's extraction and sign-off's,
+which read the worst hold slack 0.7 ps apart on run 003, 0.1 ps apart on run
+004 and 1.2 ps apart on run 005. The last repair keeps to its margin and pads
+no end that already meets it.
 
 Both corners are repaired. No hold buffer is needed at SS alone, but without
 any the SS corner misses on paths from input ports as well.
 
-After the scan stitching above, the hold buffers of run 004 (935 of them,
-77.7 um2) are almost all on two kinds of path, and each follows from a figure
+After the scan stitching above, the hold buffers of run 005 (1,117 of them,
+91.2 um2) are almost all on two kinds of path, and each follows from a figure
 that the flow does not set:
 
-* SRAM address and write-data inputs, 527 buffers, since every SRAM input
+* SRAM address and write-data inputs, 803 buffers, since every SRAM input
   has a hold time of 50 ps at every corner. They stand in the pin channels of
   the macros.
-* Paths from the west stream inputs, 387 buffers, whose minimum input delay
-  is 0 at the registers' mean clock arrival.
+* Paths from the input ports, 266 buffers, whose minimum input delay is 0 at
+  the registers' mean clock arrival.
+
+Only 29 of them sit on shift paths.
 
 First floorplan
 ---------------
@@ -802,11 +806,11 @@ on M5, M6 and M7 at pitches of 10.8, 5.4 and 10.8 um, and a mesh on M8 and M9
 at 10.8 um. An SRAM draws several times the current of the same area of
 cells, so each macro has a finer grid of its own from its M4 supply rails up
 to M7 (M5 at 2.16 um, M6 at 4.32 um, M7 at 5.4 um), which meets the M8 mesh.
-With the core grid alone the drop at the operand banks was 3.6% (run 002),
-and with the macro grids it is about 1.1% (run 003). The block's supply pins are on M9. Signal routing uses M2 to M7. For
-IR analysis each 256x64 macro draws 3 mW, each 256x32 macro 2 mW and the
-256x128 macro 5 mW. The block is flat and takes the whole IR-drop limit at
-this level.
+With the core grid alone the drop at the operand banks was 3.6% (run 002).
+With the macro grids it is 1.07% on VDD and 1.04% on VSS (run 005). The
+block's supply pins are on M9. Signal routing uses M2 to M7. For IR analysis
+each 256x64 macro draws 3 mW, each 256x32 macro 2 mW and the 256x128 macro
+5 mW. The block is flat and takes the whole IR-drop limit at this level.
 
 Targets
 -------
@@ -844,5 +848,5 @@ Targets
      - ``FIGURE indices_per_cycle`` of the ``workload`` run, a goal of the
        sign-off command
 
-No target has a measured result yet. Results are recorded with the run that
-made them.
+Results are recorded with the run that made them. Run 005 met every target
+from a clean checkout.
