@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 are the faults found then. Rows R10 to R14 come from a second reading of the
 plan after those fixes. Rows R15 to R20 come from the review of the change
-from four MAC rows to five. Each row gives the failing case, its severity, the fix
-now in the plan, and the bench run or flow run that covers it. A run named
+from four MAC rows to five. Each row gives the failing case, its severity, the
+fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
 
 .. list-table::
@@ -144,8 +144,8 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - Serious
      - The synchronizers are plain flip-flops, so assertion and release are
        both clocked and timed. The minimum reset length counts those cycles.
-     - ``reset_min`` and ``reset_sweep`` runs. Timing of the reset paths by
-       the sign-off command is not yet run.
+     - ``reset_min`` and ``reset_sweep`` runs, and the whole sign-off of run
+       005, which times the bounded reset inputs with every other path
    * - R14
      - A registered ready output computed in the cycle before reset was still
        high at the first edge in reset. A transfer could be accepted on that
@@ -158,7 +158,7 @@ here belongs to the bench and is selected by ``+test=NAME``.
        rest of the domain in reset after edge 4), and the ``reset_min`` run
        holds output beats and responses across edges 1 to 3 of each reset.
        That the rest of the domain enters reset exactly at edge 4 shows at
-       no port and is not checked
+       no port and is not checked.
    * - R15
      - ROWS was fixed at 4 before trial synthesis. The first synthesis gave
        33,737 cells, 0.7 of the planned 48,000, while the requirements
@@ -198,9 +198,9 @@ here belongs to the bench and is selected by ``+test=NAME``.
        against about 330 um2 of row 4's flops alone, and the spine has
        5.7 um free between its pin channels.
      - Serious
-     - Row 4 is a third row in the south band, chosen from the placed wire
-       lengths of a trial in each band. The floorplan script derives the
-       bands from the row count.
+     - Row 4 is a third row in the south band, chosen from a trial placement
+       in each band for its slack, its shorter longest wire and its lower
+       congestion. The floorplan script derives the bands from the row count.
      - Run 005 (both trials, bin density, the floorplan check with each row
        in its band)
    * - R19
