@@ -8,7 +8,7 @@ against Interface and against the reference model ``model/sge_model.py``. It
 uses no DPI and writes no files.
 
 The bench itself does not reach inside the block. The checkers of
-``tb/sge_checks.sv`` do: they are bound into the block's units, its SRAM
+``tb/sge_checks.sv`` do. They are bound into the block's units, its SRAM
 macros and its clock-gate cells, and check the rules of the plan that no port
 shows (see Bound checkers). They report into the bench's error count through
 the package ``sge_bench_pkg`` at the head of ``tb/sge_tb.sv``. The project's
@@ -177,8 +177,8 @@ netlist simulation compiles the checkers.
        the rows in one cycle.
    * - ``sge_root_gate_check``
      - ``sge_ctrl``
-     - The root gate's enable, against the rule of the plan's Clock gating
-       section, rebuilt from the start command, the job and discard status,
+     - The root gate's enable, against the rule of the plan's Clock gating and
+       idle power section, rebuilt from the start command, the job and discard status,
        the flush and the core reset.
    * - ``sge_operand_check``
      - ``sge_operand_banks``
@@ -221,9 +221,9 @@ netlist simulation compiles the checkers.
 
 Every rule of the plan's Chip enables section is checked, except that a mask
 bank is read only while the compressor's word FIFO has room, which rests on
-state that no port or pin shows. Of the finer gates
-in the Clock gating section, the MAC row gates, the capture gates and
-ingress's input gate are checked exactly. The compressor's gates, the
+state that no port or pin shows. Of the finer gates in the Clock gating and
+idle power section, the MAC row gates, the capture gates and ingress's input
+gate are checked exactly. The compressor's gates, the
 scheduler's delay line, the gradient feed's gates, ingress's mask stage and
 write gates, write-back's gates and the egress gate are checked only through
 their test enable and the idle window. Their units are those that the
@@ -417,8 +417,8 @@ The two survivors of this draw:
 The four-row draw, from the same command on the RTL of commit 16bde6f, caught
 27 of 30 and 17 of 20. Its survivors are listed below with their answers.
 Survivors 4, 12, 24, 107 and 109 are answered by the rules of the plan's Chip
-enables and Clock gating sections and of Interface, Output stream, which were
-stated after that draw. The output drain rule is part of the bench. The
+enables and Clock gating and idle power sections and of Interface, Output
+stream, which were stated after that draw. The output drain rule is part of the bench. The
 other rules are checked by the bound checkers, and ``make bench-faults``
 shows each checker failing on a forced break of its rule.
 
@@ -466,14 +466,14 @@ shows each checker failing on a forced break of its rule.
      - Capture gate of operand bank 2, test enable inverted
      - No port shows it, since the crossbar takes the word only in the cycle
        after a granted read. It breaks the capture gate rule and the test
-       enable rule of the plan's Clock gating section, which
+       enable rule of the plan's Clock gating and idle power section, which
        ``sge_operand_check`` checks in the unit and ``sge_clock_gate_check``
        at the cell, in every run.
    * - 107
      - Root clock gate, ``engine_needed`` stuck at 1 in its enable
      - No port shows it, since every unit rests while the engine is clocked
-       idle. It breaks the root gate rule of Clock gating, which
-       ``sge_root_gate_check`` checks in every run, and
+       idle. It breaks the root gate rule of Clock gating and idle power,
+       which ``sge_root_gate_check`` checks in every run, and
        ``sge_clock_gate_check`` sees the root gate's cell pass edges in the
        ``idle`` run's idle window.
    * - 109
