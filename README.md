@@ -1,6 +1,6 @@
 # Mandaue-SGE
 
-Mandaue-SGE is the sparse-gradient training engine of an edge-AI processor: an
+Mandaue-SGE is the sparse-gradient training engine of an edge-AI processor, an
 INT8 gather-and-MAC block that computes weight gradients during the backward
 pass and spends no cycle on positions that the ReLU mask has zeroed. A mask
 compressor turns mask words into position lists, a scheduler grants each of
@@ -19,21 +19,20 @@ cyan, the scheduler in blue, write-back in green and ingress in brown, with
 the macros named and the supply mesh left out. Rows 0 and 1 stand north of
 the operand-bank cluster and rows 2 to 4 south of it.
 
-The block is signed off at five MAC rows: run 005 gave SIGNOFF PASS from the
+The block is signed off at five MAC rows. Run 005 gave SIGNOFF PASS from the
 sign-off command on a clean checkout, and every own check passed. The block
 is flat, so its own timing is the flat timing. Figures that rest on the
 SRAMs' timing or power are estimates, because their views are typical only.
 
 The RTL freeze of run 003 (four rows, commit 2547543) was reopened, because a
-review of the size against the requirements' sizing rule set ROWS to 5
-(`doc/design_review.rst`, R15). The RTL is frozen again at commit 128bb1e,
-with a die of 168.912 by 168.480 um and a core of 164.592 by 164.160 um,
-which the flow settings now fix. The four-row figures stay in `runs/` as
-history.
+review of the size against the requirements' sizing rule set ROWS to 5 (Design
+review, R15). The RTL is frozen again at commit 128bb1e, with a die of 168.912
+by 168.480 um and a core of 164.592 by 164.160 um, which the flow settings now
+fix. The four-row figures stay in `runs/` as history.
 
 ## Targets
 
-Figures come from run 005 at commit 128bb1e (`runs/005_five_rows.rst`).
+Figures come from run 005 at commit 128bb1e, whose record is in `runs/`.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
@@ -49,31 +48,30 @@ Figures come from run 005 at commit 128bb1e (`runs/005_five_rows.rst`).
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table with R1 to R20 (`doc/design_review.rst`), verification notes
-(`doc/verification.rst`), the reference model, the five-row RTL, the bench
-(twelve runs and checkers bound to the SRAM and clock-gate pins), coverage
-(100% of lines and branches) and mutants (29 of 30 and 19 of 20), constraints
-for both modes, the flow to GDS with the hold ECO stage, and the whole
-sign-off with the own checks. No miss stands in `signoff/pending`.
+Closed: the specification (Plan and Interface, in `doc/`), the review table
+with R1 to R20 (Design review), the verification notes (Verification), the
+reference model, the five-row RTL, the bench (twelve runs and checkers bound
+to the SRAM and clock-gate pins), coverage (100% of lines and branches) and
+mutants (29 of 30 and 19 of 20), constraints for both modes, the flow to GDS
+with the hold ECO stage, and the whole sign-off with the own checks. No miss
+stands in `signoff/pending`.
 
 Open: two surviving mutants that no input or port can show are listed with
-their reasons in `doc/verification.rst`. The project's equivalence proof of
-the placed netlist takes unknown values of the RTL as don't care, since the
-scheduler reads an unknown value only from pointer states that nothing
-reaches (`tools/README.rst`). The hold slack at FF is thin
-(+3.3 ps). The integration notes (`doc/integration.rst`) and the hand-off
-views' checks against routed timing still describe the four-row layout of
-run 003 in places, and are brought to the five-row layout with the hand-off
-release. The kit has no antenna rules and no SRAM layouts, so the GDS holds
-the SRAMs as empty cells.
+their reasons in Verification, Mutants. The project's equivalence proof of the
+placed netlist takes unknown values of the RTL as don't care, since the
+scheduler reads an unknown value only from pointer states that nothing reaches
+(Tools, Notes on the tools). The hold slack at FF is thin (+3.3 ps). The
+integration notes (Integration) and the hand-off views' checks against routed
+timing still describe the four-row layout in places, and are brought to the
+five-row layout with the hand-off release. The kit has no antenna rules and no
+SRAM layouts, so the GDS holds the SRAMs as empty cells.
 
 ## Use
 
-The flow needs the installed tools listed in `tools/README.rst` (synthesis,
-place and route, simulation and equivalence), OpenROAD and KLayout, and the
-sign-off command `signoff`, which is the project's sign-off. `build/` may be
-a link to a folder elsewhere.
+The flow needs the installed tools that `tools/` lists with their versions
+(synthesis, place and route, simulation and equivalence), OpenROAD and
+KLayout, and the sign-off command `signoff`, which is the project's sign-off.
+`build/` may be a link to a folder elsewhere.
 
 | Command | Does |
 |---|---|
