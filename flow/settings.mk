@@ -94,9 +94,9 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CLOCK_MAX_SKEW = 30
 # The slew limit at the registers is sign-off's at the typical corner, and the tree meets it at the slow one.
 CLOCK_MAX_SLEW = 60
-# Hold is repaired on estimated wires after the tree and at global route, and last on the routed layout with
-# extracted wires. The first margin covers most of what extraction takes from the estimates (3.4 ps or less at
-# 95% of the ends near a miss), and the last the difference to sign-off's extraction.
+# Hold is repaired on estimated wires after the tree, and last on the routed layout with extracted wires.
+# The first margin covers most of what extraction takes from the estimates (3.4 ps or less at 95% of the
+# ends near a miss), and the last the difference to sign-off's extraction.
 HOLD_MARGIN = 5
 ECO_HOLD_MARGIN = 2
 
