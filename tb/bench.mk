@@ -37,7 +37,7 @@ bench: $(BENCH_BUILD)/two_state/sge_tb
 	  printf '%-14s %-4s %s\n' $$run $$verdict "$$(grep -v '^- ' $(BENCH_BUILD)/two_state/$$run.log | tail -n 1)"; \
 	done; test -z "$$failed" || (echo "failed:$$failed"; exit 1)
 
-# four-state runs; the simulator's command line comes from the tools include
+# four-state runs, with the simulator's command line from the tools include
 $(BENCH_BUILD)/files.f: $(BENCH_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(BENCH_FILES) > $@
