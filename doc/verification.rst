@@ -178,8 +178,8 @@ netlist simulation compiles the checkers.
    * - ``sge_root_gate_check``
      - ``sge_ctrl``
      - The root gate's enable, against the rule of the plan's Clock gating and
-       idle power section, rebuilt from the start command, the job and discard status,
-       the flush and the core reset.
+       idle power section, rebuilt from the start command, the job and
+       discard status, the flush and the core reset.
    * - ``sge_operand_check``
      - ``sge_operand_banks``
      - Each bank's enable and write pins against the tile writes and the
@@ -418,9 +418,9 @@ The four-row draw, from the same command on the RTL of commit 16bde6f, caught
 27 of 30 and 17 of 20. Its survivors are listed below with their answers.
 Survivors 4, 12, 24, 107 and 109 are answered by the rules of the plan's Chip
 enables and Clock gating and idle power sections and of Interface, Output
-stream, which were stated after that draw. The output drain rule is part of the bench. The
-other rules are checked by the bound checkers, and ``make bench-faults``
-shows each checker failing on a forced break of its rule.
+stream, which were stated after that draw. The output drain rule is part of
+the bench. The other rules are checked by the bound checkers, and ``make
+bench-faults`` shows each checker failing on a forced break of its rule.
 
 .. list-table::
    :header-rows: 1
