@@ -237,9 +237,9 @@ When the last pass of the last tile has been written back and the end-of-job
 beat has been accepted, the job's ``M`` channels leave in the order
 ``CH_BASE``, ``CH_BASE + 1`` up to ``CH_BASE + M - 1``, each modulo 128. A
 channel takes two beats. Beat 0 holds sums 0 to 3 and beat 1 holds sums 4 to
-7, sum ``k`` of the beat in bits ``32*k+31`` down to ``32*k`` of ``m_axis_tdata``,
-as 32-bit two's complement. ``m_axis_tlast`` is set on the job's last beat
-only. The job is done when that beat is accepted.
+7, sum ``k`` of the beat in bits ``32*k+31`` down to ``32*k`` of
+``m_axis_tdata``, as 32-bit two's complement. ``m_axis_tlast`` is set on the
+job's last beat only. The job is done when that beat is accepted.
 
 The output follows AXI4-Stream. Once ``m_axis_tvalid`` is high, it and the
 beat stay unchanged until ``m_axis_tready`` accepts the beat.
@@ -446,14 +446,14 @@ Resets
 Both resets are asserted asynchronously at the ports and enter the logic
 through a synchronizer of three plain flip-flops, so assertion and release
 both take effect on clock edges. Counting the first rising edge of the
-domain's clock that samples its reset input low as edge 1, the domain's
-ready and valid outputs are low after edge 3 and the rest of the domain is
-in reset after edge 4. Counting the first edge that samples the reset input
-high as edge 1, the domain leaves reset after edge 3, and its ready outputs
-may rise after edge 4 at the earliest. The stream and AXI4-Lite ready outputs are
+domain's clock that samples its reset input low as edge 1, the domain's ready
+and valid outputs are low after edge 3 and the rest of the domain is in reset
+after edge 4. Counting the first edge that samples the reset input high as
+edge 1, the domain leaves reset after edge 3, and its ready outputs may rise
+after edge 4 at the earliest. The stream and AXI4-Lite ready outputs are
 cleared one clock before the rest of their domain enters reset and are
-released after it, so no port completes a handshake while the logic behind
-it is in reset.
+released after it, so no port completes a handshake while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1
