@@ -214,6 +214,15 @@ its figures in ``runs/signoff.csv``. Every own check passed.
      - 27 of 30, 17 of 20
      - 29 of 30, 19 of 20
 
+The four-row power and idle figures are those recorded when run 003 landed,
+in ``runs/signoff.csv`` and the README of commit ce830f2. The idle figure of
+this run is 0.570 mW of standard-cell power in the ``idle`` window against
+25.05 mW in the ``workload`` window, both on the routed netlist at TT with
+zero-delay activity. The floorplan report of this run gives the north band
+29.28 um of height for rows 0 and 1 (49% filled by their cells) and the
+south band 41.04 um for rows 2 to 4 (52%). The bench's twelve runs took
+2.58 s of simulation in the sign-off.
+
 The routed layout of this run is ``doc/sge_layout.png`` (``make final``),
 and its placement by unit ``doc/sge_units.png`` (``make picture``).
 

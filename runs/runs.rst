@@ -61,7 +61,8 @@ and fill. Area is standard-cell area.
      - 6,227
    * - 004
      - 117964c
-     - routed, hold ECO, sign-off slack check only
+     - routed, hold ECO, flow timing (the sign-off's slack check read +34.5
+       and +2.3)
      - +23.7
      - 0
      - +2.4 (FF)

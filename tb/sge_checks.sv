@@ -1,5 +1,5 @@
 module sge_row_check #(
-  parameter int ROWS = 4
+  parameter int ROWS = 5
 ) (
   input logic            clk,
   input logic            clear,
