@@ -232,8 +232,8 @@ signoff: layout handoff
 # hand-off views for chip integration
 HANDOFF = build/handoff
 HANDOFF_WORK = $(BUILD)/handoff
-HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN).spef \
-	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_views.sdc
+HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN)_ss.spef \
+	$(DESIGN)_ff.spef $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_views.sdc
 
 .PHONY: handoff check-handoff-fails
 
@@ -248,7 +248,7 @@ $(HANDOFF)/$(DESIGN)_views.sdc: $(call mode_sdc,func)
 
 # one session for each corner, since a session with both corners can give the fast view the slow clock-to-output
 handoff_inputs = $(FINAL)/$(DESIGN).def $(TIMING)/timing.txt $(HANDOFF)/$(DESIGN)_views.sdc flow/handoff.tcl
-handoff_session = HANDOFF_DEF=$(FINAL)/$(DESIGN).def HANDOFF_SPEF=$(TIMING)/func/$(DESIGN).spef \
+handoff_session = HANDOFF_DEF=$(FINAL)/$(DESIGN).def HANDOFF_SPEF=$(TIMING)/func/$(DESIGN)_$(1).spef \
 	HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_views.sdc $(call layout,$(HANDOFF_WORK),$(1),flow/handoff.tcl)
 
 $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN).lef &: $(handoff_inputs)
@@ -267,20 +267,33 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 $(HANDOFF)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
 	mkdir -p $(HANDOFF) && cp $(FINAL)/$(DESIGN).v $@
 
-$(HANDOFF)/$(DESIGN).spef: $(TIMING)/timing.txt
-	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN).spef $@
+# Each corner's parasitics come from an extraction of its own in the timing stage. The kit ships one set of
+# RC rules for both corners, so the two files are equal in their values.
+$(HANDOFF)/$(DESIGN)_ss.spef: $(TIMING)/timing.txt
+	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN)_slow.spef $@
+
+$(HANDOFF)/$(DESIGN)_ff.spef: $(TIMING)/timing.txt
+	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN)_fast.spef $@
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	mkdir -p $(HANDOFF) && cp $< $@
 
-# the abstract's pins against the layout's ports, and the timing views in the timer against the routed timing
+# ports whose arcs in the timing views are compared with the routed timing, a few of each group
+HANDOFF_TIMED_PORTS = s_axis_tdata[0] s_axis_tdata[127] s_axis_tuser[0] s_axis_tuser[1] s_axis_tlast s_axis_tvalid \
+	s_axis_tready m_axis_tdata[0] m_axis_tdata[127] m_axis_tlast m_axis_tvalid m_axis_tready \
+	s_axil_awaddr[2] s_axil_awvalid s_axil_wdata[0] s_axil_wstrb[0] s_axil_wvalid s_axil_bready s_axil_araddr[7] \
+	s_axil_arvalid s_axil_rready s_axil_rdata[0] s_axil_rdata[31] s_axil_rvalid s_axil_bvalid s_axil_awready irq
+
+# the abstract's pins against the layout's ports, each corner's parasitics, and the timing views' arcs in the
+# timer against the routed timing at the same corner
 handoff_check = $(PYTHON) scripts/check_handoff.py --top $(DESIGN) --def $(FINAL)/$(DESIGN).def \
-	--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN).spef --sdc $(HANDOFF)/$(DESIGN)_views.sdc \
-	--slow-libs $(SLOW_LIBS) --port m_axis_tvalid --threads $(NUM_THREADS)
+	--netlist $(HANDOFF)/$(DESIGN).v --sdc $(HANDOFF)/$(DESIGN)_views.sdc --slow-libs $(SLOW_LIBS) \
+	--fast-libs $(FAST_LIBS) --ports $(foreach port,$(HANDOFF_TIMED_PORTS),'$(port)') --threads $(NUM_THREADS)
 
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
 	$(handoff_check) --lef $(HANDOFF)/$(DESIGN).lef --slow-view $(HANDOFF)/$(DESIGN)_ss.lib \
-	  --fast-view $(HANDOFF)/$(DESIGN)_ff.lib --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
+	  --fast-view $(HANDOFF)/$(DESIGN)_ff.lib --slow-spef $(HANDOFF)/$(DESIGN)_ss.spef \
+	  --fast-spef $(HANDOFF)/$(DESIGN)_ff.spef --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
 	  || (cat $(HANDOFF_WORK)/check.txt; exit 1)
 	cat $(HANDOFF_WORK)/check.txt
 	(echo "file size sha256"; cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
@@ -288,12 +301,15 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check
 	mv $@.part $@
 	column -t $@
 
-# the check must fail on views with a pin lost, turned or moved, the supply off M9 and the slow times in the fast view
+# The check must fail on views with a pin lost, turned or moved, the supply off M9, one setup arc optimistic and
+# one clock-to-output too pessimistic, the slow times in the fast view, and fast parasitics that lack a net.
 check-handoff-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
 	$(PYTHON) tests/cases/break_handoff_views.py --lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/bad/$(DESIGN).lef \
-	  --slow-view $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib
-	$(handoff_check) --lef $(HANDOFF_WORK)/bad/$(DESIGN).lef --slow-view $(HANDOFF)/$(DESIGN)_ss.lib \
-	  --fast-view $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib --work $(HANDOFF_WORK)/bad/check > $(HANDOFF_WORK)/bad/check.txt; \
+	  --slow-view $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib \
+	  --spef $(HANDOFF)/$(DESIGN)_ff.spef $(HANDOFF_WORK)/bad/$(DESIGN)_ff.spef
+	$(handoff_check) --lef $(HANDOFF_WORK)/bad/$(DESIGN).lef --slow-view $(HANDOFF_WORK)/bad/$(DESIGN)_ss.lib \
+	  --fast-view $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib --slow-spef $(HANDOFF)/$(DESIGN)_ss.spef \
+	  --fast-spef $(HANDOFF_WORK)/bad/$(DESIGN)_ff.spef --work $(HANDOFF_WORK)/bad/check > $(HANDOFF_WORK)/bad/check.txt; \
 	  test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(HANDOFF_WORK)/bad/check.txt tests/cases/break_handoff_views.expected
