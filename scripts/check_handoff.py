@@ -395,14 +395,14 @@ foreach line [split $annotation "\\n"] {{
     set name [string trim $line]
     if {{$name eq "" || [string match "Found *" $name]}} continue
     set pin [get_pins -quiet $name]
-    if {{$pin eq ""}} {{
-        set pin [get_ports -quiet $name]
-    }}
-    if {{$pin eq ""}} {{
+    if {{$pin ne ""}} {{
+        set net [get_nets -quiet -of_objects $pin]
+    }} elseif {{[get_ports -quiet $name] ne ""}} {{
+        set net [get_nets -quiet $name]
+    }} else {{
         puts "UNREAD $name"
         continue
     }}
-    set net [get_nets -quiet -of_objects $pin]
     if {{$net ni {{"" NULL}} && [llength [sta::net_load_pins $net]] > 0}} {{
         puts "UNANNOTATED $name"
     }}
