@@ -48,6 +48,24 @@ proc add_cell {master name x y} {
     return $inst
 }
 
+proc drives_anything {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -143,17 +161,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # The chain's end drives its scan output through an AND with scan_mode, in place of the tie cell, so
     # the output stays low in functional mode instead of showing a flop that no reset clears.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    # The synthesized netlist drives the port low through a buffer from a tie cell. Each cell that no longer
+    # drives anything goes, up to and including the tie cell once it has no load left.
     foreach iterm [$port_net getITerms] {
-        set tie [$iterm getInst]
+        set driver [$iterm getInst]
         $iterm disconnect
-        set used 0
-        foreach other [$tie getITerms] {
-            if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
-                set used 1
+        while {$driver ne "NULL" && ![drives_anything $driver]} {
+            set source NULL
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set source [output_driver [$input getNet]]
+                }
             }
-        }
-        if {!$used} {
-            odb::dbInst_destroy $tie
+            odb::dbInst_destroy $driver
+            set driver $source
         }
     }
     # The gate stands at its port, beside the scan_mode input, and is kept from timing repair, which would

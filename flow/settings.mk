@@ -96,9 +96,10 @@ CLOCK_MAX_SKEW = 30
 CLOCK_MAX_SLEW = 60
 # Hold is repaired on estimated wires after the tree, and last on the routed layout with extracted wires.
 # The first margin covers most of what extraction takes from the estimates (3.4 ps or less at 95% of the
-# ends near a miss), and the last the difference to sign-off's extraction.
+# ends near a miss). The last covers the difference to sign-off's extraction (up to 1.2 ps) and leaves the
+# top about 5 ps for the hold that flat timing there can take from a block.
 HOLD_MARGIN = 5
-ECO_HOLD_MARGIN = 2
+ECO_HOLD_MARGIN = 6
 
 # routing and filler cells
 FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
