@@ -155,7 +155,8 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def scripts/picture.tcl
 
 layout: final timing
 
-# equivalence of the placed netlist with the RTL; the prover wants a real folder with its inputs one below
+# equivalence of the placed netlist with the RTL
+# The prover wants a real folder, with its inputs one folder below.
 comma = ,
 quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 

@@ -5,9 +5,8 @@ The block ``sge`` is handed to chip integration as a hard macro, implemented
 flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Its function and
 ports are specified in the plan and in Interface. This document gives what
 the top needs to place, supply, clock and time it. Figures in it come from
-the routed layout of run 005 (five MAC rows, commit 128bb1e), which the flow
-rebuilds exactly from later commits, and the views that ``make handoff``
-wrote from it.
+the routed layout of release 1.0 (run 006, five MAC rows) and the views that
+``make handoff`` wrote from it.
 
 Views
 -----
@@ -32,8 +31,10 @@ lists each file with its size and SHA-256 in ``manifest.txt``.
      - Timing view at FF
    * - ``sge.v``
      - Routed netlist
-   * - ``sge.spef``
-     - Parasitics extracted from the routed layout
+   * - ``sge_ss.spef``, ``sge_ff.spef``
+     - Parasitics extracted from the routed layout for the SS and the FF
+       corner, each in an extraction of its own. The kit has one set of RC
+       rules, so the two files are identical
    * - ``sge_func.sdc``, ``sge_shift.sdc``
      - Constraints of the functional and scan shift modes
    * - ``sge_views.sdc``
@@ -41,17 +42,59 @@ lists each file with its size and SHA-256 in ``manifest.txt``.
        the timing views were written
 
 Each timing view is written in a session of its own, with that corner's
-libraries alone, from the routed DEF and the SPEF. The input drivers are left
-out of the views' constraints, because OpenROAD's ``write_timing_model``
+libraries and parasitics alone, from the routed DEF. The input drivers are
+left out of the views' constraints, because OpenROAD's ``write_timing_model``
 counts the clock port's driving cell into every arc.
 
 ``make handoff`` fails unless the abstract's pins equal the layout's ports in
 name, direction, edge and layer, both views load in OpenSTA with the same
-pins, the SS view's clock-to-output of ``m_axis_tvalid`` lies within the
-routed timing's early and late arrival at SS, and the FF view's lies below the
-SS view's. ``make check-handoff-fails`` shows that the check fails on views
-with a pin removed, a pin turned round, a pin moved to another edge, the
-supply on M8 and the slow times in the fast view.
+pins, and the arcs of 27 ports from every port group agree with the routed
+timing at each corner. The routed timing is OpenSTA's on the routed netlist
+with that corner's parasitics and ``sge_views.sdc``. A view may promise at
+most 1 ps more than the routed timing, and may ask for more by up to 5% of
+its clock's period. ``make check-handoff-fails`` shows that the check fails on
+views with a pin removed, a pin turned round, a pin moved to another edge,
+the supply on M8, the slow times in the fast view, a setup arc 2 ps too
+optimistic, a clock-to-output 60 ps too long, and parasitics without one
+port's net.
+
+The table gives some of the 216 arcs at SS, from ``make handoff`` on the
+layout of release 1.0, in ps at zero input slew and the SDC's output loads.
+Clock-to-output values include the 5% derate that the top applies, and
+setup and hold values include the derates of the block's SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - View
+     - Routed
+   * - ``s_axis_tvalid``
+     - setup, hold
+     - 115.8, 157.1
+     - 115.4, 157.2
+   * - ``m_axis_tvalid``
+     - clock to output, early to late
+     - 431.0 to 522.4
+     - 431.2 to 521.8
+   * - ``m_axis_tready``
+     - setup, hold
+     - 38.7, 203.7
+     - 38.3, 203.7
+   * - ``s_axil_arvalid``
+     - setup, hold
+     - 17.4, 222.8
+     - 2.9, 222.8
+   * - ``irq``
+     - clock to output, early to late
+     - 431.7 to 498.4
+     - 431.9 to 498.0
+
+Where the two differ by more than a picosecond, the view is the more
+pessimistic. Its writer adds delay where several inputs of a gate switch
+together, which OpenSTA does not, and the largest such difference is the
+setup of ``s_axil_arvalid``.
 
 Outline and pins
 ----------------
@@ -108,9 +151,9 @@ The sign-off command analysed the static IR drop with the supply taken at
 these pins and the standard cells' power from the bench's ``workload`` run at
 TT. The specification sets the SRAMs' power for this analysis at 3 mW for each
 256x64 macro, 2 mW for each 256x32 macro and 5 mW for the 256x128 macro. The
-analysis of run 005 gave each macro more than that, about 6.0, 5.0 and
-8.0 mW, as read from the powers in its script. The drop was 1.07% on ``VDD``
-and 1.04% on ``VSS``, against the specification's 2% per rail. The block is
+analysis of run 006 gave each macro more than that, about 6.0, 5.0 and
+8.0 mW, as read from the powers in its script. The drop was 1.42% on ``VDD``
+and 1.24% on ``VSS``, against the specification's 2% per rail. The block is
 flat and takes the whole limit at its own level, so the drop of the top's
 grid to these pins comes on top of it.
 
@@ -138,58 +181,48 @@ The block takes ``lite_clk`` as a generated clock of ``clk``, and the top
 must define it so at its divider. Paths between the two clocks inside the
 block are ordinary synchronous paths timed at one core period. They are not
 in the timing views, so the top must bring the rising edges of both clocks to
-the block's pins together. Their hold slack at FF bounds the difference, as
-OpenSTA reads it from the routed netlist, the SPEF and ``sge_func.sdc``. A
-``lite_clk`` edge may reach its pin at most 22.9 ps after the ``clk`` edge
-(the ``clk`` to ``lite_clk`` paths) and at most 33.5 ps before it (the
-``lite_clk`` to ``clk`` paths). At SS the bounds are 51.8 and 103.4 ps.
+the block's pins together. Their hold slack bounds the difference, as OpenSTA
+reads it from the routed netlist, each corner's parasitics and
+``sge_func.sdc`` with the derates. At FF a ``lite_clk`` edge may reach its
+pin at most 24.4 ps after the ``clk`` edge (the ``clk`` to ``lite_clk``
+paths) and at most 21.2 ps before it (the ``lite_clk`` to ``clk`` paths). At
+SS the bounds are 56.9 and 89.9 ps.
 
 Every arc of the timing views counts from the block's clock pin and includes
 the block's clock tree. The views also give that tree's delay as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. The top
-must time the block with propagated clocks, because OpenSTA removes the tree's
-delay from the arcs for an ideal clock. At SS the clock-to-output of
-``m_axis_tvalid`` then reads 197 ps in place of 473 ps.
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. The
+top must time the block with propagated clocks, because OpenSTA removes the
+tree's delay from the arcs for an ideal clock, and it balances its own tree
+against the block's insertion delay below.
 
-The views hold delays without on-chip variation. The top applies its own
-derates to the block as to any other cell. With the 5% derates the SS view's
-clock-to-output of ``m_axis_tvalid`` equals the routed timing to 0.2 ps.
+The views hold delays without on-chip variation, except setup and hold,
+which include the block's derates. The top applies its own derates to the
+block as to any other cell.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of the views
+   * - Insertion delay, clock pin to registers and SRAMs
      - SS
      - FF
-   * - Clock tree of ``clk``, early to late
-     - 242.5 to 275.4 ps
-     - 144.5 to 166.0 ps
-   * - Clock tree of ``lite_clk``, early to late
-     - 281.5 to 292.3 ps
-     - 164.8 to 170.0 ps
-   * - Minimum period of ``clk``
-     - 923.8 ps
-     - 538.3 ps
-   * - ``m_axis_tvalid`` after ``clk``, early to late, at 8 fF
-     - 435.1 to 472.8 ps
-     - 239.1 to 254.5 ps
-   * - Longest hold at a west input
-     - 162.2 ps
-     - 104.0 ps
-   * - Longest hold at ``m_axis_tready``
-     - 165.5 ps
-     - 104.7 ps
-   * - Longest hold at a north input, after ``lite_clk``
-     - 220.4 ps
-     - 136.3 ps
-   * - Longest hold at ``scan_in``
-     - 164.3 ps
-     - 107.0 ps
+   * - ``clk``, in the views
+     - 247.1 to 278.1 ps
+     - 148.4 to 168.1 ps
+   * - ``clk``, routed timing with the SDC's derates
+     - 234.8 to 292.1 ps
+     - 140.9 to 176.6 ps
+   * - ``lite_clk``, in the views
+     - 282.5 to 295.0 ps
+     - 164.7 to 171.5 ps
+   * - ``lite_clk``, routed timing with the SDC's derates
+     - 268.3 to 309.8 ps
+     - 156.5 to 180.1 ps
 
-Clock trees and hold times are at zero slew at the pins. The hold times are
-long because an input must hold until the block's own clock tree has
-delivered the edge to its registers. The top meets them with the delay of its
-own clock tree, when it times the block with propagated clocks.
+The insertion delays are at zero slew at the pins, and the views agree with
+the routed timing without derates to 0.1 ps. The hold times at the inputs
+are long because an input must hold until the block's own tree has delivered
+the edge to its registers. The top meets them with the delay of its own
+clock tree when it times the block with propagated clocks.
 
 Resets
 ------
@@ -296,8 +329,8 @@ taken from the netlist, the SPEF and ``sge_shift.sdc``.
 Measurements
 ------------
 
-Both figures come from the routed netlist of run 005 (commit 128bb1e), run
-in the four-state simulator with zero delay by ``make check-idle-power``.
+Both figures come from the routed netlist of release 1.0 (run 006), run in
+the four-state simulator with zero delay by ``make check-idle-power``.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +339,7 @@ in the four-state simulator with zero delay by ``make check-idle-power``.
      - Result
      - Basis
    * - Idle standard-cell power over full load
-     - 2.27% (0.570 of 25.05 mW), limit 15%
+     - 2.21% (0.548 of 24.83 mW), limit 15%
      - TT libraries, router-extracted wires, zero-delay activity of the
        ``idle`` run (engine waiting, AXI4-Lite polling ``STATUS`` for
        7.6 us) against the ``workload`` run, SRAMs left out. An estimate,
@@ -331,9 +364,9 @@ Open items
 
 * Every timing and power figure that rests on the SRAMs is an estimate, since
   their views are typical only.
-* Hold at FF has 3.3 ps of slack in the block's own sign-off, on a path into
-  an operand bank's data pins. That is little against the differences that
-  timing the block flat inside the top can show, so the top should check the
-  block's hold flat, from the netlist and the parasitics.
+* Hold at FF has 5.5 ps of slack in the block's own sign-off. Timing the
+  block flat inside the top can read hold a few picoseconds worse, so the
+  top should check the block's hold flat, from the netlist and the
+  parasitics.
 * Two surviving mutants that no input or port can show are listed in the
   verification notes.
