@@ -90,3 +90,14 @@ and fill. Area is standard-cell area.
      - 0
      - 46,330
      - 7,348
+   * - 006
+     - cc5cb6f
+     - release 1.0, routed, hold ECO at 6 ps, whole sign-off passed from a
+       clean checkout
+     - +33.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,824
+     - 7,312

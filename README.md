@@ -19,9 +19,10 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-This is release 1.0 of the block, the hand-off to chip integration. The
-block is signed off at five MAC rows: run 006 (release 1.0) gave SIGNOFF
-PASS from `make signoff` on a clean checkout, and every own check passed.
+This is release 1.0 of the block, the hand-off to chip integration, at
+commit cc5cb6f. The release is signed off at five MAC rows: run 006 gave
+SIGNOFF PASS from `make signoff` on a clean checkout of that commit, and
+every own check passed.
 The block is flat, so its own timing is the flat timing. Figures that rest on
 the SRAMs' timing or power are estimates, because their views are typical
 only. The integration notes (`doc/integration.rst`) give what the top needs.
@@ -34,8 +35,8 @@ fix. The four-row figures stay in `runs/` as history.
 
 ## Targets
 
-Figures come from run 006, the whole sign-off of release 1.0, whose record is
-in `runs/` with the release commit.
+Figures come from run 006, the whole sign-off of release 1.0 at commit
+cc5cb6f, whose record is in `runs/`.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
