@@ -302,8 +302,9 @@ SRAM timing
 
 The kit gives its SRAMs a typical view only, and the SS and FF views of the
 block take their SRAM delays from it. The block's SDCs derate the SRAM cells
-by 10% instead of 5% for that reason. Every figure that rests on an SRAM's timing is therefore an
-estimate, in the views as in the block's own timing. The views' minimum
+by 10% instead of 5% for that reason. Every figure that rests on an SRAM's
+timing is therefore an estimate, in the views as in the block's own timing.
+The views' minimum
 periods cover the paths from and to the SRAMs as well. No path from an input
 ends at an SRAM and no path to an output starts at one, so the arcs at the
 pins rest on the standard cells alone.
