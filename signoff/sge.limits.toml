@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 96000                   # ceiling: twice the planned 48,000 standard cells
+cells = 89000                   # ceiling: twice the 44,500 cells planned as placed at five rows
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail
@@ -71,3 +71,7 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_indices_per_cycle"   # FIGURE indices_per_cycle from the workload run
 min = 3.2
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at the five-row RTL freeze, 168.912 x 168.480 um
+max = 28458.3
