@@ -1,5 +1,23 @@
+# grade: clock period of each level built from this RTL
+# The flow and sign-off name the grade in SGE_GRADE, and a copy handed off names it below.
+if {[info exists ::env(SGE_GRADE)] && $::env(SGE_GRADE) ne ""} {
+    set grade $::env(SGE_GRADE)
+} else {
+    set grade sge
+}
+switch -- $grade {
+    sge {
+        set core_period 943.4
+    }
+    sge_1250 {
+        set core_period 800.0
+    }
+    default {
+        error "sge_func.sdc: no grade $grade"
+    }
+}
+
 # core clock
-set core_period 943.4
 create_clock -name clk -period $core_period [get_ports clk]
 
 # lite clock
@@ -25,6 +43,10 @@ if {![info exists flow_scan_free]} {
     # functional mode: scan shift and the test bypasses are off
     set_case_analysis 0 [get_ports scan_en]
     # functional mode: reset synchronizers and clock gates are not bypassed
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$grade ne "sge"} {
+    # The grades after sge leave only scan_en free in the flow, for the hold repair of the shift paths. The bypasses
+    # that scan_mode selects are timed by sign-off in the shift mode alone, at its 10 ns.
     set_case_analysis 0 [get_ports scan_mode]
 }
 
@@ -61,7 +83,9 @@ set_output_delay {*}$lite -max 940 $north_outputs
 set_output_delay {*}$lite -min 0 $north_outputs
 
 # south scan ports
-set scan_budget [expr {0.4 * $core_period}]
+# The scan budget is 40% of sge's period at every grade, because the tester's delay outside the block does not
+# shrink with the block's clock.
+set scan_budget [expr {0.4 * 943.4}]
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
