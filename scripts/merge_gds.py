@@ -69,7 +69,10 @@ def main():
     if missing:
         sys.exit(f"merge_gds.py: no layout for {', '.join(missing)}")
 
-    layout.write(args.out)
+    # Without the time stamps the same layout gives the same file, byte for byte.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"cells placed: {len(used & macros)} kinds, {len(empty)} without a layout ({', '.join(empty) or 'none'})")
     print(f"wrote {args.out}")
 
