@@ -202,19 +202,24 @@ block as to any other cell.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, clock pin to registers and SRAMs
+   * - Level
+     - Insertion delay, clock pin to registers and SRAMs
      - SS
      - FF
-   * - ``clk``, in the views
+   * - ``sge``
+     - ``clk``, in the views
      - 247.1 to 278.1 ps
      - 148.4 to 168.1 ps
-   * - ``clk``, routed timing with the SDC's derates
+   * - ``sge``
+     - ``clk``, routed timing with the SDC's derates
      - 234.8 to 292.1 ps
      - 140.9 to 176.6 ps
-   * - ``lite_clk``, in the views
+   * - ``sge``
+     - ``lite_clk``, in the views
      - 282.5 to 295.0 ps
      - 164.7 to 171.5 ps
-   * - ``lite_clk``, routed timing with the SDC's derates
+   * - ``sge``
+     - ``lite_clk``, routed timing with the SDC's derates
      - 268.3 to 309.8 ps
      - 156.5 to 180.1 ps
 
@@ -223,6 +228,12 @@ the routed timing without derates to 0.1 ps. The hold times at the inputs
 are long because an input must hold until the block's own tree has delivered
 the edge to its registers. The top meets them with the delay of its own
 clock tree when it times the block with propagated clocks.
+
+``make check-clock-insertion`` measures these delays again with OpenSTA on
+the level's routed netlist and parasitics, in one session per corner, and
+fails where a figure differs by more than 1 ps or the level has no rows in
+the table. The rows in the views are held to the routed timing without
+derates.
 
 Resets
 ------
