@@ -1,8 +1,20 @@
 PYTHON ?= python3
-include tools/tools.mk
-include flow/settings.mk
 
-BUILD = build/flow
+# level: sge, the 1.06 GHz block of release 1.0, or sge_1250, its 1.25 GHz grade, each with a settings file
+LEVEL ?= sge
+LEVELS = sge sge_1250
+LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
+
+# what a grade's settings change, as sge has it, and not taken from the environment of a calling make
+SGE_GRADE = sge
+PIN_SOURCE_LEVEL =
+PIN_SOURCE_DEF =
+ROW_GUIDES = band
+
+include tools/tools.mk
+include $(LEVEL_SETTINGS)
+
+BUILD ?= build/flow
 SYNTH = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 SCAN = $(BUILD)/scan
@@ -22,10 +34,11 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
+export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow clean signoff FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade clean signoff report slack-screen FORCE
 
 all: place
 
@@ -45,12 +58,18 @@ $(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha
 	cat $(SYNTH)/summary.txt
 
 # layout stages: each reads the one before and writes an .odb and a DEF
-layout_inputs = flow/setup.tcl $(FLOW_SDC) flow/settings.mk
+layout_inputs = flow/setup.tcl $(FLOW_SDC) $(sort flow/settings.mk $(LEVEL_SETTINGS))
 
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
 
-$(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v FORCE
-	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND),flow/floorplan.tcl $(layout_inputs) $<)
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v $(PIN_SOURCE_DEF) FORCE
+	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND) $(ROW_GUIDES),flow/floorplan.tcl $(layout_inputs) $< $(PIN_SOURCE_DEF))
+
+# A grade takes its pins from the floorplan of the level that it replaces.
+ifneq ($(PIN_SOURCE_DEF),)
+$(PIN_SOURCE_DEF): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(PIN_SOURCE_LEVEL) floorplan
+endif
 
 $(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
 	STAGE_DIR=$(FLOORPLAN) STAGE_NETLIST=$(SYNTH)/$(DESIGN).v $(call layout,$(FLOORPLAN),floorplan,flow/floorplan.tcl)
@@ -155,6 +174,20 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def scripts/picture.tcl
 
 layout: final timing
 
+# a report script on one stage's database: make report STAGE=place REPORT_SCRIPT=FILE
+report: $(BUILD)/$(STAGE)/$(DESIGN).odb
+	$(if $(filter cts route eco,$(STAGE)),$(corners)) STAGE_DIR=$(BUILD)/$(STAGE) STAGE_INPUT=$< \
+	  $(call layout,$(BUILD)/$(STAGE),report,$(REPORT_SCRIPT))
+
+# Setup endpoints that a period 143.4 ps shorter on clk and 286.8 ps on lite_clk would fail, which is what the
+# 1.25 GHz grade takes from sge's periods, in the functional mode as sign-off reads it.
+SCREEN_PS = clk 143.4 lite_clk 286.8
+
+slack-screen:
+	SCREEN_PS="$(SCREEN_PS)" SCREEN_REPORT=$(BUILD)/$(STAGE)/slack_screen.txt STAGE_SDC=$(call mode_sdc,func) \
+	  SCREEN_SPEF=$(if $(filter eco,$(STAGE)),$(ECO)/$(DESIGN).spef) $(MAKE) --no-print-directory report REPORT_SCRIPT=scripts/slack_screen.tcl
+	cat $(BUILD)/$(STAGE)/slack_screen.txt
+
 # equivalence of the placed netlist with the RTL
 # The prover wants a real folder, with its inputs one folder below.
 comma = ,
@@ -177,10 +210,10 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 
 # sign-off's early checks on the placed DEF
 early: $(PLACE)/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).def
+	signoff run signoff/$(LEVEL).toml --early $(PLACE)/$(DESIGN).def
 
 # placement by unit for the README, copied to doc/
-picture: doc/$(DESIGN)_units.png
+picture: doc/$(LEVEL)_units.png
 
 # The highlights need the viewer's own mode, which ends only where the script exits, so a time limit
 # stops a script that fails before its end, and the picture must be there afterwards.
@@ -191,10 +224,22 @@ $(PLACE)/$(DESIGN)_units.png: $(PLACE)/$(DESIGN).odb scripts/unit_picture.tcl
 	test -s $@ || (tail -20 $(PLACE)/picture.log; exit 1)
 	grep 'cells named by unit' $(PLACE)/picture.log
 
-doc/$(DESIGN)_units.png: $(PLACE)/$(DESIGN)_units.png
+doc/$(LEVEL)_units.png: $(PLACE)/$(DESIGN)_units.png
 	cp $< $@
 
-floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk
+# wire lengths and setup slack of each MAC row on the placed layout
+# The target builds no placement and measures the one in PLACE as it stands, so that it can be pointed at
+# the copy of a released run.
+.PHONY: row-wires
+
+row-wires:
+	rm -f $(PLACE)/row_wires.txt
+	ROW_WIRES_DEF=$(PLACE)/$(DESIGN).def ROW_WIRES_SDC=$(FLOW_SDC) ROW_WIRES_REPORT=$(PLACE)/row_wires.txt \
+	  openroad -exit -no_splash -threads 4 scripts/row_wires.tcl > $(PLACE)/row_wires.log 2>&1 \
+	  || (tail -20 $(PLACE)/row_wires.log; exit 1)
+	cat $(PLACE)/row_wires.txt
+
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings $(LEVEL_SETTINGS)
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan: $(PLACE)/$(DESIGN).odb
@@ -211,12 +256,16 @@ check-floorplan-fails:
 
 # continuous integration
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 ci-flow: place equivalence check-floorplan check-floorplan-fails early
 
+# the grade through placement, with its floorplan check and sign-off's early checks on its placed DEF
+ci-grade:
+	$(MAKE) --no-print-directory LEVEL=sge_1250 place check-floorplan early
+
 clean:
-	rm -rf $(BUILD) build/handoff build/checks build/bench
+	rm -rf $(BUILD) $(HANDOFF) $(CHECKS) build/bench
 
 # bench
 include tb/bench.mk
@@ -224,60 +273,76 @@ include tb/bench.mk
 # the project's own sign-off checks
 include checks/checks.mk
 
-# whole sign-off: every stage from the RTL to the hand-off views, the sign-off command, then the own checks
-signoff: layout handoff
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
+# whole sign-off of every level, one after the other: every stage from the RTL to the hand-off views, the
+# sign-off command, then the own checks
+.PHONY: signoff-level handoff-level
+
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; exit $$status
+
+signoff-level: layout handoff-level
+	signoff run signoff/$(LEVEL).toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# hand-off views for chip integration
-HANDOFF = build/handoff
+# hand-off views for chip integration, each level's files named after it
+HANDOFF ?= build/handoff
 HANDOFF_WORK = $(BUILD)/handoff
-HANDOFF_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN)_ss.spef \
-	$(DESIGN)_ff.spef $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_views.sdc
+HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL)_ss.lib $(LEVEL)_ff.lib $(LEVEL).v $(LEVEL)_ss.spef \
+	$(LEVEL)_ff.spef $(foreach mode,$(MODES),$(LEVEL)_$(mode).sdc) $(LEVEL)_views.sdc
 
 .PHONY: handoff check-handoff-fails
 
-handoff: $(HANDOFF)/manifest.txt
+handoff:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-level || status=1; \
+	done; exit $$status
+
+handoff-level: $(HANDOFF)/$(LEVEL)_manifest.txt
 
 # OpenROAD's write_timing_model counts the clock port's driving cell into every arc, which would make the views'
 # clock arrivals later than the block's own, so the views are written from a copy without set_driving_cell.
-$(HANDOFF)/$(DESIGN)_views.sdc: $(call mode_sdc,func)
+# Every copy names the level as its grade, since the chip's timer sets no SGE_GRADE.
+grade_default = sed -E 's/^([[:space:]]*set grade) sge$$/\1 $(LEVEL)/'
+
+$(HANDOFF)/$(LEVEL)_views.sdc: $(call mode_sdc,func)
 	mkdir -p $(HANDOFF)
-	sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	$(grade_default) $< | sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' > $@
 	! grep -n set_driving_cell $@
 
 # one session for each corner, since a session with both corners can give the fast view the slow clock-to-output
-handoff_inputs = $(FINAL)/$(DESIGN).def $(TIMING)/timing.txt $(HANDOFF)/$(DESIGN)_views.sdc flow/handoff.tcl
+handoff_inputs = $(FINAL)/$(DESIGN).def $(TIMING)/timing.txt $(HANDOFF)/$(LEVEL)_views.sdc flow/handoff.tcl
 handoff_session = HANDOFF_DEF=$(FINAL)/$(DESIGN).def HANDOFF_SPEF=$(TIMING)/func/$(DESIGN)_$(1).spef \
-	HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_views.sdc $(call layout,$(HANDOFF_WORK),$(1),flow/handoff.tcl)
+	HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_views.sdc $(call layout,$(HANDOFF_WORK),$(1),flow/handoff.tcl)
 
-$(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN).lef &: $(handoff_inputs)
+$(HANDOFF)/$(LEVEL)_ss.lib $(HANDOFF)/$(LEVEL).lef &: $(handoff_inputs)
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF)/$(DESIGN)_ss.lib HANDOFF_LEF=$(HANDOFF)/$(DESIGN).lef \
+	HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF)/$(LEVEL)_ss.lib HANDOFF_LEF=$(HANDOFF)/$(LEVEL).lef \
 	  $(call handoff_session,slow)
 
-$(HANDOFF)/$(DESIGN)_ff.lib: $(handoff_inputs)
+$(HANDOFF)/$(LEVEL)_ff.lib: $(handoff_inputs)
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_CORNER=fast HANDOFF_LIB=$@ $(call handoff_session,fast)
 
 # layout, netlist, parasitics and the mode constraints as the flow wrote them
-$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+$(HANDOFF)/$(LEVEL).gds: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
+$(HANDOFF)/$(LEVEL).v: $(FINAL)/$(DESIGN).def
 	mkdir -p $(HANDOFF) && cp $(FINAL)/$(DESIGN).v $@
 
 # Each corner's parasitics come from an extraction of its own in the timing stage. The kit ships one set of
 # RC rules for both corners, so the two files are equal in their values.
-$(HANDOFF)/$(DESIGN)_ss.spef: $(TIMING)/timing.txt
+$(HANDOFF)/$(LEVEL)_ss.spef: $(TIMING)/timing.txt
 	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN)_slow.spef $@
 
-$(HANDOFF)/$(DESIGN)_ff.spef: $(TIMING)/timing.txt
+$(HANDOFF)/$(LEVEL)_ff.spef: $(TIMING)/timing.txt
 	mkdir -p $(HANDOFF) && cp $(TIMING)/func/$(DESIGN)_fast.spef $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	mkdir -p $(HANDOFF) && cp $< $@
+$(HANDOFF)/$(LEVEL)_%.sdc: constraints/$(DESIGN)_%.sdc
+	mkdir -p $(HANDOFF) && $(grade_default) $< > $@
 
 # ports whose arcs in the timing views are compared with the routed timing, a few of each group
 HANDOFF_TIMED_PORTS = s_axis_tdata[0] s_axis_tdata[127] s_axis_tuser[0] s_axis_tuser[1] s_axis_tlast s_axis_tvalid \
@@ -288,13 +353,13 @@ HANDOFF_TIMED_PORTS = s_axis_tdata[0] s_axis_tdata[127] s_axis_tuser[0] s_axis_t
 # the abstract's pins against the layout's ports, each corner's parasitics, and the timing views' arcs in the
 # timer against the routed timing at the same corner
 handoff_check = $(PYTHON) scripts/check_handoff.py --top $(DESIGN) --def $(FINAL)/$(DESIGN).def \
-	--netlist $(HANDOFF)/$(DESIGN).v --sdc $(HANDOFF)/$(DESIGN)_views.sdc --slow-libs $(SLOW_LIBS) \
+	--netlist $(HANDOFF)/$(LEVEL).v --sdc $(HANDOFF)/$(LEVEL)_views.sdc --slow-libs $(SLOW_LIBS) \
 	--fast-libs $(FAST_LIBS) --ports $(foreach port,$(HANDOFF_TIMED_PORTS),'$(port)') --threads $(NUM_THREADS)
 
-$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
-	$(handoff_check) --lef $(HANDOFF)/$(DESIGN).lef --slow-view $(HANDOFF)/$(DESIGN)_ss.lib \
-	  --fast-view $(HANDOFF)/$(DESIGN)_ff.lib --slow-spef $(HANDOFF)/$(DESIGN)_ss.spef \
-	  --fast-spef $(HANDOFF)/$(DESIGN)_ff.spef --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
+$(HANDOFF)/$(LEVEL)_manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
+	$(handoff_check) --lef $(HANDOFF)/$(LEVEL).lef --slow-view $(HANDOFF)/$(LEVEL)_ss.lib \
+	  --fast-view $(HANDOFF)/$(LEVEL)_ff.lib --slow-spef $(HANDOFF)/$(LEVEL)_ss.spef \
+	  --fast-spef $(HANDOFF)/$(LEVEL)_ff.spef --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
 	  || (cat $(HANDOFF_WORK)/check.txt; exit 1)
 	cat $(HANDOFF_WORK)/check.txt
 	(echo "file size sha256"; cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
@@ -306,11 +371,30 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check
 # one clock-to-output too pessimistic, the slow times in the fast view, and fast parasitics that lack a net.
 check-handoff-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
-	$(PYTHON) tests/cases/break_handoff_views.py --lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/bad/$(DESIGN).lef \
-	  --slow-view $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ss.lib $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib \
-	  --spef $(HANDOFF)/$(DESIGN)_ff.spef $(HANDOFF_WORK)/bad/$(DESIGN)_ff.spef
-	$(handoff_check) --lef $(HANDOFF_WORK)/bad/$(DESIGN).lef --slow-view $(HANDOFF_WORK)/bad/$(DESIGN)_ss.lib \
-	  --fast-view $(HANDOFF_WORK)/bad/$(DESIGN)_ff.lib --slow-spef $(HANDOFF)/$(DESIGN)_ss.spef \
-	  --fast-spef $(HANDOFF_WORK)/bad/$(DESIGN)_ff.spef --work $(HANDOFF_WORK)/bad/check > $(HANDOFF_WORK)/bad/check.txt; \
+	$(PYTHON) tests/cases/break_handoff_views.py --lef $(HANDOFF)/$(LEVEL).lef $(HANDOFF_WORK)/bad/$(LEVEL).lef \
+	  --slow-view $(HANDOFF)/$(LEVEL)_ss.lib $(HANDOFF_WORK)/bad/$(LEVEL)_ss.lib $(HANDOFF_WORK)/bad/$(LEVEL)_ff.lib \
+	  --spef $(HANDOFF)/$(LEVEL)_ff.spef $(HANDOFF_WORK)/bad/$(LEVEL)_ff.spef
+	$(handoff_check) --lef $(HANDOFF_WORK)/bad/$(LEVEL).lef --slow-view $(HANDOFF_WORK)/bad/$(LEVEL)_ss.lib \
+	  --fast-view $(HANDOFF_WORK)/bad/$(LEVEL)_ff.lib --slow-spef $(HANDOFF)/$(LEVEL)_ss.spef \
+	  --fast-spef $(HANDOFF_WORK)/bad/$(LEVEL)_ff.spef --work $(HANDOFF_WORK)/bad/check > $(HANDOFF_WORK)/bad/check.txt; \
 	  test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(HANDOFF_WORK)/bad/check.txt tests/cases/break_handoff_views.expected
+
+# the grade's abstract against the released block's, in everything but the cell's name
+ABSTRACT_REFERENCE ?= $(HANDOFF)/sge.lef
+ABSTRACT_CANDIDATE ?= $(HANDOFF)/sge_1250.lef
+ABSTRACT_WORK = $(CHECKS)/abstracts
+
+.PHONY: check-abstracts check-abstracts-fails
+
+check-abstracts:
+	$(PYTHON) scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE)
+
+# the check must fail on a copy of the reference with one west pin moved by one M4 track
+check-abstracts-fails:
+	mkdir -p $(ABSTRACT_WORK)
+	$(PYTHON) tests/cases/move_abstract_pin.py $(ABSTRACT_REFERENCE) $(ABSTRACT_WORK)/moved_pin.lef \
+	  --pin s_axis_tvalid --offset 0.048
+	$(PYTHON) scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_WORK)/moved_pin.lef \
+	  > $(ABSTRACT_WORK)/moved_pin.txt; test $$? -eq 1
+	$(PYTHON) scripts/expect_lines.py $(ABSTRACT_WORK)/moved_pin.txt tests/cases/move_abstract_pin.expected

@@ -1,8 +1,14 @@
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_THREADS = 4
 FINAL ?= $(BUILD)/final
-OWN_CHECKS = check-xprop check-scan check-size check-idle-power
-OWN_CHECK_FAILS = check-xprop-fails check-scan-fails check-size-fails check-idle-power-fails
+OWN_CHECKS = check-xprop check-scan check-size check-floorplan check-idle-power check-clock-insertion
+OWN_CHECK_FAILS = check-xprop-fails check-scan-fails check-size-fails check-idle-power-fails check-clock-insertion-fails
+
+# A grade's abstract must equal sge's, so its checks also compare the two hand-off LEFs.
+ifneq ($(LEVEL),sge)
+OWN_CHECKS += check-abstracts
+OWN_CHECK_FAILS += check-abstracts-fails
+endif
 
 # the routed netlist once the flow has reached it, the placed one until then
 CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(PLACE)/$(DESIGN).v)
@@ -85,7 +91,7 @@ check-scan-fails:
 # cell count, starting floorplan and SLVT share of the placed design
 SIZE_TOLERANCE_PCT = 10
 size_check = $(PYTHON) checks/size.py --libs $(SLOW_LIBS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	--settings flow/settings.mk --plan doc/plan.rst --limits signoff/$(DESIGN).limits.toml --tolerance $(SIZE_TOLERANCE_PCT)
+	--settings $(LEVEL_SETTINGS) --plan doc/plan.rst --limits signoff/$(LEVEL).limits.toml --tolerance $(SIZE_TOLERANCE_PCT)
 
 check-size:
 	@$(size_check) --netlist $(PLACE)/$(DESIGN).v --placed $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def
@@ -142,3 +148,25 @@ check-idle-power-fails: $(POWER)/workload_power.txt
 	@$(idle_power) --idle $(POWER)/workload_power.txt --idle-log $(POWER)/workload_netlist.log --idle-run workload \
 	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log > $(POWER)/bad.txt; test $$? -eq 1
 	@$(PYTHON) scripts/expect_lines.py $(POWER)/bad.txt tests/cases/idle_power_workload.expected
+
+# clock insertion delays in the integration notes against the routed layout, one timer session per corner
+INSERTION = $(CHECKS)/clock_insertion
+insertion_check = $(PYTHON) checks/clock_insertion.py --level $(LEVEL) --top $(DESIGN) --netlist $(FINAL)/$(DESIGN).v \
+	--slow-spef $(TIMING)/func/$(DESIGN)_slow.spef --fast-spef $(TIMING)/func/$(DESIGN)_fast.spef \
+	--sdc $(INSERTION)/$(LEVEL)_views.sdc --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --threads $(CHECK_THREADS)
+
+# the constraints that the timing views are written from
+$(INSERTION)/$(LEVEL)_views.sdc: $(call mode_sdc,func)
+	@mkdir -p $(@D)
+	@$(grade_default) $< | sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' > $@
+
+check-clock-insertion: $(INSERTION)/$(LEVEL)_views.sdc
+	@$(insertion_check) --notes doc/integration.rst --work $(INSERTION)/$(LEVEL)
+
+# the check must fail on a copy of the notes with one figure 10 ps off
+check-clock-insertion-fails: $(INSERTION)/$(LEVEL)_views.sdc
+	@$(PYTHON) tests/cases/shift_insertion_delay.py doc/integration.rst $(INSERTION)/$(LEVEL)_shifted.rst \
+	  --level $(LEVEL) --by 10
+	@$(insertion_check) --notes $(INSERTION)/$(LEVEL)_shifted.rst --work $(INSERTION)/$(LEVEL)_shifted \
+	  > $(INSERTION)/$(LEVEL)_shifted.txt; test $$? -eq 1
+	@$(PYTHON) scripts/expect_lines.py $(INSERTION)/$(LEVEL)_shifted.txt tests/cases/shift_insertion_delay.expected

@@ -197,17 +197,38 @@ set band_right [expr {[lindex [macro_edges *u_ram_psum*] 0] - $channel_reach}]
 set band_box [dict create \
     north [list $band_left [expr {[lindex $cluster 3] + $halo_reach}] $band_right [[$block getCoreArea] yMax]] \
     south [list $band_left [[$block getCoreArea] yMin] $band_right [expr {[lindex $cluster 1] - $halo_reach}]]]
+
+# With ROW_GUIDES = row each row has a stripe of its own across the band, the band's first row nearest the
+# operand cluster, and each stripe as tall as the row's share of the band's cell area.
 foreach band {north south} {
-    set region [odb::dbRegion_create $block mac_rows_$band]
-    odb::dbBox_create $region {*}[dict get $band_box $band]
-    set group [odb::dbGroup_create $region mac_rows_$band]
     set members [dict get $band_rows $band]
-    foreach inst [$block getInsts] {
-        if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row] && $row in $members} {
-            $group addInst $inst
+    lassign [dict get $band_box $band] x1 y1 x2 y2
+    set guides {}
+    if {$::env(ROW_GUIDES) eq "row"} {
+        set edge [expr {$band eq "north" ? $y1 : $y2}]
+        foreach row $members {
+            set height [expr {round(($y2 - $y1) * [tcl::mathop::+ {*}[dict get $row_area $row]] / [dict get $band_area $band])}]
+            if {$band eq "north"} {
+                lappend guides mac_row_$row [list $x1 $edge $x2 [expr {$edge + $height}]] [list $row]
+                set edge [expr {$edge + $height}]
+            } else {
+                lappend guides mac_row_$row [list $x1 [expr {$edge - $height}] $x2 $edge] [list $row]
+                set edge [expr {$edge - $height}]
+            }
+        }
+    } else {
+        lappend guides mac_rows_$band [list $x1 $y1 $x2 $y2] $members
+    }
+    foreach {name box rows_in} $guides {
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [$block getInsts] {
+            if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_mac_row\.} [$inst getName] -> row] && $row in $rows_in} {
+                $group addInst $inst
+            }
         }
     }
-    lassign [dict get $band_box $band] x1 y1 x2 y2
     set width [expr {double($x2 - $x1) / $dbu}]
     set height [expr {double($y2 - $y1) / $dbu}]
     set used [dict get $band_area $band]
@@ -268,28 +289,57 @@ foreach inst $macros {
     create_blockage -region $region -soft
 }
 
-# scan ports below the strip that their chain will take
-set strip [expr {$core_width / $::env(SCAN_CHAINS)}]
-set chain_ports {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set low [expr {$core_left + $chain * $strip}]
-    set names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $low [expr {$low + $strip}]]
-    lappend chain_ports {*}$names
-}
-
-# other pins by edge
-foreach {edge ports} [list \
-    left $::env(PINS_WEST) right $::env(PINS_EAST) top $::env(PINS_NORTH) bottom $::env(PINS_SOUTH)] {
-    set names {}
-    foreach port [get_ports $ports] {
-        set name [get_full_name $port]
-        if {$name ni $chain_ports} {
-            lappend names $name
-        }
+# A grade that replaces another level takes every signal pin from that level's floorplan, at the same layer,
+# position and size, so that the chip can take either one in the same place.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+    set source [open $::env(PIN_SOURCE_DEF)]
+    set text [read $source]
+    close $source
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> source_dbu]} {
+        error "floorplan: no units in $::env(PIN_SOURCE_DEF)"
     }
-    set_io_pin_constraint -pin_names $names -region $edge:*
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        error "floorplan: no pins in $::env(PIN_SOURCE_DEF)"
+    }
+    set number {(-?\d+)}
+    set pattern "- (\\S+) \\+ NET \[^;\]*?\\+ LAYER (\\S+) \\( $number $number \\) \\( $number $number \\)\\s+\\+ PLACED \\( $number $number \\) N ;"
+    set copied 0
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $pin_text] {
+        set center_x [expr {double($x + ($x1 + $x2) / 2.0) / $source_dbu}]
+        set center_y [expr {double($y + ($y1 + $y2) / 2.0) / $source_dbu}]
+        set size [list [expr {double($x2 - $x1) / $source_dbu}] [expr {double($y2 - $y1) / $source_dbu}]]
+        place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] -pin_size $size
+        incr copied
+    }
+    set ports [llength [$block getBTerms]]
+    if {$copied != $ports} {
+        error "floorplan: $copied pins copied from $::env(PIN_SOURCE_DEF) for $ports ports"
+    }
+    puts "floorplan: $copied pins copied from $::env(PIN_SOURCE_DEF)"
+} else {
+    # scan ports below the strip that their chain will take
+    set strip [expr {$core_width / $::env(SCAN_CHAINS)}]
+    set chain_ports {}
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set low [expr {$core_left + $chain * $strip}]
+        set names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+        set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $low [expr {$low + $strip}]]
+        lappend chain_ports {*}$names
+    }
+
+    # other pins by edge
+    foreach {edge ports} [list \
+        left $::env(PINS_WEST) right $::env(PINS_EAST) top $::env(PINS_NORTH) bottom $::env(PINS_SOUTH)] {
+        set names {}
+        foreach port [get_ports $ports] {
+            set name [get_full_name $port]
+            if {$name ni $chain_ports} {
+                lappend names $name
+            }
+        }
+        set_io_pin_constraint -pin_names $names -region $edge:*
+    }
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
 
 save_stage

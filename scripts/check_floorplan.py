@@ -21,6 +21,10 @@ BAND_STEP = 2.16
 def read_settings(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"^include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         found = re.match(r"^([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)

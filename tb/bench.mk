@@ -6,7 +6,7 @@ BENCH_RESET_RUNS = reset_traffic reset_min reset_sweep
 BENCH_FILES = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard tb/models/*.sv)) tb/sge_tb.sv tb/sge_checks.sv
 BENCH_BUILD = build/bench
-BENCH_PERIOD_NS = 0.9434
+BENCH_PERIOD_NS ?= 0.9434
 BENCH_THREADS = 3
 BENCH_SEEDS = 1 2 3
 
