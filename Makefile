@@ -10,11 +10,14 @@ SGE_GRADE = sge
 PIN_SOURCE_LEVEL =
 PIN_SOURCE_DEF =
 ROW_GUIDES = band
+BUILD = build/flow
+HANDOFF = build/handoff
+CHECKS = build/checks
+BENCH_PERIOD_NS = 0.9434
 
 include tools/tools.mk
 include $(LEVEL_SETTINGS)
 
-BUILD ?= build/flow
 SYNTH = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 SCAN = $(BUILD)/scan
@@ -65,8 +68,10 @@ floorplan: $(FLOORPLAN)/$(DESIGN).odb
 $(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v $(PIN_SOURCE_DEF) FORCE
 	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND) $(ROW_GUIDES),flow/floorplan.tcl $(layout_inputs) $< $(PIN_SOURCE_DEF))
 
-# A grade takes its pins from the floorplan of the level that it replaces.
+# A grade takes its pins from the floorplan of the level that it replaces, which is built with its own settings
+# alone: no variable given on this make's command line reaches it.
 ifneq ($(PIN_SOURCE_DEF),)
+$(PIN_SOURCE_DEF): MAKEOVERRIDES =
 $(PIN_SOURCE_DEF): FORCE
 	$(MAKE) --no-print-directory LEVEL=$(PIN_SOURCE_LEVEL) floorplan
 endif
@@ -288,7 +293,6 @@ signoff-level: layout handoff-level
 	exit $$status
 
 # hand-off views for chip integration, each level's files named after it
-HANDOFF ?= build/handoff
 HANDOFF_WORK = $(BUILD)/handoff
 HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL)_ss.lib $(LEVEL)_ff.lib $(LEVEL).v $(LEVEL)_ss.spef \
 	$(LEVEL)_ff.spef $(foreach mode,$(MODES),$(LEVEL)_$(mode).sdc) $(LEVEL)_views.sdc
