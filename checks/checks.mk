@@ -169,4 +169,5 @@ check-clock-insertion-fails: $(INSERTION)/$(LEVEL)_views.sdc
 	  --level $(LEVEL) --by 10
 	@$(insertion_check) --notes $(INSERTION)/$(LEVEL)_shifted.rst --work $(INSERTION)/$(LEVEL)_shifted \
 	  > $(INSERTION)/$(LEVEL)_shifted.txt; test $$? -eq 1
-	@$(PYTHON) scripts/expect_lines.py $(INSERTION)/$(LEVEL)_shifted.txt tests/cases/shift_insertion_delay.expected
+	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/shift_insertion_delay.expected > $(INSERTION)/$(LEVEL)_shifted.expected
+	@$(PYTHON) scripts/expect_lines.py $(INSERTION)/$(LEVEL)_shifted.txt $(INSERTION)/$(LEVEL)_shifted.expected
