@@ -41,7 +41,7 @@ export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade clean signoff report slack-screen FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade clean signoff report slack-screen cross-clock-bounds FORCE
 
 all: place
 
@@ -192,6 +192,12 @@ slack-screen:
 	SCREEN_PS="$(SCREEN_PS)" SCREEN_REPORT=$(BUILD)/$(STAGE)/slack_screen.txt STAGE_SDC=$(call mode_sdc,func) \
 	  SCREEN_SPEF=$(if $(filter eco,$(STAGE)),$(ECO)/$(DESIGN).spef) $(MAKE) --no-print-directory report REPORT_SCRIPT=scripts/slack_screen.tcl
 	cat $(BUILD)/$(STAGE)/slack_screen.txt
+
+# how far the top may skew lite_clk against clk at the pins, from the routed layout's hold slack between them
+cross-clock-bounds: $(TIMING)/timing.txt
+	BOUNDS_SPEF_DIR=$(TIMING)/func BOUNDS_REPORT=$(TIMING)/cross_clock_bounds.txt STAGE_SDC=$(call mode_sdc,func) \
+	  $(MAKE) --no-print-directory report STAGE=eco REPORT_SCRIPT=scripts/cross_clock_bounds.tcl
+	cat $(TIMING)/cross_clock_bounds.txt
 
 # equivalence of the placed netlist with the RTL
 # The prover wants a real folder, with its inputs one folder below.
