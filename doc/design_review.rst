@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 are the faults found then. Rows R10 to R14 come from a second reading of the
 plan after those fixes. Rows R15 to R20 come from the review of the change
-from four MAC rows to five. Each row gives the failing case, its severity, the
+from four MAC rows to five, and rows R21 to R27 from the review of the
+1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade). Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
 
@@ -224,3 +225,68 @@ here belongs to the bench and is selected by ``+test=NAME``.
        in the next cycle, keeping the release cycle and the ten-cycle marker
        spacing.
      - Run 005, placed and routed slack on the row-sum endpoints
+   * - R21
+     - The worst endpoint of release 1.0 has -110 ps at 800 ps. A register
+       stage added for it in the shared RTL would give ``sge`` about 640
+       flops that its clock does not need, and a shared script change (the
+       ready register moved to its pin) would change ``sge``'s layout, so
+       ``sge``'s netlist and views would no longer be those of release 1.0.
+     - Serious
+     - ``sge``'s scripts and settings stay frozen, and the grade's settings
+       stand in a file of their own. A logic change for the grade alone
+       stands behind an RTL parameter whose default gives release 1.0's
+       logic. The grade closed with no RTL change, so the RTL is that of
+       release 1.0.
+     - Run 007 (``sge``'s layout rebuilt byte for byte after the split into
+       levels) and the release run, with ``sge``'s record check
+   * - R22
+     - A grade with a denser M8 or M9 grid either changes its supply pins
+       or adds M9 obstructions that ``sge``'s abstract lacks, and chip
+       straps over ``sge``'s free area would short to them.
+     - Serious
+     - M8 and M9 stay as in ``sge``, straps that IR needs go on M5 to M7
+       only, every signal pin is copied from ``sge``'s floorplan, and both
+       abstracts obstruct the whole die.
+     - ``make check-abstracts`` on the two hand-off LEFs, which fails on a
+       copy with one moved pin (``make check-abstracts-fails``)
+   * - R23
+     - ``lite_clk`` goes from 1,886.8 to 1,600 ps, so a north output with
+       200 ps of slack in release 1.0 falls to -87 ps although it is not
+       among the core endpoints below 150 ps.
+     - Minor
+     - The plan screens ``lite_clk`` and north-port endpoints at 286.8 ps
+       and core endpoints at 143.4 ps.
+     - ``make slack-screen`` on release 1.0, and the grade's placed timing
+       of the ``lite_clk`` group (run 007)
+   * - R24
+     - Scaling release 1.0's 1.42% by 1,250/1,060 gives 1.67%, which leaves
+       19% more current to 2% for the leakage of an LVT base, the upsizing
+       and the repair buffers.
+     - Minor
+     - The drop is estimated on the grade's first layout with its own Vt
+       mix and the scaled SRAM power, and the grid chosen from that figure.
+     - Run 007 (1.17% on VDD and 1.29% on VSS, so the grid stays as in
+       ``sge``), then the sign-off's drop
+   * - R25
+     - "420 ps minus uncertainty instead of 563" set 392 ps against a figure
+       taken before uncertainty.
+     - Minor
+     - The west input logic gets 392 ps after uncertainty at 800 ps, against
+       535 ps at 943.4 ps.
+     - Plan, Faster speed grade
+   * - R26
+     - At 40% of 800 ps the func-mode scan budget would be 320 ps, 57 ps
+       kinder than ``sge``'s 377 ps, although the tester's delay does not
+       shrink.
+     - Minor
+     - The scan ports keep 377 ps in the func mode and 40% of 10 ns in
+       shift, in the grade's limits and in the constraints.
+     - The sign-off's port budgets of ``sge_1250``
+   * - R27
+     - The grade's netlist goes into the same 27,019 um2 core, and each 1%
+       growth of its standard-cell area adds about 0.25 points of
+       utilization, with no target held.
+     - Minor
+     - The grade reports and holds the starting utilization of its own
+       scan-inserted netlist.
+     - ``make LEVEL=sge_1250 check-size``

@@ -2,17 +2,24 @@ Integration
 ===========
 
 The block ``sge`` is handed to chip integration as a hard macro, implemented
-flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Its function and
-ports are specified in the plan and in Interface. This document gives what
-the top needs to place, supply, clock and time it. Figures in it come from
-the routed layout of release 1.0 (run 006, five MAC rows) and the views that
-``make handoff`` wrote from it.
+flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Release 1.1 adds
+a 1.25 GHz grade of the same block, the level ``sge_1250``, which drops into
+the same place. Its function and ports are specified in the plan and in
+Interface. This document gives what the top needs to place, supply, clock
+and time either grade. Figures for ``sge`` come from the routed layout of
+release 1.0 (run 006, five MAC rows), which release 1.1 rebuilds unchanged,
+and figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
+with the views that ``make handoff`` wrote from them.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/``, checks them and
-lists each file with its size and SHA-256 in ``manifest.txt``.
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+each file named after its level, checks them and lists each file with its
+size and SHA-256 in ``sge_manifest.txt`` and ``sge_1250_manifest.txt``. The
+table names ``sge``'s files, and the grade's files are the same with
+``sge_1250`` in place of ``sge``. The GDS is written without time stamps, so
+the same layout gives the same checksum.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +229,22 @@ block as to any other cell.
      - ``lite_clk``, routed timing with the SDC's derates
      - 268.3 to 309.8 ps
      - 156.5 to 180.1 ps
+   * - ``sge_1250``
+     - ``clk``, in the views
+     - 243.9 to 284.7 ps
+     - 147.6 to 173.5 ps
+   * - ``sge_1250``
+     - ``clk``, routed timing with the SDC's derates
+     - 231.8 to 299.0 ps
+     - 140.3 to 182.1 ps
+   * - ``sge_1250``
+     - ``lite_clk``, in the views
+     - 292.2 to 305.1 ps
+     - 171.1 to 178.1 ps
+   * - ``sge_1250``
+     - ``lite_clk``, routed timing with the SDC's derates
+     - 277.6 to 320.4 ps
+     - 162.5 to 187.0 ps
 
 The insertion delays are at zero slew at the pins, and the views agree with
 the routed timing without derates to 0.1 ps. The hold times at the inputs
@@ -361,6 +384,57 @@ the four-state simulator with zero delay by ``make check-idle-power``.
      - Two tiles of eight 50%-dense random masks, ``POSITIONS`` over
        ``CYCLES``. The RTL in the two-state simulator gives the same figure
 
+Taking either grade
+-------------------
+
+The two grades have the same outline, the same signal pins at the same
+positions and layers, the same M9 supply pins and the same obstructions.
+``make check-abstracts`` compares the two LEFs in everything but the cell's
+name and found no difference. Both abstracts, views and netlists name the
+cell ``sge``, because both are built from the same RTL, so the chip's netlist
+instantiates ``sge`` and takes one grade's files. The two sets of views
+must not be loaded together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What changes for the top
+     - ``sge``
+     - ``sge_1250``
+   * - ``clk`` period
+     - 943.4 ps
+     - 800.0 ps
+   * - ``lite_clk`` period
+     - 1,886.8 ps
+     - 1,600.0 ps
+   * - Port delays outside the block
+     - 380 ps west, 420 ps east, 940 ps north, 377 ps scan
+     - the same
+   * - Constraints handed off
+     - ``sge_func.sdc``, ``sge_shift.sdc``
+     - ``sge_1250_func.sdc``, ``sge_1250_shift.sdc``
+   * - SRAM power taken for IR
+     - 3, 2 and 5 mW
+     - 3.54, 2.36 and 5.90 mW
+   * - Static IR drop, VDD and VSS
+     - 1.42%, 1.24%
+     - 1.17%, 1.11%
+   * - Standard-cell power at TT, workload
+     - 72.0 mW with the SRAMs
+     - 85.5 mW with the SRAMs
+   * - Hold slack at FF, block alone
+     - +5.5 ps
+     - +4.9 ps
+
+The constraints of each level carry its periods in their grade table, and a
+copy handed off names its own grade, so the top reads them without setting
+``SGE_GRADE``. The insertion delays of both grades are in the table under
+Clocks. The grade's bounds on the skew between ``clk`` and ``lite_clk`` at the pins
+are tighter than ``sge``'s (see Clocks): at FF a ``lite_clk`` edge may reach
+its pin at most 17.9 ps after the ``clk`` edge and at most 23.5 ps before
+it, and at SS 49.6 and 69.5 ps. ``make cross-clock-bounds`` reads these
+bounds from each level's routed layout.
+
 What the views leave out
 ------------------------
 
@@ -376,9 +450,9 @@ Open items
 
 * Every timing and power figure that rests on the SRAMs is an estimate, since
   their views are typical only.
-* Hold at FF has 5.5 ps of slack in the block's own sign-off. Timing the
-  block flat inside the top can read hold a few picoseconds worse, so the
-  top should check the block's hold flat, from the netlist and the
-  parasitics.
+* Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off and 4.9 ps in
+  ``sge_1250``'s. Timing the block flat inside the top can read hold a few
+  picoseconds worse, so the top should check the block's hold flat, from the
+  netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
   verification notes.

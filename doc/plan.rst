@@ -812,6 +812,72 @@ block's supply pins are on M9. Signal routing uses M2 to M7. For IR analysis
 each 256x64 macro draws 3 mW, each 256x32 macro 2 mW and the 256x128 macro
 5 mW. The block is flat and takes the whole IR-drop limit at this level.
 
+Faster speed grade
+------------------
+
+The block is also built at 1.25 GHz as a second flat level, ``sge_1250``,
+from the same RTL, bench and constraints. The chip takes either level in the
+same place, so the grade keeps the outline of release 1.0, every signal pin
+at the same side, layer and position, and the same M8 and M9 mesh, whose M9
+straps are the supply pins. Its floorplan copies the pins from ``sge``'s
+floorplan instead of placing them. ``sge`` stays as released: its settings
+and scripts give the layout of release 1.0 byte for byte, and a script shared
+with the grade changes only behind a setting that ``sge`` leaves at its old
+value. The grade's settings are in ``flow/sge_1250.mk``, and it builds into
+``build/sge_1250``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``sge``
+     - ``sge_1250``
+   * - ``clk``, func mode
+     - 943.4 ps
+     - 800.0 ps
+   * - ``lite_clk``, func mode
+     - 1,886.8 ps
+     - 1,600.0 ps
+   * - ``clk`` and ``lite_clk``, shift mode
+     - 10 ns
+     - 10 ns
+
+The period of each level is set in one place, the grade table at the head of
+``sge_func.sdc``, which the flow and sign-off select by the variable
+``SGE_GRADE``. Uncertainty, derates and the SRAMs' doubled derate are those
+of ``sge``. The port delays stay in picoseconds, because the delay outside
+the block belongs to its neighbours and does not shrink with this block's
+clock, and the scan ports keep ``sge``'s 377 ps in the func mode. The west
+input logic therefore gets 392 ps after uncertainty instead of 535 ps, and
+the north ports 632 ps instead of 919 ps.
+
+At 800 ps a core endpoint loses 143.4 ps of slack and a ``lite_clk``
+endpoint 286.8 ps. On the routed layout of release 1.0, 759 core endpoints
+and no ``lite_clk`` endpoint lie below those screens, and the worst core
+path needed about 123 ps more (run 007). The grade closes that by cell
+choice and placement alone, with no RTL change:
+
+* Synthesis maps to LVT and offers SLVT, whose estimate at 800 ps came within
+  2 ps, against 56 ps with RVT offered as in ``sge`` and 89 ps with LVT
+  alone. Repair may use every flavour and moves LVT cells to RVT where
+  the slack allows, to hold leakage.
+* The layout flow holds ``scan_mode`` at 0 and leaves only ``scan_en`` free
+  for the hold repair of the shift paths. The bypasses that ``scan_mode``
+  selects are timed by sign-off in the shift mode only, and at 800 ps they
+  had taken the repair's effort from the real paths.
+* Each MAC row is guided to a stripe of its own in its band, the band's
+  first row nearest the operand cluster, with each stripe's height in
+  proportion to the row's cell area. With three rows sharing the south band
+  the placer mixed them, and row 3's lanes stood about 35 um from its funnel
+  shift (run 008).
+
+The grid is that of ``sge``. On the grade's first layout, with its own Vt
+mix and the SRAM power scaled by 1,250/1,060 (3.54, 2.36 and 5.90 mW), the
+static drop was 1.17% on VDD and 1.29% on VSS (run 007), within 2%, so no
+strap was added on M5 to M7. Hold is repaired as in ``sge``. The faster cells
+shorten the minimum paths, so the grade needs more hold buffers, most of
+them at the SRAM inputs (runs 007 and 008).
+
 Targets
 -------
 
@@ -847,6 +913,34 @@ Targets
      - At least 3.2 positions per cycle on the bench workload
      - ``FIGURE indices_per_cycle`` of the ``workload`` run, a goal of the
        sign-off command
+
+The grade ``sge_1250`` has the same targets, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure for ``sge_1250``
+     - Measured by
+   * - Clock
+     - 1.25 GHz, setup at SS with 5% OCV, hold at SS and FF
+     - Sign-off command
+   * - Outline
+     - Die 168.912 by 168.480 um, as ``sge`` (28,458.3 um2 at most)
+     - Goal of the sign-off command on the die area
+   * - Utilization
+     - 46% at start, for the grade's own scan-inserted netlist in that
+       outline
+     - Project's own size check
+   * - Abstract
+     - Size, signal and supply pins and obstructions as in ``sge``
+     - ``make check-abstracts`` on the two hand-off LEFs
+   * - IR drop
+     - At most 2% per rail, with the SRAM power at 3.54, 2.36 and 5.90 mW
+     - Sign-off command
+   * - Idle power
+     - At most 15% of full-load standard-cell power, at 1.25 GHz
+     - Project's own script
 
 Results are recorded with the run that made them. Run 005 met every target
 from a clean checkout.

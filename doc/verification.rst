@@ -331,10 +331,14 @@ per cycle and prints the bound of 3.70 beside it.
 Own checks
 ----------
 
-The project's own checks stand beside the bench. ``make own-checks`` runs the
-first four below. Each check also has a target that runs it on a bad input
-kept in ``tests/cases/`` and passes only when the check fails there, and
-``make own-check-fails`` runs those of the first four.
+The project's own checks stand beside the bench. ``make own-checks`` runs
+every check below on one level, ``sge`` or, with ``LEVEL=sge_1250``, the
+grade, and ``make signoff`` runs them on both. The abstract comparison runs
+for the grade only. Each check but the floorplan check also has a target
+that runs it on a bad input kept in ``tests/cases/`` or made from the
+level's own files, and passes only when the check fails there. ``make
+own-check-fails`` runs those. The floorplan check's own bad input runs in CI
+as ``make check-floorplan-fails``.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +359,12 @@ kept in ``tests/cases/`` and passes only when the check fails there, and
    * - ``make check-floorplan``
      - The placed design and the flow's settings against the floorplan and
        scan targets
+   * - ``make check-clock-insertion``
+     - The clock insertion delays that the integration notes quote for the
+       level, measured again on the routed netlist, one corner a session
+   * - ``make check-abstracts``
+     - The grade's hand-off LEF against ``sge``'s in size, signal and supply
+       pins and obstructions, all but the cell's name
 
 Mutants
 -------

@@ -101,3 +101,53 @@ and fill. Area is standard-cell area.
      - 0
      - 45,824
      - 7,312
+   * - 007
+     - a24fe95 (rows in shared bands)
+     - ``sge_1250`` placement, ``scan_mode`` free in the flow
+     - -127.5
+     - -4,772.7
+     - not timed (no tree)
+     - 0 (trial global route, 13.9% of resources)
+     - not run
+     - 46,794
+     - 7,266
+   * - 007
+     - a24fe95 (rows in shared bands)
+     - ``sge_1250`` placement, ``scan_mode`` at 0 in the flow
+     - -29.2
+     - -136.7
+     - not timed (no tree)
+     - 0 (trial global route)
+     - not run
+     - 45,735
+     - 7,212
+   * - 007
+     - a24fe95 (rows in shared bands)
+     - ``sge_1250`` routed, hold ECO, sign-off timing and layout groups
+     - +11.0
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 47,883
+     - 7,456
+   * - 008
+     - 2ceef8d
+     - ``sge_1250`` placement, a stripe for each MAC row
+     - -33.7
+     - -184.7
+     - not timed (no tree)
+     - 0 (trial global route)
+     - not run
+     - 45,682
+     - 7,228
+   * - 008
+     - 2ceef8d
+     - ``sge_1250`` routed, hold ECO, sign-off timing and layout groups
+     - +16.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 47,152
+     - 7,445

@@ -17,3 +17,21 @@ sge,setup_slack_ns,0.033092
 sge,synth_cells,41702
 sge,timed_endpoints,40134
 sge,wire_length_um,395040
+sge_1250,bench_idle_end_ns,7826.4
+sge_1250,bench_idle_start_ns,1426.4
+sge_1250,bench_indices_per_cycle,3.688
+sge_1250,bench_workload_end_ns,14327.2
+sge_1250,bench_workload_start_ns,61.6
+sge_1250,cell_area_um2,7445.38
+sge_1250,core_area_um2,27019.4
+sge_1250,die_area_um2,28458.3
+sge_1250,excepted_endpoints,3602
+sge_1250,exceptions,12
+sge_1250,hold_slack_ns,0.004871
+sge_1250,max_delays_ns,4.8
+sge_1250,period_ns,0.8
+sge_1250,power_mw,85.4878
+sge_1250,setup_slack_ns,0.016626
+sge_1250,synth_cells,41889
+sge_1250,timed_endpoints,40134
+sge_1250,wire_length_um,385853
