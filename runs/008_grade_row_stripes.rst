@@ -48,6 +48,14 @@ band's cell area. ``sge`` keeps its shared bands.
    3    3517   21.6  15.3   27.4   4489.7   124.3     -1.5     27.0    117.4
    4    3290    8.4   3.9   13.1   5385.9   135.7    -19.2     27.2    235.9
 
+.. image:: ../doc/sge_1250_units.png
+   :alt: Placement of sge_1250 by unit, with a stripe for each MAC row
+
+The placement picture of the grade (``make LEVEL=sge_1250 picture``) shows
+the stripes: rows 0 and 1 in red and orange north of the operand cluster,
+row 0 nearest it, and rows 2, 3 and 4 in magenta, pink and yellow south of
+it, row 2 nearest it.
+
 Row 3's spine wires are 16% shorter and its worst spine path gained 13 ps.
 Row 4, now the farthest from the cluster, has 24% more spine wire but no
 spine path below +27 ps. At placement the worst slack was 4.5 ps lower than
