@@ -151,3 +151,25 @@ and fill. Area is standard-cell area.
      - 0
      - 47,152
      - 7,445
+   * - 009
+     - 0632a8f
+     - release 1.1, ``sge``, routed, hold ECO, whole sign-off passed from a
+       clean checkout
+     - +33.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,824
+     - 7,312
+   * - 009
+     - 0632a8f
+     - release 1.1, ``sge_1250``, routed, hold ECO, whole sign-off passed
+       from a clean checkout
+     - +16.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 47,152
+     - 7,445

@@ -20,23 +20,23 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-This is the candidate for release 1.1. It keeps `sge` as released in 1.0
+This is release 1.1, at commit 0632a8f. It keeps `sge` as released in 1.0
 (commit cc5cb6f), rebuilt from the same RTL and settings byte for byte, and
 adds the level `sge_1250`, built from the same RTL, bench and constraints at
-800 ps, whose abstract equals `sge`'s. The grade's whole sign-off gave
-SIGNOFF PASS on the layout of run 008, and its figures stand in
-`runs/signoff.csv`. The release run, `make signoff` on a clean checkout, has
-not been made yet. The RTL has not changed since
+800 ps, whose abstract equals `sge`'s. Run 009, `make signoff` on a clean
+checkout of that commit, gave SIGNOFF PASS at both levels, and every own
+check of both levels passed. The RTL has not changed since release 1.0. Later
+commits add records and pictures only. The RTL has not changed since
 release 1.0. The integration notes (`doc/integration.rst`) give what the top
 needs to take either grade.
 
 ## Targets
 
-Figures for `sge` come from run 006, the sign-off of release 1.0. Figures for
-`sge_1250` come from run 008 and the grade's whole sign-off on its layout.
-Both runs' records are in `runs/`.
+Figures come from run 009, the release run at commit 0632a8f, whose record is
+in `runs/`. `sge`'s figures are those of release 1.0 (run 006) to the last
+digit.
 
-| Target | Limit | `sge` (run 006) | `sge_1250` (run 008) | Measured by |
+| Target | Limit | `sge` (run 009) | `sge_1250` (run 009) | Measured by |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943.4 ps / 800.0 ps, slack at least 0 | +33.1 ps | +16.6 ps | sign-off command |
 | Hold at SS and FF | slack at least 0 | +5.5 ps (FF) | +4.9 ps (FF) | sign-off command |
@@ -72,7 +72,8 @@ set of RC rules, so the SS and FF parasitics are identical, and no antenna
 rules or SRAM layouts, so the GDS holds the SRAMs as empty cells. The grade's
 drop was estimated on its first routed layout, since the sign-off's power
 needs routed wires, and not on its first placement (run 007). The gain of a
-stripe for each MAC row rests on one placement of each kind (run 008).
+stripe for each MAC row rests on one placement of each kind (run 008). The
+own checks' failing cases ran outside the release run (run 009).
 
 ## Use
 
