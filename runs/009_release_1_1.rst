@@ -107,5 +107,6 @@ Not run
 The release bars of the sign-off command (``--release``) were not run. They
 count the bench alone for mutants, which catches 26 of 30 at each level,
 exactly the bar. The own checks' failing cases (``make own-check-fails``)
-were run on the grade's layout of run 008, each at both levels, and not in
-this run.
+are not part of ``make signoff``. They were run at both levels after this
+run, on a build of the same layouts (every hand-off file equal to this
+run's), and every bad input was caught.

@@ -73,7 +73,7 @@ rules or SRAM layouts, so the GDS holds the SRAMs as empty cells. The grade's
 drop was estimated on its first routed layout, since the sign-off's power
 needs routed wires, and not on its first placement (run 007). The gain of a
 stripe for each MAC row rests on one placement of each kind (run 008). The
-own checks' failing cases ran outside the release run (run 009).
+own checks' failing cases ran beside the release run, not in it (run 009).
 
 ## Use
 
