@@ -857,9 +857,9 @@ and no ``lite_clk`` endpoint lie below those screens, and the worst core
 path needed about 123 ps more (run 007). The grade closes that by cell
 choice and placement alone, with no RTL change:
 
-* Synthesis maps to LVT and offers SLVT, whose estimate at 800 ps came within
-  2 ps, against 56 ps with RVT offered as in ``sge`` and 89 ps with LVT
-  alone. Repair may use every flavour and moves LVT cells to RVT where
+* Synthesis maps to LVT and offers SLVT. Its estimate of the layout missed
+  800 ps by 2 ps in the trial, against 56 ps with RVT offered as in ``sge``
+  and 89 ps with LVT alone, and by 7 ps in the release. Repair may use every flavour and moves LVT cells to RVT where
   the slack allows, to hold leakage.
 * The layout flow holds ``scan_mode`` at 0 and leaves only ``scan_en`` free
   for the hold repair of the shift paths. The bypasses that ``scan_mode``

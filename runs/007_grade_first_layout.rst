@@ -68,7 +68,9 @@ of the layout (wires, clock tree and port buffers) gave:
      - 42,490
      - missed by 89 ps
 
-The grade synthesizes with LVT as its base and SLVT offered. Placement and
+The trials read the constraints with ``scan_mode`` free, as the flow then did
+(see below). With ``scan_mode`` at 0 the adopted synthesis estimated a miss
+of 7 ps. The grade synthesizes with LVT as its base and SLVT offered. Placement and
 repair may take all three flavours, and the repair moves LVT cells to RVT
 where the slack allows it (19,059 such swaps in the first repair), so the
 placed design held 24.9% LVT, 66.9% RVT and 8.2% SLVT cells.
