@@ -364,8 +364,9 @@ taken from the netlist, the SPEF and ``sge_shift.sdc``.
 Measurements
 ------------
 
-Both figures come from the routed netlist of release 1.0 (run 006), run in
-the four-state simulator with zero delay by ``make check-idle-power``.
+The figures come from the routed netlists of release 1.0 (run 006) for
+``sge`` and of release 1.1 (run 009) for ``sge_1250``, run in the four-state
+simulator with zero delay by ``make check-idle-power`` at each level's clock.
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +374,16 @@ the four-state simulator with zero delay by ``make check-idle-power``.
    * - Figure
      - Result
      - Basis
-   * - Idle standard-cell power over full load
+   * - Idle standard-cell power over full load, ``sge``
      - 2.21% (0.548 of 24.83 mW), limit 15%
      - TT libraries, router-extracted wires, zero-delay activity of the
        ``idle`` run (engine waiting, AXI4-Lite polling ``STATUS`` for
        7.6 us) against the ``workload`` run, SRAMs left out. An estimate,
        since glitches are not counted
-   * - Throughput on the bench workload
+   * - Idle standard-cell power over full load, ``sge_1250``
+     - 2.51% (0.748 of 29.83 mW), limit 15%
+     - The same at 1.25 GHz, with 6.4 us of polling
+   * - Throughput on the bench workload, either grade
      - 3.688 positions per cycle, target 3.2
      - Two tiles of eight 50%-dense random masks, ``POSITIONS`` over
        ``CYCLES``. The RTL in the two-state simulator gives the same figure
