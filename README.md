@@ -26,8 +26,7 @@ adds the level `sge_1250`, built from the same RTL, bench and constraints at
 800 ps, whose abstract equals `sge`'s. Run 009, `make signoff` on a clean
 checkout of that commit, gave SIGNOFF PASS at both levels, and every own
 check of both levels passed. The RTL has not changed since release 1.0. Later
-commits add records and pictures only. The RTL has not changed since
-release 1.0. The integration notes (`doc/integration.rst`) give what the top
+commits add records and pictures only. The integration notes (`doc/integration.rst`) give what the top
 needs to take either grade.
 
 ## Targets
@@ -44,10 +43,10 @@ digit.
 | Size | about 44,500 cells as placed (corrected from 48,000 at five rows), at most 89,000 | 44,581 placed, 45,824 routed | 45,682 placed, 47,152 routed | `make check-size`, sign-off command |
 | Outline | die 168.912 by 168.480 um, at most 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | sign-off goal |
 | Starting utilization | 46%, nearly square | 46.1%, aspect 1.003 | 46.3%, aspect 1.003 | `make check-size` |
-| Abstract | the grade's equal to `sge`'s | | equal, but the cell's name | `make check-abstracts` |
+| Abstract | the grade's equal to `sge`'s | the reference | equal, but the cell's name | `make check-abstracts` |
 | SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | `make check-size` |
 | Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | sign-off command |
-| Idle standard-cell power | at most 15% of full load | 2.21% | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | `make check-idle-power` |
+| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | `make check-idle-power` |
 | Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
 
 Power and IR figures rest on the SRAMs' typical-only views and on activity
