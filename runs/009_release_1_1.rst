@@ -101,12 +101,25 @@ delays against the integration notes, and for the grade its abstract against
 timing at both corners, and ``make check-abstracts`` found the two abstracts
 equal but for the cell's name.
 
-Not run
--------
+Release bars
+------------
 
-The release bars of the sign-off command (``--release``) were not run. They
-count the bench alone for mutants, which catches 26 of 30 at each level,
-exactly the bar. The own checks' failing cases (``make own-check-fails``)
+After the release run the sign-off command was run again on its layouts with
+its release bars (``--release``), at each level in a folder of its own. Both
+gave SIGNOFF PASS with 29 checks. The bars count the bench alone for mutants,
+without the bound checkers, and it caught 26 of 30 over all modules (survivors
+5, 12, 15 and 27) and 18 of 20 in control logic (survivors 102 and 108) at
+each level, exactly the bar for the first.
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run in the release run
+--------------------------
+
+The own checks' failing cases (``make own-check-fails``)
 are not part of ``make signoff``. They were run at both levels after this
 run, on a build of the same layouts (every hand-off file equal to this
 run's), and every bad input was caught.

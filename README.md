@@ -64,8 +64,9 @@ own checks. No miss stands in `signoff/pending`.
 
 Open: two surviving mutants that no input or port can show are listed with
 their reasons in Verification, Mutants. The sign-off's release bars count the
-bench alone, which catches 26 of 30 mutants, exactly the bar, and they were
-not run. The project's equivalence proof of the placed netlist takes unknown
+bench alone, which catches 26 of 30 mutants, exactly the bar. They passed at
+both levels on the release layouts, in runs beside the release run (run
+009). The project's equivalence proof of the placed netlist takes unknown
 values of the RTL as don't care (Tools, Notes on the tools). The kit has one
 set of RC rules, so the SS and FF parasitics are identical, and no antenna
 rules or SRAM layouts, so the GDS holds the SRAMs as empty cells. The grade's
