@@ -1,8 +1,9 @@
 PYTHON ?= python3
 
-# level: sge, the 1.06 GHz block of release 1.0, or sge_1250, its 1.25 GHz grade, each with a settings file
+# level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, or sge_eco1, the functional ECO
+# of sge, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250
+LEVELS = sge sge_1250 sge_eco1
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
@@ -10,6 +11,7 @@ SGE_GRADE = sge
 PIN_SOURCE_LEVEL =
 PIN_SOURCE_DEF =
 ROW_GUIDES = band
+ECO_START_LEVEL =
 BUILD = build/flow
 HANDOFF = build/handoff
 CHECKS = build/checks
@@ -131,12 +133,15 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 # last hold repair on the routed layout with extracted wires, routed again where it changed
 eco: $(ECO)/$(DESIGN).odb
 
+ifeq ($(ECO_START_LEVEL),)
+
 $(ECO)/inputs.sha: $(ROUTE)/$(DESIGN).odb FORCE
 	$(call stamp,$@,eco $(FAST_LIBS) $(RCX_RULES) $(HOLD_REPAIR_ARGS),flow/eco_hold.tcl scripts/timing_summary.tcl scripts/hold_report.tcl $(layout_inputs) $<)
 
 $(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha
 	$(corners) STAGE_DIR=$(ECO) STAGE_INPUT=$(ROUTE)/$(DESIGN).odb $(call layout,$(ECO),eco,flow/eco_hold.tcl)
 	cat $(ECO)/eco.txt
+endif
 
 # timing of the layout on extracted wires, in both modes
 timing: $(TIMING)/timing.txt
@@ -281,6 +286,11 @@ clean:
 # bench
 include tb/bench.mk
 
+# a functional ECO on the final database of another level
+ifneq ($(ECO_START_LEVEL),)
+include flow/eco.mk
+endif
+
 # the project's own sign-off checks
 include checks/checks.mk
 
@@ -314,8 +324,8 @@ handoff-level: $(HANDOFF)/$(LEVEL)_manifest.txt
 
 # OpenROAD's write_timing_model counts the clock port's driving cell into every arc, which would make the views'
 # clock arrivals later than the block's own, so the views are written from a copy without set_driving_cell.
-# Every copy names the level as its grade, since the chip's timer sets no SGE_GRADE.
-grade_default = sed -E 's/^([[:space:]]*set grade) sge$$/\1 $(LEVEL)/'
+# Every copy names the level's grade, since the chip's timer sets no SGE_GRADE.
+grade_default = sed -E 's/^([[:space:]]*set grade) sge$$/\1 $(SGE_GRADE)/'
 
 $(HANDOFF)/$(LEVEL)_views.sdc: $(call mode_sdc,func)
 	mkdir -p $(HANDOFF)
