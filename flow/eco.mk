@@ -25,3 +25,6 @@ $(ECO_START_DB): FORCE
 	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) layout
 
 $(SYNTH)/inputs.sha: $(PATCHED)/applied
+
+# routing of the changed nets, hold padding and the final stage
+include flow/eco_route.mk
