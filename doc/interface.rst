@@ -7,6 +7,28 @@ the scan ports. This document gives what is seen at the ports and in the
 registers, and the outcome wherever two requests meet on one address or
 resource. The function itself is specified in the plan.
 
+The block comes in three levels with the same ports. ``sge`` is release 1.0
+at 1.06 GHz, ``sge_1250`` its 1.25 GHz grade with the same logic, and
+``sge_eco1`` is ``sge`` revised by a functional ECO that adds the field
+``STATUS.SATURATED``. Software tells them apart by ``ID``, and the levels
+with one ``ID`` differ only in timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``ID``
+     - Difference
+   * - ``sge``
+     - 0x53474501
+     - Release 1.0
+   * - ``sge_1250``
+     - 0x53474501
+     - Core clock 800 ps, lite clock 1,600 ps
+   * - ``sge_eco1``
+     - 0x53474502
+     - ``STATUS.SATURATED``; ``STATUS`` bit 7 reads 0 in the other levels
+
 Ports
 -----
 
@@ -293,7 +315,7 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
    * - 0x00
      - ``ID``
      - RO
-     - 0x53474501
+     - 0x53474501, or 0x53474502 in ``sge_eco1``
      - Block identifier
    * - 0x04
      - ``CTRL``
@@ -306,7 +328,7 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - 0
      - [0] ``BUSY`` (RO), [1] ``DONE`` (W1C), [2] ``ERROR`` (W1C),
        [3] ``DISCARD`` (RO), [4] ``REFUSED`` (W1C), [5] ``CORE_RESET`` (RO),
-       [6] ``ABORTED`` (W1C)
+       [6] ``ABORTED`` (W1C), [7] ``SATURATED`` (W1C, ``sge_eco1`` only)
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
@@ -376,6 +398,9 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
    * - ``ABORTED``
      - A core reset while ``BUSY`` is 1
      - Writing 1
+   * - ``SATURATED``
+     - The done event of a job in which a write-back clamped a sum
+     - Writing 1
 
 ``irq`` is ``(DONE and IRQ_ENABLE.DONE) or (ERROR and IRQ_ENABLE.ERROR)``,
 registered in the lite domain.
@@ -385,6 +410,33 @@ domain when the done or error event arrives there, and hold until the next
 such event or a lite reset. ``POSITIONS`` and ``CYCLES`` count modulo 2^32.
 The bench's throughput figure is ``POSITIONS`` divided by ``CYCLES``.
 Register bits that no field names read 0.
+
+Saturation flag
+^^^^^^^^^^^^^^^
+
+In ``sge_eco1`` the core keeps one clamp flag for the running job. The flag
+is cleared when the core takes a job's start. It is set by every write of a
+write-back to the partial-sum bank in which at least one of the word's four
+sums was clamped by ``sat32``, in either direction (see Arithmetic). A sum
+that ends exactly on ``2^31 - 1`` or ``-2^31`` is not clamped, and the drain
+of a job only reads the bank, so neither sets the flag.
+
+The flag reaches the lite domain with the job's done event, as ``POSITIONS``
+and ``CYCLES`` do, and ``STATUS.SATURATED`` is set at that event when the
+flag is 1. A done event with the flag at 0 leaves the field as it was, so the
+field tells that some job since the last clear was clamped. The field is
+cleared by writing 1 to bit 7, and a done event that sets it wins over a
+clear in the same cycle. A job that ends by an order or length error, or by a
+core reset, has no done event and never sets the field. A lite reset clears
+the field. A done event that the core holds through a lite reset sets the
+field after the reset if its own job was clamped. ``irq`` is not changed by
+the field, so software reads ``STATUS`` on the done interrupt.
+
+A single pass adds at most 8,192 x 16,384 = 2^27 to a sum in magnitude, so a
+cleared channel needs at least 16 passes before it can clamp. The passes can
+come from one job, because a job with ``ACCUMULATE`` = 0 clears a channel
+only at the write-back of tile 0, or from several jobs with ``ACCUMULATE`` =
+1.
 
 Starting a job
 ^^^^^^^^^^^^^^
