@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 are the faults found then. Rows R10 to R14 come from a second reading of the
 plan after those fixes. Rows R15 to R20 come from the review of the change
-from four MAC rows to five, and rows R21 to R27 from the review of the
-1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade). Each row gives the failing case, its severity, the
+from four MAC rows to five, rows R21 to R27 from the review of the
+1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade), and rows R28 to R32
+from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO).
+Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
 
@@ -290,3 +292,59 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - The grade reports and holds the starting utilization of its own
        scan-inserted netlist.
      - ``make LEVEL=sge_1250 check-size``
+   * - R28
+     - The integration notes let a ``lite_clk`` edge reach the pin up to
+       24.4 ps after ``clk`` at FF, the worst hold slack of the existing
+       paths between the clocks. A ``STATUS.SATURATED`` flop on a late lite
+       leaf (180.1 ps at FF) fed from a core flag on an early leaf
+       (140.9 ps), with about 35 ps of clock-to-output and one gate, reads
+       about -17 ps of hold. Padded only to the hold stage's margin, the
+       allowance falls to about 2 ps, and the chip, timed against 24.4 ps,
+       misses by 22 ps.
+     - Serious
+     - The new flops' leaves are chosen by their arrival, and the new paths
+       between the clocks are padded to ``sge``'s bounds (24.4 and 21.2 ps at
+       FF, 56.9 and 89.9 ps at SS), which are a target of the level.
+     - ``make cross-clock-bounds`` on the ECO layout against the notes'
+       figures, in ``make signoff``
+   * - R29
+     - The incremental router also moves neighbouring wires and clock
+       trunks, whatever their wire type, and can stop on untouched nets until
+       their wires are taken out too. Slack then moved by up to 7 ps, against
+       ``sge``'s +5.5 ps of hold at FF, and the insertion delays that the top
+       balanced against would change unseen if only M8 and M9 were kept.
+     - Serious
+     - Only the changed nets are routed while every other net is held, the
+       sign-off keeps the wires of every layer with only the changed nets
+       excepted, and the insertion delays stay within 1 ps of ``sge``'s.
+     - The sign-off's frozen check and ``make check-clock-insertion`` on the
+       ECO layout
+   * - R30
+     - With only ports, pins, outline, placement and M8 and M9 kept, no kept
+       item sees an added flop, so exceptions for the new sinks match nothing
+       and fail.
+     - Minor
+     - The clock tree is kept too, so the new sinks are its only listed
+       changes and a moved or resized clock cell fails.
+     - The sign-off's frozen check
+   * - R31
+     - The plan said that a clamp needs ``ACCUMULATE`` = 1. A job with
+       ``ACCUMULATE`` = 0 clears a channel only at tile 0's write-back, so 16
+       one-mask tiles at -128 x -128 reach 2^31 and clamp within one job,
+       while a first case with ``ACCUMULATE`` = 1 adds to a word that is
+       undefined after power-up.
+     - Minor
+     - A clamp needs 16 passes, from one job or from several, and every
+       clamp case of the bench starts from a cleared channel.
+     - The patched bench's clamp cases against the model
+   * - R32
+     - With every position set and one gradient value, every sum of a
+       channel gets the same total, so a flag that reads only sum 0 or only
+       the first word passes, and a no-clamp case 2^27 short of the bound
+       misses a flag that fires on exactly 2^31 - 1.
+     - Minor
+     - Cases in which one sum alone clamps, in each word and each direction,
+       with the channel's other sums exactly on the bound, and cases that end
+       exactly on 2^31 - 1 and -2^31 without a clamp.
+     - Those cases of the patched bench, and mutants of the flag's selects
+       in the patched RTL
