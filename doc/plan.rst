@@ -944,3 +944,110 @@ The grade ``sge_1250`` has the same targets, with these differences:
 
 Results are recorded with the run that made them. Run 005 met every target
 from a clean checkout.
+
+Functional ECO
+--------------
+
+Chip software must know when a job's sums were clamped at write-back, since
+a clamped gradient sum spoils the training step. The change is made as a
+functional ECO on the routed database of ``sge``, as on a block that is
+already integrated, and gives the third level ``sge_eco1``. The layout of
+release 1.0 is kept: no existing cell moves, pins, outline and the M8 and M9
+mesh stay exactly as released, and only the cells and wires that the change
+needs are added or rewired. The chip was timed against ``sge``'s views, so
+the level also keeps the clock insertion delays and the skew between ``clk``
+and ``lite_clk`` that the integration notes quote for ``sge``. ``sge_1250``
+does not take the change in this release.
+
+Function
+^^^^^^^^
+
+``ID`` reads 0x53474502 and ``STATUS`` gains bit 7, ``SATURATED``, whose rules
+are given in Interface, Saturation flag. In the RTL, write-back raises
+``write_clamped`` in the cycle in which it writes a word to the partial-sum
+bank with any of its four sums clamped. Control keeps the job's flag
+``job_saturated`` on the ungated core clock, cleared by the core reset and by
+the start that the core takes, and set by ``write_clamped``. The flag is
+steady while the done event waits for the lite domain, because write-back
+ends before the drain, and an assertion holds that no clamped write meets a
+waiting done event. The register block sets ``STATUS.SATURATED`` from the
+flag at the done event, like ``POSITIONS`` and ``CYCLES``. The change adds
+two flops, and changes the next state of ``s_axil_rdata`` bits 0, 1 and 7.
+
+Patch and flow
+^^^^^^^^^^^^^^
+
+``sge``'s RTL, bench and scripts stay frozen, so ``make`` still rebuilds
+release 1.0's database byte for byte. The RTL change, the bench change and
+the new cases stand as patches in ``eco/``, which ``make LEVEL=sge_eco1``
+applies to a copy in ``build/sge_eco1/patched``. The stages then run on
+``sge``'s final database, each saving its own:
+
+#. The patched RTL is synthesized with ``sge``'s script and settings. This
+   netlist is the reference of the equivalence proof.
+#. The functional patch compares the patched netlist with ``sge``'s routed
+   netlist, whose registers keep their names. The fan-in cones of the new
+   registers and of the registers whose next state changed are copied into
+   the routed database, and the gates that then drive nothing are removed.
+   No tool computes this patch, so the project's script does it by query.
+#. Each new flop is a scan flop of its neighbours' kind, stitched into the
+   nearest chain between two flops of its own clock. Its clock pin joins an
+   existing leaf net of its domain's tree, the ungated core tree for
+   ``job_saturated`` and the lite tree for ``SATURATED``, chosen by its
+   arrival.
+#. New cells are placed legally in free sites near their fan-in with every
+   start cell locked.
+#. Only the changed nets are routed. Every other net keeps its wires, clock
+   nets included, because it is held while the changed ones are routed.
+#. Hold is repaired on the new endpoints only, and the new paths between
+   ``clk`` and ``lite_clk`` are padded to the bounds of the integration
+   notes, not to the hold stage's own margin.
+#. Filler, GDS and the hand-off views follow as for ``sge``.
+
+The scripts find every object by query and take the start database as a
+setting, so that a later release can apply the same patch to ``sge_1250``.
+
+Frozen scope
+^^^^^^^^^^^^
+
+The sign-off configuration of ``sge_eco1`` includes its own locked limits,
+which equal ``sge``'s, and a frozen table whose start is ``sge``'s final
+layout. It keeps the ports, the pins and their order, the outline, the
+placement of every start cell, the clock tree, and the wires, vias and fill
+of every layer. Its exceptions name only the new clock sinks, the removed
+gates and the changed nets, each with its reason, so that a moved clock cell
+or a rerouted neighbour fails.
+
+Targets of sge_eco1
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure for ``sge_eco1``
+     - Measured by
+   * - Every target of ``sge``
+     - As in Targets, at 943.4 ps
+     - Sign-off command and the project's own checks
+   * - Frozen layout
+     - Pins, outline, start placement, clock tree and the unchanged nets'
+       wires as in ``sge``
+     - Frozen check of the sign-off command
+   * - Clock at the pins
+     - Insertion delays within 1 ps of ``sge``'s quoted figures, and skew
+       bounds between ``clk`` and ``lite_clk`` no tighter than ``sge``'s
+     - Project's own checks on the routed layout
+   * - Abstract
+     - Equal to ``sge``'s
+     - ``make check-abstracts`` on the two hand-off LEFs
+   * - Function
+     - The patched bench passes, with coverage and mutants of the patched
+       RTL
+     - Sign-off command
+   * - Equivalence
+     - The final netlist equals the patched RTL
+     - Sign-off command and the project's own proof
+   * - Patch size
+     - Tens of cells added, none moved
+     - Figures of the frozen check
