@@ -23,6 +23,11 @@ END = 3
 SUM_MIN = -(1 << 31)
 SUM_MAX = (1 << 31) - 1
 
+# ID of each level; only sge_eco1 has STATUS.SATURATED
+LEVEL_IDS = {'sge': 0x53474501, 'sge_1250': 0x53474501, 'sge_eco1': 0x53474502}
+SATURATED_LEVELS = ('sge_eco1',)
+STATUS_SATURATED = 1 << 7
+
 Beat = namedtuple('Beat', 'data user last')
 
 
@@ -37,6 +42,10 @@ class JobResult:
     error_info, positions: ERROR_INFO and POSITIONS as read after the job.
     beats_consumed: input beats taken by the job, the discard included.
     sums: the job's M channels in output order, 8 sums each, None if unknown.
+    clamped: a write-back of the job clamped a sum, None if that rests on an unknown sum.
+    saturated: the clamp flag that the job's done event carries, False without a done
+    event or in a level without STATUS.SATURATED.
+    aborted: a core reset ended the job.
     """
 
     out_beats: list
@@ -48,6 +57,9 @@ class JobResult:
     positions: int
     beats_consumed: int
     sums: list
+    clamped: object = False
+    saturated: object = False
+    aborted: bool = False
 
 
 def sat32(value):
@@ -247,17 +259,28 @@ class _Ingress:
         return self.done[GRADIENTS] // self.masks
 
 
+def block_id(level='sge'):
+    """ID register of a level."""
+    return LEVEL_IDS[level]
+
+
 class Engine:
     """Partial-sum bank and result registers, kept across jobs.
 
-    bank[c][k] is sum k of channel c, None while unknown.
+    bank[c][k] is sum k of channel c, None while unknown. level selects the
+    register set: sge and sge_1250 as released, sge_eco1 with STATUS.SATURATED.
+    saturated is that field as read, None while it rests on an unknown sum.
     """
 
-    def __init__(self):
+    def __init__(self, level='sge'):
+        if level not in LEVEL_IDS:
+            raise ValueError('unknown level %s' % level)
+        self.level = level
         self.bank = [[None] * WINDOW for _ in range(CHANNELS)]
         self.positions = 0
         self.error_info = 0
         self.discard_active = False
+        self.saturated = False
 
     def refused(self, tiles, masks):
         """True when a start is refused, for the configuration or a discard still active."""
@@ -271,9 +294,34 @@ class Engine:
         """A lite reset returns the registers to their reset values."""
         self.positions = 0
         self.error_info = 0
+        self.saturated = False
 
-    def run_job(self, tiles, masks, channel_base, accumulate, beats):
-        """Run one job on its input beats, (data, user, last) each, and return a JobResult."""
+    def report(self, result):
+        """The lite domain takes a job's done event, which the core held until then."""
+        if not result.done:
+            raise ValueError('only a done event is reported')
+        self.positions = result.positions
+        if self.saturated is True or result.saturated is True:
+            self.saturated = True
+        elif self.saturated is None or result.saturated is None:
+            self.saturated = None
+
+    def write_status(self, value, strobe=0xF, event=None):
+        """A write to STATUS; event is a done event that arrives in the same cycle and wins."""
+        if strobe & 1 and value & STATUS_SATURATED:
+            self.saturated = False
+        if event is not None:
+            self.report(event)
+        return self.saturated
+
+    def run_job(self, tiles, masks, channel_base, accumulate, beats, hold_event=False,
+                core_reset_after=None):
+        """Run one job on its input beats, (data, user, last) each, and return a JobResult.
+
+        hold_event: the core holds the done event, for example through a lite reset,
+        until report() takes it.
+        core_reset_after: a core reset ends the job after it has taken this many beats.
+        """
         if self.refused(tiles, masks):
             raise ValueError('start refused')
         if not 0 <= channel_base < CHANNELS:
@@ -286,9 +334,11 @@ class Engine:
         consumed = 0
         ended = False
         error = None
+        clamped = False
+        taken = beats if core_reset_after is None else beats[:core_reset_after]
 
         # ingress
-        for data, user, last in beats:
+        for data, user, last in taken:
             if not 0 <= user <= END or not 0 <= data < (1 << BEAT_BITS):
                 raise ValueError('malformed beat')
             consumed += 1
@@ -328,7 +378,13 @@ class Engine:
                 stored = self.bank[channels[m]]
                 for k in range(WINDOW):
                     old = 0 if tile == 0 and not accumulate else stored[k]
-                    stored[k] = None if old is None else sat32(old + sums[k])
+                    if old is None:
+                        stored[k] = None
+                        clamped = clamped or None
+                        continue
+                    stored[k] = sat32(old + sums[k])
+                    if stored[k] != old + sums[k]:
+                        clamped = True
                 positions += len(set_positions)
                 gradient_values = []
             ingress.done[user] += 1
@@ -341,33 +397,48 @@ class Engine:
                 self.bank[channel] = [None] * WINDOW
             if error & 3 != END:
                 self.discard_active = True
-                for _, user, _ in beats[consumed:]:
+                for _, user, _ in taken[consumed:]:
                     discard_beats += 1
                     if user == END:
                         self.discard_active = False
                         break
             consumed += discard_beats
 
+        # A core reset ends the job and any discard. A write-back can be cut
+        # between its two words, so the job's channels are undefined.
+        aborted = core_reset_after is not None and error is None
+        if core_reset_after is not None:
+            ended = False
+            self.core_reset()
+        if aborted:
+            for channel in channels:
+                self.bank[channel] = [None] * WINDOW
+
         # output
         out_beats = []
         if ended:
-            self.positions = positions
             for channel in channels:
                 out_beats.append((pack_sums(self.bank[channel][:4]), False))
                 out_beats.append((pack_sums(self.bank[channel][4:]), False))
             out_beats[-1] = (out_beats[-1][0], True)
 
-        return JobResult(
+        result = JobResult(
             out_beats=out_beats,
             done=ended,
             error=error is not None,
             discard_beats=discard_beats,
             discard_active=self.discard_active,
             error_info=self.error_info,
-            positions=self.positions,
+            positions=positions if ended else self.positions,
             beats_consumed=consumed,
             sums=[list(self.bank[channel]) for channel in channels],
+            clamped=clamped,
+            saturated=clamped if ended and self.level in SATURATED_LEVELS else False,
+            aborted=aborted,
         )
+        if ended and not hold_event:
+            self.report(result)
+        return result
 
 
 def _naive_channels(operand, mask_values, gradients, tiles, masks, channel_base, accumulate, bank):

@@ -364,3 +364,206 @@ def test_selftest_detects_wrong_sums(monkeypatch):
     exact = model.pass_sums
     monkeypatch.setattr(model, 'pass_sums', lambda *args: [s + (k == 7) for k, s in enumerate(exact(*args))])
     assert model.selftest() is not None
+
+
+# clamp flag and STATUS.SATURATED
+
+DELTA_AT = 4100
+
+
+def single_sum_stream(k, step):
+    """One pass that adds step to sum k alone: one position whose window holds a single 1."""
+    operand = tile_of(0, {DELTA_AT: 1})
+    return one_pass_stream(operand, bits(DELTA_AT - k), [step])
+
+
+def on_bounds():
+    return [SUM_MAX if k % 2 == 0 else SUM_MIN for k in range(8)]
+
+
+def eco_engine(channel=9):
+    engine = Engine('sge_eco1')
+    engine.bank[channel] = on_bounds()
+    return engine
+
+
+def test_levels_and_their_id():
+    assert model.block_id() == 0x53474501
+    assert model.block_id('sge_1250') == 0x53474501
+    assert model.block_id('sge_eco1') == 0x53474502
+    with pytest.raises(ValueError):
+        Engine('sge_eco2')
+
+
+def test_released_level_never_sets_the_field():
+    engine = Engine()
+    engine.bank[9] = on_bounds()
+
+    result = engine.run_job(1, 1, 9, 1, single_sum_stream(0, 1))
+
+    assert result.done and result.clamped is True
+    assert result.saturated is False
+    assert engine.saturated is False
+
+
+def test_one_sum_alone_clamps_in_each_word_and_direction():
+    for k in range(8):
+        step = 1 if k % 2 == 0 else -1
+        engine = eco_engine()
+
+        result = engine.run_job(1, 1, 9, 1, single_sum_stream(k, step))
+
+        assert result.sums == [on_bounds()], k
+        assert result.clamped is True and result.saturated is True, k
+        assert engine.saturated is True, k
+
+
+def test_other_sums_on_the_bound_do_not_clamp():
+    for k in range(8):
+        engine = eco_engine()
+        inward = -1 if k % 2 == 0 else 1
+
+        result = engine.run_job(1, 1, 9, 1, single_sum_stream(k, inward))
+        assert result.sums[0][k] == on_bounds()[k] + inward
+        assert result.clamped is False and result.saturated is False
+
+        # back onto the bound exactly
+        result = engine.run_job(1, 1, 9, 1, single_sum_stream(k, -inward))
+        assert result.sums == [on_bounds()]
+        assert result.clamped is False and engine.saturated is False
+
+
+def test_exact_bounds_from_a_cleared_channel():
+    # Operand -128 at even positions and 127 at odd ones: even sums gain
+    # -128 G_even + 127 G_odd and odd sums 127 G_even - 128 G_odd, where G_even
+    # and G_odd sum the gradients at even and odd positions. 16 full passes and
+    # a 17th with G_even = -32,896 and G_odd = 98,433 end exactly on the bounds.
+    operand = [-128 if i % 2 == 0 else 127 for i in range(model.TILE_BYTES)]
+    full = [-128 if i % 2 == 0 else 127 for i in range(model.TILE_BYTES)]
+    even = list(range(0, 2 * 257, 2))
+    odd = list(range(1, 2 * 776, 2))
+    last_mask = bits(*(even + odd))
+    last = [-128 if i % 2 == 0 else (8 if i == odd[-1] else 127) for i in sorted(even + odd)]
+    tiles = 17
+    stream = model.build_job_stream(tiles, 1, [operand] * tiles, [[FULL]] * 16 + [[last_mask]],
+                                    [[full]] * 16 + [[last]])
+    engine = Engine('sge_eco1')
+    engine.bank[9] = [12345] * 8
+
+    result = engine.run_job(tiles, 1, 9, 0, stream)
+
+    assert result.sums == [on_bounds()]
+    assert result.clamped is False and result.saturated is False
+    assert engine.saturated is False
+
+    # one more position of the last pass would clamp every sum
+    result = engine.run_job(1, 1, 9, 1, one_pass_stream(operand, bits(2), [-128]))
+    assert result.clamped is True
+    assert result.sums == [on_bounds()]
+
+
+def test_clamp_in_an_earlier_write_back_of_the_job():
+    engine = eco_engine()
+    engine.bank[10] = [0] * 8
+    operand = [tile_of(0, {DELTA_AT: 1})]
+    stream = model.build_job_stream(1, 2, operand, [[bits(DELTA_AT - 2), bits(DELTA_AT - 2)]],
+                                    [[[1], [1]]])
+
+    result = engine.run_job(1, 2, 9, 1, stream)
+
+    assert result.sums == [on_bounds(), [0, 0, 1, 0, 0, 0, 0, 0]]
+    assert result.saturated is True
+
+
+def test_field_holds_until_cleared_and_the_flag_starts_each_job():
+    engine = eco_engine()
+    assert engine.run_job(1, 1, 9, 1, single_sum_stream(7, -1)).saturated is True
+
+    result = engine.run_job(1, 1, 9, 1, single_sum_stream(6, -1))
+    assert result.saturated is False
+    assert engine.saturated is True
+
+    assert engine.write_status(0x7E) is True
+    assert engine.write_status(0x80, strobe=0b1110) is True
+    assert engine.write_status(0x80) is False
+    engine.run_job(1, 1, 9, 1, single_sum_stream(6, 1))
+    assert engine.saturated is False
+
+
+def test_error_ended_job_never_sets_the_field():
+    engine = eco_engine()
+    stream = single_sum_stream(5, -1)
+    stream[-1] = Beat(0, END, False)
+
+    result = engine.run_job(1, 1, 9, 1, stream)
+
+    assert result.error and not result.done
+    assert result.error_info == END | 4 | (1 << 16)
+    assert result.clamped is True and result.saturated is False
+    assert engine.saturated is False
+    assert engine.bank[9] == [None] * 8
+
+
+def test_core_reset_ends_a_clamped_job_without_the_field():
+    engine = eco_engine()
+    stream = single_sum_stream(3, -1)
+
+    # the reset comes with the end-of-job beat still waiting
+    result = engine.run_job(1, 1, 9, 1, stream, core_reset_after=len(stream) - 1)
+
+    assert result.aborted and not result.done and not result.error
+    assert result.out_beats == []
+    assert result.clamped is True and result.saturated is False
+    assert engine.saturated is False
+    assert engine.bank[9] == [None] * 8
+
+    # the next job's flag starts from 0
+    engine.bank[9] = on_bounds()
+    result = engine.run_job(1, 1, 9, 1, single_sum_stream(3, 1))
+    assert result.done and result.saturated is False
+
+
+def test_lite_reset_clears_and_a_held_event_carries_its_own_flag():
+    engine = eco_engine()
+    engine.run_job(1, 1, 9, 1, single_sum_stream(1, -1))
+    assert engine.saturated is True
+
+    # held event of a job that did not clamp
+    held = engine.run_job(1, 1, 9, 1, single_sum_stream(1, 0), hold_event=True)
+    assert engine.saturated is True
+    engine.lite_reset()
+    assert engine.saturated is False and engine.positions == 0
+    engine.report(held)
+    assert engine.saturated is False and engine.positions == 1
+
+    # held event of a clamped job
+    held = engine.run_job(1, 1, 9, 1, single_sum_stream(4, 1), hold_event=True)
+    engine.lite_reset()
+    engine.report(held)
+    assert engine.saturated is True
+
+
+def test_event_wins_over_a_clear_in_its_cycle():
+    engine = eco_engine()
+    clamped = engine.run_job(1, 1, 9, 1, single_sum_stream(0, 1), hold_event=True)
+    assert engine.saturated is False
+    assert engine.write_status(0x80, event=clamped) is True
+    assert engine.write_status(0x80) is False
+
+    quiet = engine.run_job(1, 1, 9, 1, single_sum_stream(0, 0), hold_event=True)
+    engine.report(clamped)
+    assert engine.write_status(0x80, event=quiet) is False
+
+    with pytest.raises(ValueError):
+        engine.report(engine.run_job(1, 1, 9, 1, single_sum_stream(0, 0)[:-1] + [Beat(0, END, False)]))
+
+
+def test_flag_unknown_on_a_power_up_channel():
+    engine = Engine('sge_eco1')
+    result = engine.run_job(1, 1, 9, 1, single_sum_stream(0, 1))
+    assert result.clamped is None and result.saturated is None
+    assert engine.saturated is None
+
+    engine.bank[9] = on_bounds()
+    engine.run_job(1, 1, 9, 1, single_sum_stream(0, 1))
+    assert engine.saturated is True
