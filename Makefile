@@ -32,6 +32,17 @@ TIMING = $(BUILD)/timing
 FINAL = $(BUILD)/final
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 
+# The own checks take the placed design and the start of placement. An ECO level has no placement of its own,
+# so they take its routed result and the start level's scan stage, and its equivalence proof takes the final
+# netlist.
+ifeq ($(ECO_START_LEVEL),)
+CHECK_PLACE = $(PLACE)
+CHECK_START = $(SCAN)
+else
+CHECK_PLACE = $(ECO)
+CHECK_START = $(ECO_START_BUILD)/scan
+endif
+
 export DESIGN NUM_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS RC_TCL
 export SYNTH_LIBS SYNTH_DONT_USE TIE_HIGH TIE_LOW SLVT_MAX_SHARE
 export CORE_UTILIZATION CORE_MARGIN FROZEN_CORE MACRO_HALO PIN_CHANNEL PORT_STRIP SPINE_WIDTH EXTRA_ROW_BAND
@@ -258,8 +269,8 @@ row-wires:
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings $(LEVEL_SETTINGS)
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-check-floorplan: $(PLACE)/$(DESIGN).odb
-	$(floorplan_check) $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def $(floorplan_lefs)
+check-floorplan: $(CHECK_PLACE)/$(DESIGN).odb
+	$(floorplan_check) $(CHECK_PLACE)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)
 
 # the check must fail on a floorplan that breaks its rules, with settings that name no band for row 4,
 # and name each rule that it breaks
@@ -400,9 +411,9 @@ check-handoff-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	  test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(HANDOFF_WORK)/bad/check.txt tests/cases/break_handoff_views.expected
 
-# the grade's abstract against the released block's, in everything but the cell's name
+# a grade's or an ECO's abstract against the released block's, in everything but the cell's name
 ABSTRACT_REFERENCE ?= $(HANDOFF)/sge.lef
-ABSTRACT_CANDIDATE ?= $(HANDOFF)/sge_1250.lef
+ABSTRACT_CANDIDATE ?= $(HANDOFF)/$(LEVEL).lef
 ABSTRACT_WORK = $(CHECKS)/abstracts
 
 .PHONY: check-abstracts check-abstracts-fails

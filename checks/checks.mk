@@ -4,24 +4,36 @@ FINAL ?= $(BUILD)/final
 OWN_CHECKS = check-xprop check-scan check-size check-floorplan check-idle-power check-clock-insertion
 OWN_CHECK_FAILS = check-xprop-fails check-scan-fails check-size-fails check-idle-power-fails check-clock-insertion-fails
 
-# A grade's abstract must equal sge's, so its checks also compare the two hand-off LEFs.
+# A grade's abstract and an ECO's must equal sge's, so their checks also compare the two hand-off LEFs.
 ifneq ($(LEVEL),sge)
 OWN_CHECKS += check-abstracts
 OWN_CHECK_FAILS += check-abstracts-fails
 endif
 
+# The skew bounds between clk and lite_clk are held to sge's figures in the integration notes at sge and at an
+# ECO of it. The grade's own bounds are tighter than sge's, as the notes give them, so the grade has no such check.
+ifneq ($(filter sge,$(LEVEL) $(ECO_START_LEVEL)),)
+OWN_CHECKS += check-cross-clock-bounds
+OWN_CHECK_FAILS += check-cross-clock-bounds-fails
+endif
+
 # the routed netlist once the flow has reached it, the placed one until then
-CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(PLACE)/$(DESIGN).v)
+CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(CHECK_PLACE)/$(DESIGN).v)
 CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
-CHAIN_LIST = $(PLACE)/scan_chains.txt
+CHAIN_LIST = $(CHECK_PLACE)/scan_chains.txt
+
+# An ECO level's benches are those of its patched copy, which holds every file of tb/.
+CHECK_TB = $(if $(ECO_START_LEVEL),$(PATCHED)/tb,tb)
+CHECK_RTL = $(if $(ECO_START_LEVEL),$(PATCHED)/rtl,rtl)
 
 # simulation models: the kit's cells, the project's SRAM models, and for the RTL its clock-gate model
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
-SRAM_MODELS = $(sort $(wildcard tb/models/fakeram*.sv))
-RTL_MODELS = $(sort $(wildcard tb/models/*.sv))
+SRAM_MODELS = $(sort $(wildcard $(CHECK_TB)/models/fakeram*.sv))
+RTL_MODELS = $(sort $(wildcard $(CHECK_TB)/models/*.sv))
 TYPICAL_LIBS = $(call corner_libs,TT) $(MACRO_LIBS)
 
-.PHONY: own-checks own-check-fails $(OWN_CHECKS) $(OWN_CHECK_FAILS) check-xprop-rtl check-xprop-netlist
+.PHONY: own-checks own-check-fails $(OWN_CHECKS) $(OWN_CHECK_FAILS) check-xprop-rtl check-xprop-netlist \
+	check-cross-clock-bounds check-cross-clock-bounds-fails
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -44,13 +56,13 @@ check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl:
 	@mkdir -p $(CHECKS)/xprop
-	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) tb/xprop_tb.sv > $(CHECKS)/xprop/rtl.f
+	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) $(CHECK_TB)/xprop_tb.sv > $(CHECKS)/xprop/rtl.f
 	@$(call simulate_on,$(CHECKS)/xprop/rtl.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_rtl > $(CHECKS)/xprop/rtl.log 2>&1; \
 	  $(PYTHON) checks/verdict.py xprop_rtl $(CHECKS)/xprop/rtl.log $$?
 
 check-xprop-netlist:
 	@$(call simulation_netlist,xprop_netlist,$(CHECKS)/xprop/netlist/$(DESIGN).v)
-	@printf '%s\n' $(CHECKS)/xprop/netlist/$(DESIGN).v $(SRAM_MODELS) tb/xprop_tb.sv $(CELL_MODELS) > $(CHECKS)/xprop/netlist.f
+	@printf '%s\n' $(CHECKS)/xprop/netlist/$(DESIGN).v $(SRAM_MODELS) $(CHECK_TB)/xprop_tb.sv $(CELL_MODELS) > $(CHECKS)/xprop/netlist.f
 	@$(call simulate_netlist,$(CHECKS)/xprop/netlist.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_netlist \
 	  > $(CHECKS)/xprop/netlist.log 2>&1; \
 	  $(PYTHON) checks/verdict.py xprop_netlist $(CHECKS)/xprop/netlist.log $$?
@@ -58,15 +70,16 @@ check-xprop-netlist:
 # the check must name the outputs of an RTL copy whose stream output register has lost its reset
 check-xprop-fails:
 	@rm -rf $(CHECKS)/xprop/fault && mkdir -p $(CHECKS)/xprop/fault
-	@cp -r rtl $(CHECKS)/xprop/fault/rtl && patch -s -p1 -d $(CHECKS)/xprop/fault < tests/cases/xprop_no_reset.patch
-	@printf '%s\n' $(addprefix $(CHECKS)/xprop/fault/,$(RTL_FILES)) $(RTL_MODELS) tb/xprop_tb.sv > $(CHECKS)/xprop/fault.f
+	@cp -r $(CHECK_RTL) $(CHECKS)/xprop/fault/rtl && patch -s -p1 -d $(CHECKS)/xprop/fault < tests/cases/xprop_no_reset.patch
+	@printf '%s\n' $(addprefix $(CHECKS)/xprop/fault/rtl/,$(notdir $(RTL_FILES))) $(RTL_MODELS) $(CHECK_TB)/xprop_tb.sv \
+	  > $(CHECKS)/xprop/fault.f
 	@$(call simulate_on,$(CHECKS)/xprop/fault.f,xprop_tb,1,$(CHECK_THREADS)) +name=xprop_fault > $(CHECKS)/xprop/fault.log 2>&1; \
 	  $(PYTHON) checks/verdict.py xprop_fault $(CHECKS)/xprop/fault.log $$? > $(CHECKS)/xprop/fault.txt; \
 	  test $$? -eq 1
 	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/xprop/fault.txt tests/cases/xprop_no_reset.expected
 
 # shift through every chain at the shift period, twice its length
-shift_simulation = printf '%s\n' $(1) $(SRAM_MODELS) tb/scan_tb.sv $(CELL_MODELS) > $(2:.log=.f); \
+shift_simulation = printf '%s\n' $(1) $(SRAM_MODELS) $(CHECK_TB)/scan_tb.sv $(CELL_MODELS) > $(2:.log=.f); \
 	cycles=$$(awk '/^chain [0-9]+:/ { if ($$3 > longest) longest = $$3 } END { print 2 * longest + 16 }' $(CHAIN_LIST)); \
 	$(call simulate_netlist,$(2:.log=.f),scan_tb,1,$(CHECK_THREADS)) +cycles=$$cycles > $(2) 2>&1 \
 	|| { echo "FAIL scan_shift: the shift simulation stopped, see $(2)"; exit 1; }
@@ -94,7 +107,8 @@ size_check = $(PYTHON) checks/size.py --libs $(SLOW_LIBS) --lef $(TECH_LEF) $(CE
 	--settings $(LEVEL_SETTINGS) --plan doc/plan.rst --limits signoff/$(LEVEL).limits.toml --tolerance $(SIZE_TOLERANCE_PCT)
 
 check-size:
-	@$(size_check) --netlist $(PLACE)/$(DESIGN).v --placed $(PLACE)/$(DESIGN).def --start $(SCAN)/$(DESIGN).def
+	@$(size_check) --netlist $(CHECK_PLACE)/$(DESIGN).v --placed $(CHECK_PLACE)/$(DESIGN).def \
+	  --start $(CHECK_START)/$(DESIGN).def
 
 # the check must fail a small netlist of mostly SLVT cells on a wide, nearly empty floorplan
 check-size-fails:
@@ -109,17 +123,18 @@ POWER = $(CHECKS)/power
 
 # The window of each run comes from its marks in a simulation of the RTL, and the netlist simulation
 # checks that it prints the same start mark.
-$(POWER)/%_rtl.log: $(RTL_FILES) $(RTL_MODELS) tb/sge_tb.sv
+$(POWER)/%_rtl.log: $(RTL_FILES) $(RTL_MODELS) $(CHECK_TB)/sge_tb.sv
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) tb/sge_tb.sv > $(POWER)/$*_rtl.f
+	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) $(CHECK_TB)/sge_tb.sv > $(POWER)/$*_rtl.f
 	@$(call simulate_on,$(POWER)/$*_rtl.f,sge_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@.part 2>&1 \
 	  || { echo "FAIL idle_power: the $* run of the RTL failed, see $@.part"; exit 1; }
 	@mv $@.part $@
 
-$(POWER)/%.vcd: $(POWER)/%_rtl.log $(wildcard $(CHECK_NETLIST)) $(SRAM_MODELS) tb/sge_tb.sv tb/activity_tb.sv \
-  checks/activity_pins.py
+$(POWER)/%.vcd: $(POWER)/%_rtl.log $(wildcard $(CHECK_NETLIST)) $(SRAM_MODELS) $(CHECK_TB)/sge_tb.sv \
+  $(CHECK_TB)/activity_tb.sv checks/activity_pins.py
 	@$(call simulation_netlist,idle_power,$(POWER)/$*/$(DESIGN).v)
-	@printf '%s\n' $(POWER)/$*/$(DESIGN).v $(SRAM_MODELS) tb/sge_tb.sv tb/activity_tb.sv $(CELL_MODELS) > $(POWER)/$*_netlist.f
+	@printf '%s\n' $(POWER)/$*/$(DESIGN).v $(SRAM_MODELS) $(CHECK_TB)/sge_tb.sv $(CHECK_TB)/activity_tb.sv $(CELL_MODELS) \
+	  > $(POWER)/$*_netlist.f
 	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); to=$$(sed -n 's/^FIGURE $*_end_ns //p' $<); \
 	  test -n "$$from" -a -n "$$to" || { echo "FAIL idle_power: no window marks in $<"; exit 1; }; \
 	  $(call simulate_netlist,$(POWER)/$*_netlist.f,activity_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
@@ -150,8 +165,11 @@ check-idle-power-fails: $(POWER)/workload_power.txt
 	@$(PYTHON) scripts/expect_lines.py $(POWER)/bad.txt tests/cases/idle_power_workload.expected
 
 # clock insertion delays in the integration notes against the routed layout, one timer session per corner
+# An ECO level is held to the rows of its start level, since the chip was timed against that level's figures.
 INSERTION = $(CHECKS)/clock_insertion
-insertion_check = $(PYTHON) checks/clock_insertion.py --level $(LEVEL) --top $(DESIGN) --netlist $(FINAL)/$(DESIGN).v \
+QUOTED_LEVEL = $(or $(ECO_START_LEVEL),$(LEVEL))
+insertion_check = $(PYTHON) checks/clock_insertion.py --level $(LEVEL) --quoted-level $(QUOTED_LEVEL) --top $(DESIGN) \
+	--netlist $(FINAL)/$(DESIGN).v \
 	--slow-spef $(TIMING)/func/$(DESIGN)_slow.spef --fast-spef $(TIMING)/func/$(DESIGN)_fast.spef \
 	--sdc $(INSERTION)/$(LEVEL)_views.sdc --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --threads $(CHECK_THREADS)
 
@@ -166,8 +184,24 @@ check-clock-insertion: $(INSERTION)/$(LEVEL)_views.sdc
 # the check must fail on a copy of the notes with one figure 10 ps off
 check-clock-insertion-fails: $(INSERTION)/$(LEVEL)_views.sdc
 	@$(PYTHON) tests/cases/shift_insertion_delay.py doc/integration.rst $(INSERTION)/$(LEVEL)_shifted.rst \
-	  --level $(LEVEL) --by 10
+	  --level $(QUOTED_LEVEL) --by 10
 	@$(insertion_check) --notes $(INSERTION)/$(LEVEL)_shifted.rst --work $(INSERTION)/$(LEVEL)_shifted \
 	  > $(INSERTION)/$(LEVEL)_shifted.txt; test $$? -eq 1
 	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/shift_insertion_delay.expected > $(INSERTION)/$(LEVEL)_shifted.expected
 	@$(PYTHON) scripts/expect_lines.py $(INSERTION)/$(LEVEL)_shifted.txt $(INSERTION)/$(LEVEL)_shifted.expected
+
+# skew bounds between clk and lite_clk of the routed layout against sge's in the integration notes
+BOUNDS = $(CHECKS)/cross_clock_bounds
+bounds_check = $(PYTHON) checks/cross_clock_bounds.py $(TIMING)/cross_clock_bounds.txt --level $(LEVEL) \
+	--quoted-level sge
+
+check-cross-clock-bounds: cross-clock-bounds
+	@$(bounds_check) --notes doc/integration.rst
+
+# the check must fail against a copy of the notes with every bound 10 ps wider
+check-cross-clock-bounds-fails: cross-clock-bounds
+	@mkdir -p $(BOUNDS)
+	@$(PYTHON) tests/cases/widen_cross_clock_bounds.py doc/integration.rst $(BOUNDS)/widened.rst --by 10
+	@$(bounds_check) --notes $(BOUNDS)/widened.rst > $(BOUNDS)/widened.txt; test $$? -eq 1
+	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/widen_cross_clock_bounds.expected > $(BOUNDS)/widened.expected
+	@$(PYTHON) scripts/expect_lines.py $(BOUNDS)/widened.txt $(BOUNDS)/widened.expected

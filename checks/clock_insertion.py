@@ -119,6 +119,7 @@ def measure(args, corner, errors):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--quoted-level", help="level whose rows the layout is held to, the level itself by default")
     parser.add_argument("--notes", required=True, help="integration notes")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, help="routed netlist")
@@ -135,8 +136,10 @@ def main():
     for path in [args.notes, args.netlist, args.slow_spef, args.fast_spef, args.sdc, args.script]:
         if not pathlib.Path(path).is_file():
             fail(f"{path} is missing")
-    quoted = quoted_figures(args.notes, args.level)
-    print(f"level {args.level}, netlist {args.netlist}, notes {args.notes}")
+    quoted_level = args.quoted_level or args.level
+    quoted = quoted_figures(args.notes, quoted_level)
+    held = f", held to the rows of {quoted_level}" if quoted_level != args.level else ""
+    print(f"level {args.level}, netlist {args.netlist}, notes {args.notes}{held}")
 
     pathlib.Path(args.work).mkdir(parents=True, exist_ok=True)
     errors = []
@@ -150,7 +153,7 @@ def main():
     if errors:
         fail(f"the routed layout's insertion delays could not be measured in full ({len(errors)} faults)")
     if not quoted:
-        fail(f"no quoted figures for level {args.level} in {args.notes}")
+        fail(f"no quoted figures for level {quoted_level} in {args.notes}")
 
     print(f"{'figure':38} {'quoted':>8} {'measured':>9} {'difference':>10}")
     misses = 0
@@ -158,7 +161,7 @@ def main():
         if name not in measured:
             print(f"miss: {name} is quoted, but the routed layout has no such clock")
         elif name not in quoted:
-            print(f"miss: {name} has no quoted figure for level {args.level}")
+            print(f"miss: {name} has no quoted figure for level {quoted_level}")
         else:
             difference = quoted[name] - measured[name]
             print(f"{name:38} {quoted[name]:8.1f} {measured[name]:9.3f} {difference:+10.3f}")
