@@ -215,29 +215,37 @@ cross-clock-bounds: $(TIMING)/timing.txt
 	  $(MAKE) --no-print-directory report STAGE=eco REPORT_SCRIPT=scripts/cross_clock_bounds.tcl
 	cat $(TIMING)/cross_clock_bounds.txt
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the placed netlist with the RTL, or at an ECO level of the final netlist with the patched RTL,
+# with the stages of the level's own synthesis as hints
 # The prover wants a real folder, with its inputs one folder below.
 comma = ,
 quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQUIVALENCE_DIR)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
-	$(call stamp,$@,$(SLOW_LIBS) $(SCAN_OUTPUTS),tools/equivalence_job.yaml.in scripts/drop_ports.py $(RTL_FILES) $(PLACE)/$(DESIGN).v)
+$(EQUIVALENCE_DIR)/inputs.sha: $(CHECK_PLACE)/$(DESIGN).odb $(SYNTH)/$(DESIGN).v FORCE
+	$(call stamp,$@,$(SLOW_LIBS) $(SCAN_OUTPUTS),tools/equivalence_job.yaml.in scripts/drop_ports.py $(RTL_FILES) \
+	  $(CHECK_PLACE)/$(DESIGN).v)
 
 $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 	rm -rf $(EQUIVALENCE_DIR)/in $@ && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v,$(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_FILES)) > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	$(PYTHON) scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQUIVALENCE_DIR)/in/$(DESIGN).v $(SCAN_OUTPUTS)
+	$(PYTHON) scripts/drop_ports.py $(CHECK_PLACE)/$(DESIGN).v $(EQUIVALENCE_DIR)/in/$(DESIGN).v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's#@DESIGN@#$(DESIGN)#g' -e "s#@LIBLIST@#$(quoted_libs)#" -e 's#@THREADS@#$(NUM_THREADS)#' tools/equivalence_job.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(realpath $(EQUIVALENCE_DIR)) && $(call prove,job.yaml) > equivalence.log 2>&1 || (tail -20 equivalence.log; exit 1)
 	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
 	touch $@
 
-# sign-off's early checks on the placed DEF
+# sign-off's early checks on the placed DEF, or at an ECO level, which CI does not build to a layout, on the
+# patched synthesis's netlist
+ifeq ($(ECO_START_LEVEL),)
 early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(LEVEL).toml --early $(PLACE)/$(DESIGN).def
+else
+early: $(SYNTH)/$(DESIGN).v
+	signoff run signoff/$(LEVEL).toml --early $<
+endif
 
 # placement by unit for the README, copied to doc/
 picture: doc/$(LEVEL)_units.png
@@ -282,7 +290,8 @@ check-floorplan-fails:
 	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_floorplan.txt tests/cases/bad_floorplan.expected
 
 # continuous integration
-ci-signoff:
+# At an ECO level the sign-off reads the patched copy of the RTL and the bench.
+ci-signoff: $(RTL_FILES)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 ci-flow: place equivalence check-floorplan check-floorplan-fails early
@@ -387,14 +396,20 @@ handoff_check = $(PYTHON) scripts/check_handoff.py --top $(DESIGN) --def $(FINAL
 	--netlist $(HANDOFF)/$(LEVEL).v --sdc $(HANDOFF)/$(LEVEL)_views.sdc --slow-libs $(SLOW_LIBS) \
 	--fast-libs $(FAST_LIBS) --ports $(foreach port,$(HANDOFF_TIMED_PORTS),'$(port)') --threads $(NUM_THREADS)
 
-$(HANDOFF)/$(LEVEL)_manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py
+# The views of every level name the cell sge, so the manifest gives each file's level and the value that the
+# level's RTL puts in the ID register.
+ID_SOURCE = $(filter %/sge_axil_regs.sv,$(RTL_FILES))
+block_id = sed -n "s/^ *localparam logic \[31:0\] BLOCK_ID = 32'h\([0-9A-Fa-f]\{4\}\)_\([0-9A-Fa-f]\{4\}\);.*/0x\1\2/p" $(ID_SOURCE)
+
+$(HANDOFF)/$(LEVEL)_manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff.py $(ID_SOURCE)
 	$(handoff_check) --lef $(HANDOFF)/$(LEVEL).lef --slow-view $(HANDOFF)/$(LEVEL)_ss.lib \
 	  --fast-view $(HANDOFF)/$(LEVEL)_ff.lib --slow-spef $(HANDOFF)/$(LEVEL)_ss.spef \
 	  --fast-spef $(HANDOFF)/$(LEVEL)_ff.spef --work $(HANDOFF_WORK)/check > $(HANDOFF_WORK)/check.txt \
 	  || (cat $(HANDOFF_WORK)/check.txt; exit 1)
 	cat $(HANDOFF_WORK)/check.txt
-	(echo "file size sha256"; cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
-	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done) > $@.part
+	id=$$($(block_id)); test "$$(echo $$id | wc -w)" -eq 1 || { echo "no single BLOCK_ID in $(ID_SOURCE)"; exit 1; }; \
+	(echo "file level id size sha256"; cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	  echo "$$file $(LEVEL) $$id $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done) > $@.part
 	mv $@.part $@
 	column -t $@
 
