@@ -8,6 +8,7 @@ CHECKS = build/sge_eco1/checks
 
 # patched copy of the RTL, bench and cases
 ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES += eco/bench.patch
 PATCHED = $(BUILD)/patched
 RTL_FILES = $(addprefix $(PATCHED)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
