@@ -26,5 +26,26 @@ $(ECO_START_DB): FORCE
 
 $(SYNTH)/inputs.sha: $(PATCHED)/applied
 
+# functional patch: the fan-in cones of the changed and new registers, copied from the patched synthesis into the
+# start database, and the gates that then drive nothing removed
+ECO_PATCH = $(BUILD)/eco_patch
+ECO_START_NETLIST = $(ECO_START_DB:.odb=.v)
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH)/$(DESIGN).odb
+
+$(ECO_PATCH)/inputs.sha: $(SYNTH)/$(DESIGN).v $(ECO_START_DB) FORCE
+	$(call stamp,$@,eco_patch $(SLOW_LIBS) $(SCAN_FLOPS) $(SCAN_OUTPUTS),scripts/eco_patch.py flow/eco_patch.tcl \
+	  $(layout_inputs) $(SYNTH)/$(DESIGN).v $(ECO_START_DB) $(ECO_START_NETLIST))
+
+$(ECO_PATCH)/$(DESIGN).odb: $(ECO_PATCH)/inputs.sha
+	$(PYTHON) scripts/eco_patch.py --patched $(SYNTH)/$(DESIGN).v --start $(ECO_START_NETLIST) --libs $(SLOW_LIBS) \
+	  --scan-flops "$(SCAN_FLOPS)" --hold scan_en=0 --skip-outputs $(SCAN_OUTPUTS) \
+	  --tcl $(ECO_PATCH)/edit.tcl --report $(ECO_PATCH)/cones.txt
+	ECO_EDIT=$(ECO_PATCH)/edit.tcl STAGE_DIR=$(ECO_PATCH) STAGE_INPUT=$(ECO_START_DB) \
+	  $(call layout,$(ECO_PATCH),eco_patch,flow/eco_patch.tcl)
+	cat $(ECO_PATCH)/cones.txt
+
 # routing of the changed nets, hold padding and the final stage
 include flow/eco_route.mk
