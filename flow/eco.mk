@@ -47,5 +47,24 @@ $(ECO_PATCH)/$(DESIGN).odb: $(ECO_PATCH)/inputs.sha
 	  $(call layout,$(ECO_PATCH),eco_patch,flow/eco_patch.tcl)
 	cat $(ECO_PATCH)/cones.txt
 
+# scan and clock of the new flops: each joins the nearest chain on its own clock branch, and a leaf of its own
+# clock chosen by its arrival
+ECO_HOOKUP = $(BUILD)/eco_hookup
+ECO_START_SPEF = $(ECO_START_DB:.odb=.spef)
+ECO_START_CHAINS = $(ECO_START_BUILD)/place/scan_chains.txt
+
+.PHONY: eco-hookup
+
+eco-hookup: $(ECO_HOOKUP)/$(DESIGN).odb
+
+$(ECO_HOOKUP)/inputs.sha: $(ECO_PATCH)/$(DESIGN).odb FORCE
+	$(call stamp,$@,eco_hookup $(FAST_LIBS) $(SCAN_CHAINS),flow/eco_hookup.tcl scripts/clock_report.tcl \
+	  $(layout_inputs) $< $(ECO_PATCH)/new_registers.txt $(ECO_START_SPEF) $(ECO_START_CHAINS))
+
+$(ECO_HOOKUP)/$(DESIGN).odb: $(ECO_HOOKUP)/inputs.sha
+	$(corners) ECO_PATCH_DIR=$(ECO_PATCH) ECO_START_SPEF=$(ECO_START_SPEF) ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	  STAGE_DIR=$(ECO_HOOKUP) STAGE_INPUT=$(ECO_PATCH)/$(DESIGN).odb $(call layout,$(ECO_HOOKUP),eco_hookup,flow/eco_hookup.tcl)
+	cat $(ECO_HOOKUP)/hookup.txt
+
 # routing of the changed nets, hold padding and the final stage
 include flow/eco_route.mk
