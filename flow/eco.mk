@@ -66,5 +66,23 @@ $(ECO_HOOKUP)/$(DESIGN).odb: $(ECO_HOOKUP)/inputs.sha
 	  STAGE_DIR=$(ECO_HOOKUP) STAGE_INPUT=$(ECO_PATCH)/$(DESIGN).odb $(call layout,$(ECO_HOOKUP),eco_hookup,flow/eco_hookup.tcl)
 	cat $(ECO_HOOKUP)/hookup.txt
 
+# legal places for the new cells with every start cell locked, and the lists of what the patch changed
+ECO_PLACE = $(BUILD)/eco_place
+eco_lists = $(ECO_PATCH)/new_cells.txt $(ECO_PATCH)/removed_cells.txt $(ECO_PATCH)/removed_nets.txt \
+	$(ECO_PATCH)/changed_nets.txt $(ECO_PATCH)/cones.txt $(ECO_HOOKUP)/changed_nets.txt \
+	$(ECO_HOOKUP)/new_clock_sinks.txt $(ECO_HOOKUP)/scan_chains.txt $(ECO_HOOKUP)/hookup.txt
+
+.PHONY: eco-place
+
+eco-place: $(ECO_PLACE)/$(DESIGN).odb
+
+$(ECO_PLACE)/inputs.sha: $(ECO_HOOKUP)/$(DESIGN).odb FORCE
+	$(call stamp,$@,eco_place,flow/eco_place.tcl $(layout_inputs) $< $(eco_lists))
+
+$(ECO_PLACE)/$(DESIGN).odb: $(ECO_PLACE)/inputs.sha
+	ECO_PATCH_DIR=$(ECO_PATCH) ECO_HOOKUP_DIR=$(ECO_HOOKUP) STAGE_DIR=$(ECO_PLACE) STAGE_INPUT=$(ECO_HOOKUP)/$(DESIGN).odb \
+	  $(call layout,$(ECO_PLACE),eco_place,flow/eco_place.tcl)
+	cat $(ECO_PLACE)/patch.txt
+
 # routing of the changed nets, hold padding and the final stage
 include flow/eco_route.mk
