@@ -31,7 +31,8 @@ set fillers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         lassign [$inst getLocation] x y
-        lappend fillers [list [$inst getName] [$inst getMaster] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+        lappend fillers [list [$inst getName] [$inst getMaster] $x $y [$inst getOrient] [$inst getPlacementStatus] \
+            [$inst getSourceType]]
     }
 }
 remove_fillers
@@ -183,7 +184,7 @@ dict for {name inst} $new_cells {
 set restored 0
 set removed_fillers {}
 foreach filler $fillers {
-    lassign $filler name master x y orient status
+    lassign $filler name master x y orient status source
     set overlap 0
     if {[dict exists $taken $y]} {
         set right [expr {$x + [$master getWidth]}]
@@ -203,6 +204,7 @@ foreach filler $fillers {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus $status
+    $inst setSourceType $source
     incr restored
 }
 check_placement
