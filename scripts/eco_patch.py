@@ -489,6 +489,10 @@ def main():
         if new_model.next_state(patched.instances[name]) != old_model.next_state(start.instances[name]):
             changed.append(name)
 
+    if not changed and not added:
+        fail(f"no register of {args.start} differs from {args.patched}: the start netlist already holds the change, "
+             "or the patched synthesis lacks it")
+
     other_points = []
     for name, instance in sorted(patched.instances.items()):
         cell = cells[instance.master]
