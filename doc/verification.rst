@@ -496,3 +496,222 @@ bench-faults`` shows each checker failing on a forced break of its rule.
        of 17,802. Interface, Output stream gives the drain's rate, and
        the bench's output drain rule fails it in every run that drains at
        full rate. ``sge_psum_check`` also fails it on the idle reads.
+
+Patched bench of sge_eco1
+-------------------------
+
+The level ``sge_eco1`` is verified by the same bench with the changes of
+``eco/bench.patch``. ``make LEVEL=sge_eco1 patched`` applies that patch and
+the RTL change to a copy in ``build/sge_eco1/patched``, and the level's
+design description and sign-off configuration name the copy. The patched
+bench reads its cases from ``build/sge_eco1/patched/tests/cases``, expects
+``ID`` 0x53474502 and checks ``STATUS.SATURATED`` (Interface, Saturation
+flag) in every run.
+
+The case files of the patch are written by ``eco/bench_cases.py`` from the
+reference model at the level ``sge_eco1``. Word 13 of each job in the job
+table holds the model's clamp flag of the job. Every run whose files come out
+as released keeps them, so only the ``saturation`` run and ``index.txt``
+change. The script keeps the bench hunks of the patch and writes its case
+hunks again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Action
+   * - ``python3 eco/bench_cases.py``
+     - Writes ``eco/bench.patch`` with new case hunks
+   * - ``python3 eco/bench_cases.py --bench FILE``
+     - Takes the bench hunks from an edited copy of the patched bench
+   * - ``python3 eco/bench_cases.py --check``
+     - Fails unless the committed patch is what the script writes
+
+The script applies the patch it writes to a scratch copy of ``tb/`` and
+``tests/cases/`` and fails unless the result is the intended files. The
+model runs at ``sge`` by default, so ``make bench-cases-check`` still passes
+on the released cases.
+
+Flag checks
+^^^^^^^^^^^
+
+The bench keeps the value that ``STATUS.SATURATED`` must read. A done event
+sets it when the job's clamp flag is 1, a write of 1 to bit 7 with lane 0
+strobed clears it, and so does a lite reset. The read that first sees
+``DONE`` after a job and every other checked read of ``STATUS`` compare bit
+7 with it, so the field is checked after every job of every run, including
+jobs that end in an error or a reset.
+
+Saturation run
+^^^^^^^^^^^^^^
+
+The released jobs 0 to 2 stay as they are. Channel 5 is cleared by job 0,
+which clamps every sum, and channel 9 by job 4. The operand tile of jobs 3
+and 4 holds -128 at even positions and 127 at odd ones, so a pass adds the
+same amount to every even sum and another to every odd sum. The
+single-sum jobs use a tile whose only nonzero byte is 1, at position 4,100,
+and set one position for each sum that they change, with a gradient of 1 or
+-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 58 20
+
+   * - Job
+     - Channel
+     - Case
+     - Clamp flag
+   * - 3
+     - 5
+     - One pass that ends even sums exactly on 2^31 - 1 and odd sums on -2^31
+     - 0
+   * - 4
+     - 9
+     - 17 passes from a clear to the same bounds, the last one partial
+     - 0
+   * - 5 to 12
+     - 9
+     - Sum 0 to sum 7 alone one past its bound, upward for even sums and
+       downward for odd ones, the seven other sums staying on theirs
+     - 1
+   * - 13, 14
+     - 9
+     - Sums 6 and 1 one step inside the bounds, then back onto them exactly
+     - 0
+   * - 15
+     - 9
+     - A position with gradient 0, which changes no sum
+     - 0
+   * - 16, 17
+     - 10, 9
+     - A two-mask job whose first write-back clamps and whose second does not
+     - 1
+   * - 18
+     - 9
+     - A clamp, with the end-of-job beat held back until a core reset
+     - none
+   * - 19
+     - 5
+     - A clamp, then an end-of-job beat without ``tlast`` (length error)
+     - none
+   * - 20
+     - 5
+     - Channel 5 cleared again
+     - 0
+
+A clamp leaves a channel on its bounds, so the jobs 5 to 12 and 15 can run
+again. The bench runs them in this order, and in between:
+
+- After job 0, ``SATURATED`` holds over jobs 1 and 2. A write of 1 to bit 7
+  without lane 0, and a write of 1 to every other bit, leave it set, and a
+  write of 1 to bit 7 clears it.
+- After job 12, job 13 leaves the field set. After job 12 again and a
+  clear, job 15 must read 0, which fails a flag that a partial-sum read sets.
+- A write of 1 to bit 7 alone leaves ``DONE`` set.
+- Held event: the lite domain is reset from before a job's last output beat
+  until after it, so that the core holds the done event. With the field set
+  by job 6, a held job 15 reads ``DONE`` 1 and ``SATURATED`` 0, and a held
+  job 9 reads 1.
+- Clear meeting the event: with its output held, job 7 is run four times.
+  ``irq`` rises one lite cycle after ``DONE``, so the event's lite edge is
+  the edge two lite cycles before the first that samples ``irq`` high. The
+  first run measures the cycles from the output's release to the event. In
+  the others a write of 1 to ``DONE`` and ``SATURATED`` is accepted one lite
+  cycle before the event, in its cycle and one after. Both bits must read 1
+  after the first two and 0 after the third, and the run fails unless all
+  three offsets were met.
+- Job 18 is ended by a minimum-length core reset 200 cycles after the
+  source paused, long after the clamped write-back. ``ABORTED`` is set and
+  ``SATURATED`` is not. Job 19 sets ``ERROR`` and not ``SATURATED``, and job
+  20's done event must read 0, so the flag of the two ended jobs does not
+  reach the next job.
+
+The ``registers`` run also writes 1 to bit 7 while it is clear.
+
+Figures
+^^^^^^^
+
+All figures below are on the patched RTL and bench of commit 9aed3e9. The
+sign-off figures come from ``signoff run signoff/sge_eco1.toml --only
+lock,design,bench,coverage,mutants``, in which every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Bench, twelve runs
+     - All pass, 3.08 s of simulation together (40 s allowed); the
+       ``saturation`` run takes 0.96 s of it
+   * - Mutants, all modules
+     - 29 of 30 caught, one more proved equivalent, 26 of 30 by the bench
+       alone
+   * - Mutants, control logic
+     - 19 of 20 caught, 18 of 20 by the bench alone
+   * - Line coverage
+     - 100%, by the bench alone
+   * - Branch coverage
+     - 100%, by the bench alone
+   * - ``workload``
+     - 3.688 positions per cycle, as in ``sge``
+
+The survivors are mutants 15 and 102 of the scheduler, the same as in
+``sge``'s draw, with the answers given under Mutants. One mutant of the draw
+lies in the new logic, control's ``job_saturated`` inverted, and the
+``registers`` run catches it. The draw holds no mutant of the flag's sum or
+word selects, so those were made by hand in a scratch copy of the patched
+RTL, built as the sign-off builds the bench and run through all twelve runs.
+Each is caught by the ``saturation`` run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Change
+     - First failing check
+   * - The flag reads sum 0 of a word only
+     - Job 6 (sum 1) reads ``SATURATED`` 0
+   * - The flag reads the first word only
+     - Job 9 (sum 4) reads 0
+   * - The flag reads the second word only
+     - Job 5 (sum 0) reads 0
+   * - The flag also fires on a total of exactly 2^31 - 1
+     - Job 3 reads 1
+   * - The flag also fires on a total of exactly -2^31
+     - Job 3 reads 1
+   * - The flag is set by any bank access, reads included
+     - Job 15 after job 12 reads 1
+   * - The flag is not cleared by a start
+     - Job 3 reads 1
+   * - A clear of the field wins over the event
+     - The write in the event's cycle leaves ``DONE`` 1 and ``SATURATED``
+       0
+   * - The done event writes the flag into the field instead of setting it
+     - Job 1 reads 0
+   * - The field is cleared by a write to bit 6
+     - The write of 1 to every other bit clears it
+   * - A lite reset keeps the field
+     - The held job 15 reads 1
+   * - An error event also sets the field
+     - Job 19 reads 1 after its error
+   * - The field is set one lite cycle after ``DONE``
+     - Job 0 reads 0 at its done event
+
+Every run of the patched bench, with the bound checkers and
+``+bound_checks=all``, also passes in the four-state simulator (``make
+bench-sim`` with ``BENCH_FILES`` set to the patched copy's RTL, models and
+bench, and ``BENCH_BUILD`` set to a folder of the level) and in Verilator
+with the unit checkers bound.
+
+The checks of the flag rest on the following, which is not covered:
+
+- The event's edge in the clear sweep is found through ``irq``, so the
+  sweep relies on ``irq`` being registered one lite cycle after ``DONE``.
+  ``DONE``, whose rule is the same, must agree in every trial.
+- A core reset is applied to a clamped job at one point only, with the
+  end-of-job beat held back. A reset that cuts a write-back between its two
+  words, and a held event met by a lite reset at other cycles, are not run.
+- The flag is checked at the ports only. No bound checker compares
+  ``job_saturated`` with the partial-sum writes.
+- The hand-made mutants are not part of the sign-off and are not kept.
