@@ -20,9 +20,10 @@ $(RTL_FILES): $(PATCHED)/applied ;
 # the start level's final database, built with its own settings alone
 ECO_START_DB = $(ECO_START_BUILD)/eco/$(DESIGN).odb
 
+# The start level keeps its own RTL and thread count, so neither this level's RTL_FILES nor a command line reaches it.
 $(ECO_START_DB): MAKEOVERRIDES =
 $(ECO_START_DB): FORCE
-	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) layout
+	env -u RTL_FILES -u NUM_THREADS $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) layout
 
 $(SYNTH)/inputs.sha: $(PATCHED)/applied
 
