@@ -17,6 +17,10 @@ HANDOFF = build/handoff
 CHECKS = build/checks
 BENCH_PERIOD_NS = 0.9434
 
+# The RTL files are exported to the synthesis, so a make started from another level's recipe would inherit that
+# level's files: sge's layout, built from the ECO level's make, would be synthesized from the patched copy.
+undefine RTL_FILES
+
 include tools/tools.mk
 include $(LEVEL_SETTINGS)
 
