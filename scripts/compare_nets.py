@@ -12,15 +12,18 @@ from def_nets import DefError, entry_text, plain_name, read_names, read_sections
 NAME = "held_nets"
 
 
-def compare(start_path, result_path, changed, cells):
+def compare(start_path, result_path, changed, removed, cells):
     start_lines, start = read_sections(start_path)
     result_lines, result = read_sections(result_path)
     faults = []
 
     nets = start["NETS"]
     routed = result["NETS"]
-    held = [name for name in nets if name not in changed]
+    held = [name for name in nets if name not in changed and name not in removed]
     same = 0
+    for name in removed:
+        if name in routed:
+            faults.append(f"listed as removed, but still there: {name}")
     for name in held:
         if name not in routed:
             faults.append(f"removed: {name}")
@@ -57,20 +60,23 @@ def main():
     parser.add_argument("start", help="DEF of the start database")
     parser.add_argument("result", help="DEF of the result")
     parser.add_argument("--changed", required=True, help="list of the changed nets")
+    parser.add_argument("--removed", help="list of the nets that the change took out")
     parser.add_argument("--cells", nargs="+", default=[], help="lists of the cells added and removed")
     args = parser.parse_args()
     try:
         changed = set(read_names(args.changed))
+        removed = set(read_names(args.removed)) if args.removed else set()
         cells = set()
         for path in args.cells:
             cells.update(read_names(path))
-        held, same, faults = compare(args.start, args.result, changed, cells)
+        held, same, faults = compare(args.start, args.result, changed, removed, cells)
     except DefError as error:
         print(f"FAIL {NAME}: {error}")
         sys.exit(1)
 
     print(f"{NAME}: {args.result} against {args.start}")
-    print(f"{NAME}: {len(changed)} changed nets excepted, {held} nets held, {same} of them identical")
+    print(f"{NAME}: {len(changed)} changed and {len(removed)} removed nets excepted, {held} nets held, "
+          f"{same} of them identical")
     for fault in faults:
         print(f"  {fault}")
     if faults:
