@@ -315,3 +315,4 @@ extend_list $::env(PAD_CHANGED_NETS) $stage_dir/changed_nets.txt $created
 extend_list $::env(PAD_NEW_CELLS) $stage_dir/new_cells.txt [lsort [lmap inst $new {$inst getName}]]
 extend_list $::env(PAD_REMOVED_CELLS) $stage_dir/removed_cells.txt [lsort $removed]
 extend_list $::env(PAD_CLOCK_SINKS) $stage_dir/new_clock_sinks.txt {}
+extend_list $::env(PAD_REMOVED_NETS) $stage_dir/removed_nets.txt {}

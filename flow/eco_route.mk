@@ -1,6 +1,6 @@
 # the placed patch and its lists, one name a line
 ECO_PLACE_DIR ?= $(BUILD)/eco_place
-ECO_LISTS = changed_nets.txt new_cells.txt removed_cells.txt new_clock_sinks.txt
+ECO_LISTS = changed_nets.txt new_cells.txt removed_cells.txt new_clock_sinks.txt removed_nets.txt
 ECO_ROUTE = $(BUILD)/eco_route
 ECO_PAD = $(BUILD)/eco_pad
 ECO_START_DEF = $(ECO_START_DB:.odb=.def)
@@ -20,15 +20,16 @@ export ECO_CROSS_CLOCK_HOLD PAD_BUFFER PAD_DELAY MODES
 
 # Only the listed nets are routed, in a session in which every other net is held as special wiring. Their entries
 # are then copied into the stage's DEF, which becomes its database.
-route_held = mkdir -p $(1)/scratch && \
-	STAGE_DIR=$(1)/scratch ROUTE_DEF=$(2) ROUTE_NETS=$(3) $(call layout,$(1)/scratch,route,flow/eco_route.tcl) && \
+route_held = rm -rf $(1)/scratch $(1)/spliced.def && mkdir -p $(1)/scratch && \
+	{ STAGE_DIR=$(1)/scratch ROUTE_DEF=$(2) ROUTE_NETS=$(3) $(call layout,$(1)/scratch,route,flow/eco_route.tcl); } && \
 	$(PYTHON) scripts/splice_nets.py --base $(2) --routed $(1)/scratch/routed.def \
 	  --nets $(1)/scratch/routed_nets.txt --out $(1)/spliced.def && \
-	STAGE_DIR=$(1) STAGE_DEF=$(1)/spliced.def $(call layout,$(1),load,flow/eco_load.tcl)
+	{ STAGE_DIR=$(1) STAGE_DEF=$(1)/spliced.def $(call layout,$(1),load,flow/eco_load.tcl); }
 
 # every net outside the changed list as in the start level's DEF
 held_nets = $(PYTHON) scripts/compare_nets.py $(ECO_START_DEF) $(1)/$(DESIGN).def --changed $(1)/changed_nets.txt \
-	--cells $(1)/new_cells.txt $(1)/removed_cells.txt > $(1)/held_nets.txt || (cat $(1)/held_nets.txt; exit 1)
+	--removed $(1)/removed_nets.txt --cells $(1)/new_cells.txt $(1)/removed_cells.txt > $(1)/held_nets.txt \
+	|| (cat $(1)/held_nets.txt; exit 1)
 
 route_scripts = flow/eco_route.tcl flow/eco_load.tcl scripts/splice_nets.py scripts/def_nets.py scripts/compare_nets.py
 
@@ -40,7 +41,6 @@ $(ECO_ROUTE)/inputs.sha: $(ECO_PLACE_DIR)/$(DESIGN).odb FORCE
 	  $(addprefix $(ECO_PLACE_DIR)/,$(ECO_LISTS)) $(ECO_START_DEF))
 
 $(ECO_ROUTE)/$(DESIGN).odb: $(ECO_ROUTE)/inputs.sha
-	rm -rf $(ECO_ROUTE)/scratch
 	cp $(addprefix $(ECO_PLACE_DIR)/,$(ECO_LISTS)) $(ECO_ROUTE)/
 	$(call route_held,$(ECO_ROUTE),$(ECO_PLACE_DIR)/$(DESIGN).def,$(ECO_ROUTE)/changed_nets.txt)
 	$(call held_nets,$(ECO_ROUTE))
@@ -56,7 +56,7 @@ $(ECO_PAD)/inputs.sha: $(ECO_ROUTE)/$(DESIGN).odb FORCE
 	  $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $< $(addprefix $(ECO_ROUTE)/,$(ECO_LISTS)))
 
 pad_lists = PAD_CHANGED_NETS=$(1)/changed_nets.txt PAD_NEW_CELLS=$(1)/new_cells.txt PAD_REMOVED_CELLS=$(1)/removed_cells.txt \
-	PAD_CLOCK_SINKS=$(1)/new_clock_sinks.txt
+	PAD_CLOCK_SINKS=$(1)/new_clock_sinks.txt PAD_REMOVED_NETS=$(1)/removed_nets.txt
 
 $(ECO_PAD)/$(DESIGN).odb: $(ECO_PAD)/inputs.sha
 	rm -rf $(ECO_PAD)/round_* $(ECO_PAD)/last
@@ -102,5 +102,22 @@ check-held-nets-fails: $(ECO)/$(DESIGN).odb
 	mkdir -p $(ECO)/bad
 	$(PYTHON) tests/cases/move_held_wire.py $(ECO)/$(DESIGN).def $(ECO)/bad/$(DESIGN).def --changed $(ECO)/changed_nets.txt
 	$(PYTHON) scripts/compare_nets.py $(ECO_START_DEF) $(ECO)/bad/$(DESIGN).def --changed $(ECO)/changed_nets.txt \
-	  --cells $(ECO)/new_cells.txt $(ECO)/removed_cells.txt > $(ECO)/bad/held_nets.txt; test $$? -eq 1
+	  --removed $(ECO)/removed_nets.txt --cells $(ECO)/new_cells.txt $(ECO)/removed_cells.txt \
+	  > $(ECO)/bad/held_nets.txt; test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(ECO)/bad/held_nets.txt tests/cases/move_held_wire.expected
+
+# clock insertion delays and skew bounds between the clocks of the level's routed layout, against the figures that
+# the integration notes give for the start level
+# The bounds are measured in this recipe, because the cross-clock-bounds target makes its own make call, which would
+# not keep an -o given to this one and could rebuild the patch stages and the start level.
+.PHONY: eco-clock-report
+
+eco-clock-report: $(CHECKS)/clock_insertion/$(LEVEL)_views.sdc $(TIMING)/timing.txt
+	$(corners) BOUNDS_SPEF_DIR=$(TIMING)/func BOUNDS_REPORT=$(TIMING)/cross_clock_bounds.txt \
+	  STAGE_SDC=$(call mode_sdc,func) STAGE_DIR=$(ECO) STAGE_INPUT=$(ECO)/$(DESIGN).odb \
+	  $(call layout,$(ECO),bounds,scripts/cross_clock_bounds.tcl)
+	@echo "level $(LEVEL): hold slack between the clocks, which bounds the skew that the top may allow"
+	@cat $(TIMING)/cross_clock_bounds.txt
+	@echo "start level $(ECO_START_LEVEL) (corner, launch, capture, ps): $(ECO_CROSS_CLOCK_HOLD)"
+	$(insertion_check) --quoted-level $(ECO_START_LEVEL) --notes doc/integration.rst \
+	  --work $(CHECKS)/clock_insertion/$(LEVEL)_against_$(ECO_START_LEVEL)
