@@ -327,8 +327,21 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; exit $$status
 
+# The [frozen] table of an ECO level names what its ECO stage changed, so it is generated from the stage's lists
+# and committed. The target writes it again into the build and fails where the committed table differs, and an
+# ECO level's sign-off runs it first.
+FROZEN_TABLE = $(CHECKS)/frozen/$(LEVEL).toml
+
+.PHONY: frozen-table
+
+frozen-table: $(ECO)/$(DESIGN).odb
+	$(PYTHON) signoff/$(LEVEL)_frozen.py signoff/$(LEVEL).toml --lists $(ECO) --start $(ECO_START_BUILD)/final/$(DESIGN).def \
+	  --tech-lef $(TECH_LEF) --out $(FROZEN_TABLE)
+	diff -u signoff/$(LEVEL).toml $(FROZEN_TABLE) || { echo "signoff/$(LEVEL).toml differs from $(FROZEN_TABLE)"; exit 1; }
+
 signoff-level: layout handoff-level
-	signoff run signoff/$(LEVEL).toml; status=$$?; \
+	status=0; $(if $(ECO_START_LEVEL),$(MAKE) --no-print-directory frozen-table || status=1;) \
+	signoff run signoff/$(LEVEL).toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
