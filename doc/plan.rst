@@ -945,8 +945,8 @@ The grade ``sge_1250`` has the same targets, with these differences:
 Results are recorded with the run that made them. Run 005 met every target
 from a clean checkout.
 
-Functional ECO
---------------
+Functional ECO: level sge_eco1
+------------------------------
 
 Chip software must know when a job's sums were clamped at write-back, since
 a clamped gradient sum spoils the training step. The change is made as a
