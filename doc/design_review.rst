@@ -7,7 +7,7 @@ are the faults found then. Rows R10 to R14 come from a second reading of the
 plan after those fixes. Rows R15 to R20 come from the review of the change
 from four MAC rows to five, rows R21 to R27 from the review of the
 1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade), and rows R28 to R32
-from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO).
+from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO: level sge_eco1).
 Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
