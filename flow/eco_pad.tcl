@@ -191,13 +191,11 @@ if {![dict size $need]} {
 }
 
 set step [dict create {*}$::env(PAD_DELAY)]
-set cell [get_lib_cells */$::env(PAD_BUFFER)]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 set touched [dict create]
-set added {}
 foreach pad [lsort [dict keys $need]] {
     set count 1
     dict for {corner miss} [dict get $need $pad] {
@@ -221,8 +219,8 @@ foreach pad [lsort [dict keys $need]] {
     lassign [$inst getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins $pin -location $location \
-            -buffer_name eco_hold -net_name eco_hold_net]
+        insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins $pin -location $location \
+            -buffer_name eco_hold -net_name eco_hold_net
         dict set touched [[$iterm getNet] getName] 1
     }
     set misses [lmap {corner miss} [dict get $need $pad] {format "%s %.1f ps" $corner $miss}]
