@@ -439,6 +439,36 @@ its pin at most 17.9 ps after the ``clk`` edge and at most 23.5 ps before
 it, and at SS 49.6 and 69.5 ps. ``make cross-clock-bounds`` reads these
 bounds from each level's routed layout.
 
+The revised block sge_eco1
+--------------------------
+
+``sge_eco1`` is ``sge`` with the functional ECO of Plan, Functional ECO:
+level sge_eco1. ``ID`` reads 0x53474502 and ``STATUS`` bit 7 is
+``SATURATED`` (Interface, Saturation flag). Outline, pins, supplies, the
+start cells' placement, the clock tree and the wires of every unchanged net
+are those of ``sge``, so the level drops into ``sge``'s place with ``sge``'s
+port budgets. The figures below are from run 010, and the level is not yet
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sge_eco1``
+   * - Scan chains
+     - Chain 2 has 1,205 flops and chain 3 has 1,204, since each took one new
+       flop; the others are as in ``sge``
+   * - Skew bounds at the pins, routed layout with the flow's extraction
+     - A ``lite_clk`` edge at most 57.0 ps after ``clk`` and 90.6 ps before it
+       at SS, 24.5 and 22.8 ps at FF, so ``sge``'s bounds still hold
+   * - Clock insertion delays
+     - As in ``sge`` within 1 ps, but ``clk``'s latest arrival is 2.5 ps later
+       at SS and 1.4 ps at FF, and ``lite_clk``'s earliest 2.5 ps later at SS
+       and 1.3 ps at FF, an open item of the level
+
+The hand-off views of ``sge_eco1`` name the cell ``sge`` like the other
+levels' views, and the hand-off manifest gives each file's level and ``ID``.
+
 What the views leave out
 ------------------------
 
@@ -460,3 +490,5 @@ Open items
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
   verification notes.
+* ``sge_eco1``'s clock insertion delays are up to 2.5 ps later than
+  ``sge``'s quoted figures, and its views were not yet written (run 010).

@@ -173,3 +173,35 @@ and fill. Area is standard-cell area.
      - 0
      - 47,152
      - 7,445
+   * - 010
+     - 90815d6
+     - ``sge`` rebuilt, whole sign-off passed, record equal to run 009
+     - +33.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,824
+     - 7,312
+   * - 010
+     - 0ee645a
+     - ``sge_1250`` rebuilt, whole sign-off passed, record equal to run 009
+     - +16.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 47,152
+     - 7,445
+   * - 010
+     - 6f8bafb
+     - ``sge_eco1``, functional ECO on ``sge``'s routed database, whole
+       sign-off passed but the record; own insertion-delay check missed
+     - +35.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 45,833
+     - 7,314
+
