@@ -20,7 +20,8 @@ endif
 # the routed netlist once the flow has reached it, the placed one until then
 CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(CHECK_PLACE)/$(DESIGN).v)
 CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
-CHAIN_LIST = $(CHECK_PLACE)/scan_chains.txt
+# An ECO level's chains are those that its placement stage lists, since later stages only route and pad.
+CHAIN_LIST = $(if $(ECO_START_LEVEL),$(ECO_PLACE_DIR),$(PLACE))/scan_chains.txt
 
 # An ECO level's benches are those of its patched copy, which holds every file of tb/.
 CHECK_TB = $(if $(ECO_START_LEVEL),$(PATCHED)/tb,tb)
