@@ -96,8 +96,13 @@ which had no row for the level:
            error run: runs/signoff.csv has no row for sge_eco1: run once with --record, and commit it
    SIGNOFF FAIL sge_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-A second whole run with ``--record`` wrote the level's rows into
-``runs/signoff.csv``.
+A second whole run with ``--record`` failed gate simulation and equivalence
+and counted 41,702 synthesized cells, because during the run a scratch build
+in the same build folder had synthesized the unpatched RTL into the level's
+synthesis folder. Its rows were not committed, so the level has none in
+``runs/signoff.csv`` yet, and ``make LEVEL=sge_eco1 synth`` afterwards
+synthesized the patched RTL again (42,012 cells). The scratch builds of this
+run shared one build folder, which the next run must avoid.
 
 Clock insertion delays
 ----------------------

@@ -32,12 +32,12 @@ Work toward release 1.2 adds a third level, `sge_eco1`: a functional ECO on
 `sge`'s routed database that adds `STATUS.SATURATED` and reads `ID`
 0x53474502 (Plan, Functional ECO: level sge_eco1). It is open. In run 010,
 on a layout built with the scripts of commit 6f8bafb, the sign-off command passed
-every check of `sge_eco1` but the record, which had no row yet, and its
+every check of `sge_eco1` but the record, which has no row yet, and its
 clock insertion delays missed their own target by up to 2.5 ps (Status).
 `sge` and `sge_1250` were signed off again in run 010 with their figures of
 run 009 to the last digit, so they stay signed off. `make signoff` therefore
-ends with `sge_eco1` failing its own clock insertion check, which
-`signoff/pending` lists.
+ends with `sge_eco1` failing its record check and its own clock insertion
+check, which `signoff/pending` lists.
 
 ## Targets
 
@@ -83,12 +83,16 @@ Saturation flag), the model's flag, the RTL patch and the patched bench with
 its cases in `eco/`, the patched bench's coverage and mutants, and the ECO
 stages from `sge`'s final database to GDS, with the changed nets routed while
 every other net is held. In run 010 the sign-off command passed every check
-of the level but the record, whose rows that run then wrote.
+of the level but the record, which has no rows for the level yet.
 
 Open for `sge_eco1`:
 
 * Its clock insertion delays miss their target of 1 ps by up to 2.5 ps (run
   010), listed in `signoff/pending` with the cause found so far.
+* `runs/signoff.csv` has no rows for it, so its record check fails. The
+  whole run with `--record` in run 010 read a synthesized netlist that a
+  scratch build had replaced, failed gate simulation and equivalence on it,
+  and its figures were not committed.
 * Its other own checks (scan shift, four-state runs, size, floorplan, idle
   power, abstract), its hand-off views and `make signoff` from a clean
   checkout were not run. Release 1.2 is therefore not made.
