@@ -20,6 +20,7 @@ endif
 # the routed netlist once the flow has reached it, the placed one until then
 CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(CHECK_PLACE)/$(DESIGN).v)
 CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
+
 # An ECO level's chains are those that its placement stage lists, since later stages only route and pad.
 CHAIN_LIST = $(if $(ECO_START_LEVEL),$(ECO_PLACE_DIR),$(PLACE))/scan_chains.txt
 
