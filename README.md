@@ -93,9 +93,12 @@ Open for `sge_eco1`:
   whole run with `--record` in run 010 read a synthesized netlist that a
   scratch build had replaced, failed gate simulation and equivalence on it,
   and its figures were not committed.
-* Its other own checks (scan shift, four-state runs, size, floorplan, idle
-  power, abstract), its hand-off views and `make signoff` from a clean
-  checkout were not run. Release 1.2 is therefore not made.
+* Its other own checks and its hand-off views ran after run 010 on the same
+  layout, outside a recorded run: scan shift, four-state runs, size (45,833
+  cells, SLVT 7.6%), idle power (2.23%), the abstract (equal to `sge`'s), the
+  skew bounds and the hand-off check passed, and the floorplan check failed
+  on chains of 1,203 to 1,205 flops, listed in `signoff/pending`. `make
+  signoff` from a clean checkout was not run, so release 1.2 is not made.
 * The leaf choice rests on clock arrivals alone, and the rerouted nets'
   coupling to held clock nets is not controlled (run 010).
 
