@@ -126,8 +126,13 @@ foreach net [$block getNets] {
     lassign [clock_source $net] port gate
     if {$gate ne "none"} continue
     set sums [lrepeat [llength $corners] 0.0]
+    set lows {}
+    set highs {}
     foreach inst $sinks {
-        set sums [lmap sum $sums time [arrivals $inst] {expr {$sum + $time}}]
+        set times [arrivals $inst]
+        set sums [lmap sum $sums time $times {expr {$sum + $time}}]
+        set lows [expr {[llength $lows] ? [lmap low $lows time $times {expr {min($low, $time)}}] : $times}]
+        set highs [expr {[llength $highs] ? [lmap high $highs time $times {expr {max($high, $time)}}] : $times}]
     }
     set pins {}
     foreach iterm [$net getITerms] {
@@ -137,7 +142,49 @@ foreach net [$block getNets] {
         }
     }
     lappend leaves [dict create net $net port $port gate $gate driver $driver sinks [llength $sinks] pins $pins \
-        arrivals [lmap sum $sums {expr {$sum / [llength $sinks]}}]]
+        arrivals [lmap sum $sums {expr {$sum / [llength $sinks]}}] lows $lows highs $highs]
+}
+
+# The integration notes quote each clock's earliest and latest insertion delay over all of its registers, gated
+# or not. A new sink and its rerouted leaf delay the leaf's flops, and the new flop itself comes a little after
+# them. So a leaf is not a candidate if one of its flops lies within late_guard of its clock's latest arrival, or
+# within early_guard of its earliest, at either corner. The early side needs less room, since a delayed earliest
+# register moves that figure by no more than the leaf's own delay.
+set late_guard 1.0
+set early_guard 0.3
+set extremes [dict create]
+foreach inst [$block getInsts] {
+    if {![is_flop $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set port [lindex [clock_of $inst] 0]
+    if {![dict exists $port_clocks $port]} continue
+    set times [arrivals $inst]
+    if {[dict exists $extremes $port]} {
+        lassign [dict get $extremes $port] lows highs
+        set lows [lmap low $lows time $times {expr {min($low, $time)}}]
+        set highs [lmap high $highs time $times {expr {max($high, $time)}}]
+    } else {
+        set lows $times
+        set highs $times
+    }
+    dict set extremes $port [list $lows $highs]
+}
+
+set leaf_report [open $stage_dir/leaves.txt w]
+puts $leaf_report "Ungated clock leaves: earliest, mean and latest arrival at their flops ([join $corners /], ps)"
+foreach leaf [lsort -command {apply {{a b} {string compare [[dict get $a net] getName] [[dict get $b net] getName]}}} $leaves] {
+    puts $leaf_report [format "%-32s %-10s %4d sinks  %s  %s  %s" [[dict get $leaf net] getName] [dict get $leaf port] \
+        [dict get $leaf sinks] {*}[lmap key {lows arrivals highs} {join [lmap value [dict get $leaf $key] {format %.1f $value}] /}]]
+}
+close $leaf_report
+
+proc inside_extremes {leaf} {
+    lassign [dict get $::extremes [dict get $leaf port]] lows highs
+    foreach low $lows high $highs leaf_low [dict get $leaf lows] leaf_high [dict get $leaf highs] {
+        if {$leaf_low < $low + $::early_guard || $leaf_high > $high - $::late_guard} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # The worst hold slack between two clocks in the start layout bounds how far the top may skew them at the pins.
@@ -155,6 +202,30 @@ foreach from [dict keys $port_clocks] {
             lappend slacks [get_property [lindex $paths 0] slack]
         }
         dict set bounds $from,$to $slacks
+    }
+}
+
+# The same delay takes hold slack from the paths that the leaf's flops capture. A leaf whose flops capture a path
+# between the clocks within late_guard of a bound, at either corner, is therefore not a candidate either, so that
+# the bounds stay.
+set bound_leaves [dict create]
+dict for {pair slacks} $bounds {
+    lassign [split $pair ,] from to
+    foreach corner $corners slack $slacks {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -from [get_clocks [dict get $port_clocks $from]] \
+            -to [get_clocks [dict get $port_clocks $to]] -slack_max [expr {$slack + $late_guard}] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path endpoint]]
+            set inst [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_hookup: no instance of the end $end"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    dict set bound_leaves [[$iterm getNet] getName] $end
+                }
+            }
+        }
     }
 }
 
@@ -263,9 +334,10 @@ foreach inst $new_registers {
 set hookups {}
 foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
     lassign $entry count name inst port launches captures
-    set candidates [lmap leaf $leaves {expr {[dict get $leaf port] eq $port && [dict get $leaf gate] eq "none" ? $leaf : [continue]}}]
+    set candidates [lmap leaf $leaves {expr {[dict get $leaf port] eq $port && [dict get $leaf gate] eq "none"
+        && [inside_extremes $leaf] && ![dict exists $bound_leaves [[dict get $leaf net] getName]] ? $leaf : [continue]}}]
     if {![llength $candidates]} {
-        error "eco_hookup: no ungated leaf of $port for $name"
+        error "eco_hookup: no ungated leaf of $port away from its earliest and latest registers and the bound paths' ends for $name"
     }
     set paths {}
     foreach other $launches {
@@ -413,34 +485,50 @@ if {$start_lines ne $listed} {
     error "eco_hookup: the chains traced in the start database differ from $::env(ECO_START_CHAINS), see $stage_dir/start_chains.txt"
 }
 
-# Each new flop goes between two consecutive flops of a chain on its own clock branch, where it adds the least
-# wire; its scan enable is that of the flop before it.
+# Each new flop goes between two consecutive flops of its own clock, where it adds the least wire. Only the
+# shortest chains are candidates, so that the chains stay within one flop of each other and the shift time does
+# not grow. Among those places, the fewest added changes of clock branch come first, since each is a shift path
+# across branches of the tree. The scan enable is that of the flop before it.
+proc flop_count {order} {
+    llength [lmap entry $order {expr {[is_scan_flop [lindex $entry 0]] ? 1 : [continue]}}]
+}
+
 foreach hookup $hookups {
     set inst [dict get $hookup inst]
     lassign [clock_of $inst] port gate
     lassign [center $inst] x y
+    set lengths [lmap order $chains {flop_count $order}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
     set best {}
     set chain 0
-    foreach order $chains {
+    foreach order $chains length $lengths {
+        if {$length > $shortest} {
+            incr chain
+            continue
+        }
         for {set index 1} {$index < [llength $order]} {incr index} {
             lassign [lindex $order [expr {$index - 1}]] before
             lassign [lindex $order $index] after after_pin
             if {![is_scan_flop $before] || ![is_scan_flop $after]} continue
-            if {[clock_of $before] ne [list $port $gate] || [clock_of $after] ne [list $port $gate]} continue
+            lassign [clock_of $before] before_port before_gate
+            lassign [clock_of $after] after_port after_gate
+            if {$before_port ne $port || $after_port ne $port} continue
+            set changes [expr {($before_gate ne $gate) + ($after_gate ne $gate) - ($before_gate ne $after_gate)}]
             lassign [center $before] before_x before_y
             lassign [center $after] after_x after_y
             set added [expr {abs($x - $before_x) + abs($y - $before_y) + abs($x - $after_x) + abs($y - $after_y) \
                 - abs($after_x - $before_x) - abs($after_y - $before_y)}]
-            if {![llength $best] || $added < [lindex $best 0]} {
-                set best [list $added $chain $before $after $after_pin]
+            if {![llength $best] || $changes < [lindex $best 5]
+                || ($changes == [lindex $best 5] && $added < [lindex $best 0])} {
+                set best [list $added $chain $before $after $after_pin $changes]
             }
         }
         incr chain
     }
     if {![llength $best]} {
-        error "eco_hookup: no two consecutive flops on the branch of [$inst getName] in any chain"
+        error "eco_hookup: no two consecutive flops of the clock of [$inst getName] in a chain of $shortest flops"
     }
-    lassign $best added chain before after after_pin
+    lassign $best added chain before after after_pin changes
     set shift_net [$after_pin getNet]
     $after_pin disconnect
     note_net $shift_net
@@ -452,7 +540,8 @@ foreach hookup $hookups {
     [$inst findITerm SE] connect $enable
     note_net $enable
     set chains [trace_chains $chain_count]
-    lappend stitched [dict merge $hookup [dict create chain $chain before $before after $after added $added]]
+    lappend stitched [dict merge $hookup [dict create chain $chain before $before after $after added $added \
+        changes $changes]]
 }
 
 set chain_report [open $stage_dir/scan_chains.txt w]
@@ -476,6 +565,16 @@ puts $report "Hold slack bounds of the start layout between the clocks ([join $c
 dict for {pair slacks} $bounds {
     puts $report [format "  %-20s %s" [string map {, " to "} $pair] [join [lmap value $slacks {format %.1f $value}] /]]
 }
+puts $report "Earliest and latest register arrival of each clock ([join $corners /], ps)"
+dict for {port limits} $extremes {
+    lassign $limits lows highs
+    puts $report [format "  %-20s %s to %s" $port [join [lmap value $lows {format %.1f $value}] /] \
+        [join [lmap value $highs {format %.1f $value}] /]]
+}
+puts $report "Leaves left out because a flop of theirs ends a path within $late_guard ps of a bound"
+dict for {leaf end} $bound_leaves {
+    puts $report "  $leaf, for example $end"
+}
 foreach hookup $stitched {
     set leaf [dict get $hookup leaf]
     puts $report ""
@@ -493,17 +592,9 @@ foreach hookup $stitched {
     puts $report [format "  smallest clock margin over the paths: %.1f ps" [dict get $hookup score]]
     puts $report "  candidate leaves: arrival, distance, wire delay and score"
     puts $report [join [dict get $hookup table] \n]
-    puts $report [format "  scan chain %d, between %s and %s" [dict get $hookup chain] \
-        [[dict get $hookup before] getName] [[dict get $hookup after] getName]]
+    puts $report [format "  scan chain %d, between %s and %s, %d added changes of clock branch" [dict get $hookup chain] \
+        [[dict get $hookup before] getName] [[dict get $hookup after] getName] [dict get $hookup changes]]
 }
 close $report
-
-set leaf_report [open $stage_dir/leaves.txt w]
-puts $leaf_report "Ungated clock leaves: mean arrival at their flops ([join $corners /], ps)"
-foreach leaf [lsort -command {apply {{a b} {string compare [[dict get $a net] getName] [[dict get $b net] getName]}}} $leaves] {
-    puts $leaf_report [format "%-32s %-10s %4d sinks  %s" [[dict get $leaf net] getName] [dict get $leaf port] \
-        [dict get $leaf sinks] [join [lmap value [dict get $leaf arrivals] {format %.1f $value}] /]]
-}
-close $leaf_report
 
 save_stage

@@ -18,12 +18,16 @@ export ECO_CROSS_CLOCK_HOLD PAD_BUFFER PAD_DELAY MODES
 
 .PHONY: eco-route eco-pad check-held-nets-fails
 
+# the spacing rule of the changed signal nets on the clock layers while they are routed
+ECO_ROUTE_RULE = eco_spacing
+
 # Only the listed nets are routed, in a session in which every other net is held as special wiring. Their entries
 # are then copied into the stage's DEF, which becomes its database.
 route_held = rm -rf $(1)/scratch $(1)/spliced.def && mkdir -p $(1)/scratch && \
-	{ STAGE_DIR=$(1)/scratch ROUTE_DEF=$(2) ROUTE_NETS=$(3) $(call layout,$(1)/scratch,route,flow/eco_route.tcl); } && \
+	{ STAGE_DIR=$(1)/scratch ROUTE_DEF=$(2) ROUTE_NETS=$(3) ECO_ROUTE_RULE=$(ECO_ROUTE_RULE) \
+	  $(call layout,$(1)/scratch,route,flow/eco_route.tcl); } && \
 	$(PYTHON) scripts/splice_nets.py --base $(2) --routed $(1)/scratch/routed.def \
-	  --nets $(1)/scratch/routed_nets.txt --out $(1)/spliced.def && \
+	  --nets $(1)/scratch/routed_nets.txt --drop-rule $(ECO_ROUTE_RULE) --out $(1)/spliced.def && \
 	{ STAGE_DIR=$(1) STAGE_DEF=$(1)/spliced.def $(call layout,$(1),load,flow/eco_load.tcl); }
 
 # every net outside the changed list as in the start level's DEF
@@ -37,7 +41,7 @@ route_scripts = flow/eco_route.tcl flow/eco_load.tcl scripts/splice_nets.py scri
 eco-route: $(ECO_ROUTE)/$(DESIGN).odb
 
 $(ECO_ROUTE)/inputs.sha: $(ECO_PLACE_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$@,eco-route $(SLOW_LIBS),$(route_scripts) $(layout_inputs) $(ECO_PLACE_DIR)/$(DESIGN).def \
+	$(call stamp,$@,eco-route $(SLOW_LIBS) $(ECO_ROUTE_RULE),$(route_scripts) $(layout_inputs) $(ECO_PLACE_DIR)/$(DESIGN).def \
 	  $(addprefix $(ECO_PLACE_DIR)/,$(ECO_LISTS)) $(ECO_START_DEF))
 
 $(ECO_ROUTE)/$(DESIGN).odb: $(ECO_ROUTE)/inputs.sha

@@ -84,6 +84,20 @@ if {[llength $unrouted]} {
     error "eco_route: [llength $unrouted] nets outside the list have no wire: [lrange $unrouted 0 19]"
 }
 
+# A changed net on the track beside a held clock trunk adds coupling to it and shifts the insertion delays that the
+# top was timed with. So the changed signal nets keep twice the minimum spacing on the clock layers while they are
+# routed, as the tree's own rule does. The rule leaves the widths at their defaults, so its name is taken out of
+# the wiring when the nets are spliced into the stage's DEF.
+set spacings [list [string map {- :} $::env(CLOCK_LAYERS)] *2]
+create_ndr -name $::env(ECO_ROUTE_RULE) -spacing $spacings
+set spaced {}
+dict for {name net} $routed {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    assign_ndr -ndr $::env(ECO_ROUTE_RULE) -net $name
+    lappend spaced $net
+}
+puts "eco_route: [llength $spaced] changed signal nets keep the spacing $spacings"
+
 # route the listed nets
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
