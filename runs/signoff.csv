@@ -35,3 +35,21 @@ sge_1250,setup_slack_ns,0.016626
 sge_1250,synth_cells,41889
 sge_1250,timed_endpoints,40134
 sge_1250,wire_length_um,385853
+sge_eco1,bench_idle_end_ns,9235.2
+sge_eco1,bench_idle_start_ns,1683.2
+sge_eco1,bench_indices_per_cycle,3.688
+sge_eco1,bench_workload_end_ns,16906.1
+sge_eco1,bench_workload_start_ns,72.7
+sge_eco1,cell_area_um2,7313.88
+sge_eco1,core_area_um2,27019.4
+sge_eco1,die_area_um2,28458.3
+sge_eco1,excepted_endpoints,3606
+sge_eco1,exceptions,12
+sge_eco1,hold_slack_ns,0.005371
+sge_eco1,max_delays_ns,4.9434
+sge_eco1,period_ns,0.9434
+sge_eco1,power_mw,72.0514
+sge_eco1,setup_slack_ns,0.032075
+sge_eco1,synth_cells,42012
+sge_eco1,timed_endpoints,40142
+sge_eco1,wire_length_um,395530
