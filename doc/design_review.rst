@@ -302,11 +302,13 @@ here belongs to the bench and is selected by ``+test=NAME``.
        allowance falls to about 2 ps, and the chip, timed against 24.4 ps,
        misses by 22 ps.
      - Serious
-     - The new flops' leaves are chosen by their arrival, and the new paths
-       between the clocks are padded to ``sge``'s bounds (24.4 and 21.2 ps at
-       FF, 56.9 and 89.9 ps at SS), which are a target of the level.
+     - The new flops' leaves are chosen by their arrival, away from leaves
+       whose flops capture a path between the clocks near a bound, and the
+       new paths between the clocks are padded to ``sge``'s bounds (24.4 and
+       21.2 ps at FF, 56.9 and 89.9 ps at SS), which are a target of the
+       level.
      - ``make cross-clock-bounds`` on the ECO layout against the notes'
-       figures, in ``make signoff``
+       figures, in ``make signoff`` (run 011)
    * - R29
      - The incremental router also moves neighbouring wires and clock
        trunks, whatever their wire type, and can stop on untouched nets until
@@ -316,9 +318,11 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - Serious
      - Only the changed nets are routed while every other net is held, the
        sign-off keeps the wires of every layer with only the changed nets
-       excepted, and the insertion delays stay within 1 ps of ``sge``'s.
+       excepted, and the insertion delays stay within 1 ps of ``sge``'s. The
+       changed signal nets keep double spacing on the clock layers, and no
+       new sink goes on a leaf near its clock's earliest or latest register.
      - The sign-off's frozen check and ``make check-clock-insertion`` on the
-       ECO layout
+       ECO layout (run 011)
    * - R30
      - With only ports, pins, outline, placement and M8 and M9 kept, no kept
        item sees an added flop, so exceptions for the new sinks match nothing

@@ -447,8 +447,7 @@ level sge_eco1. ``ID`` reads 0x53474502 and ``STATUS`` bit 7 is
 ``SATURATED`` (Interface, Saturation flag). Outline, pins, supplies, the
 start cells' placement, the clock tree and the wires of every unchanged net
 are those of ``sge``, so the level drops into ``sge``'s place with ``sge``'s
-port budgets. The figures below are from run 010, and the level is not yet
-released.
+port budgets. The figures below are from run 011.
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +455,13 @@ released.
    * - Item
      - ``sge_eco1``
    * - Scan chains
-     - Chain 2 has 1,205 flops and chain 3 has 1,204, since each took one new
-       flop; the others are as in ``sge``
+     - Chains 3 and 4 have 1,204 flops, since each took one new flop, so
+       chains 0, 1 and 6 have 1,203 and the other five 1,204
    * - Skew bounds at the pins, routed layout with the flow's extraction
-     - A ``lite_clk`` edge at most 57.0 ps after ``clk`` and 90.6 ps before it
-       at SS, 24.5 and 22.8 ps at FF, so ``sge``'s bounds still hold
+     - A ``lite_clk`` edge at most 57.0 ps after ``clk`` and 90.8 ps before it
+       at SS, 24.6 and 21.3 ps at FF, so ``sge``'s bounds still hold
    * - Clock insertion delays
-     - As in ``sge`` within 1 ps, but ``clk``'s latest arrival is 2.5 ps later
-       at SS and 1.4 ps at FF, and ``lite_clk``'s earliest 2.5 ps later at SS
-       and 1.3 ps at FF, an open item of the level
+     - ``sge``'s figures, each within 0.4 ps
 
 The hand-off views of ``sge_eco1`` name the cell ``sge`` like the other
 levels' views, and the hand-off manifest gives each file's level and ``ID``.
@@ -490,5 +487,3 @@ Open items
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
   verification notes.
-* ``sge_eco1``'s clock insertion delays are up to 2.5 ps later than
-  ``sge``'s quoted figures, and its views were not yet written (run 010).

@@ -990,15 +990,20 @@ applies to a copy in ``build/sge_eco1/patched``. The stages then run on
    registers and of the registers whose next state changed are copied into
    the routed database, and the gates that then drive nothing are removed.
    No tool computes this patch, so the project's script does it by query.
-#. Each new flop is a scan flop of its neighbours' kind, stitched into the
-   nearest chain between two flops of its own clock. Its clock pin joins an
-   existing leaf net of its domain's tree, the ungated core tree for
-   ``job_saturated`` and the lite tree for ``SATURATED``, chosen by its
-   arrival.
+#. Each new flop is a scan flop of its neighbours' kind, stitched between two
+   flops of its own clock where it adds the least wire. Only the shortest
+   chains are candidates, so that the chains stay within one flop of each
+   other, and places that add no change of clock branch come first. Its
+   clock pin joins an existing leaf net of its domain's tree, the ungated
+   core tree for ``job_saturated`` and the lite tree for ``SATURATED``,
+   chosen by its arrival (Clock and skew below).
 #. New cells are placed legally in free sites near their fan-in with every
    start cell locked.
 #. Only the changed nets are routed. Every other net keeps its wires, clock
    nets included, because it is held while the changed ones are routed.
+   The changed signal nets keep twice the minimum spacing on the clock
+   layers (M4 to M7) while they are routed, so that none runs on the track
+   beside a clock trunk.
 #. Hold is repaired on the new endpoints only, and the new paths between
    ``clk`` and ``lite_clk`` are padded to the bounds of the integration
    notes, not to the hold stage's own margin.
@@ -1006,6 +1011,38 @@ applies to a copy in ``build/sge_eco1/patched``. The stages then run on
 
 The scripts find every object by query and take the start database as a
 setting, so that a later release can apply the same patch to ``sge_1250``.
+
+Clock and skew
+^^^^^^^^^^^^^^
+
+A new sink delays its leaf by its pin and the leaf's new wire, and the new
+flop itself arrives a little after the leaf's other flops. A signal wire on
+the track beside a clock trunk adds coupling to the trunk and delays every
+flop below it. Both would move the insertion delays that the top was timed
+with, so the leaf choice and the routing of the changed nets keep clear of
+them.
+
+A leaf is a candidate only if none of its flops lies within 1.0 ps of its
+clock's latest register arrival or within 0.3 ps of the earliest, at either
+corner, counted over every register of the clock, gated or not. The early
+side needs less room, because a delayed earliest register moves that figure
+by no more than the leaf's own delay. A leaf whose flops capture a path
+between the two clocks with hold slack within 1.0 ps of the start layout's
+bound is also left out, since its delay would tighten that bound. Among the
+remaining leaves the one with the best clock margin over the new flop's
+paths to the other clock is taken, and of those within 1 ps of the best,
+the nearest. The new paths between the clocks are then padded in the hold
+stage to the integration notes' bounds (R28).
+
+The held clock wires are special wires in the routing session, so the
+router keeps them but no longer applies the tree's spacing rule to them.
+The changed signal nets therefore get a rule of their own with twice the
+minimum spacing on M4 to M7, the clock layers, and the default width. The
+rule's name is taken out of the wiring when the nets are copied into the
+stage's layout, since it does not change their shapes. The first layout of
+the ECO, without these rules, put a changed net beside the write-back
+trunk, which added 2 fF to it and made ``clk``'s latest insertion delay 2.5
+ps late (runs 010 and 011).
 
 Frozen scope
 ^^^^^^^^^^^^

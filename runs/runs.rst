@@ -205,3 +205,16 @@ and fill. Area is standard-cell area.
      - 45,833
      - 7,314
 
+   * - 011
+     - 4d34e89
+     - ``sge_eco1`` rebuilt with leaves chosen away from the clocks'
+       extremes and bound paths, double spacing of changed nets on the
+       clock layers and the shortest chains; whole sign-off passed with
+       ``--record``, every own check passed
+     - +32.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 45,833
+     - 7,314
