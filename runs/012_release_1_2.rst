@@ -109,3 +109,32 @@ for each of its files.
      - All 16 within 0.33 ps of ``sge``'s
    * - Skew bounds, late and early
      - 57.0 and 90.8 ps at SS, 24.6 and 21.3 ps at FF
+
+Release bars
+------------
+
+After the release run the sign-off command was run again with its release
+bars (``--release``) at each level in a folder of its own, in the working
+tree of the commit that records this run, on layouts whose DEF and GDS equal
+the release run's. The bars count the bench alone for mutants, without the
+bound checkers. At every level it caught 26 of 30 over all modules
+(survivors 5, 12, 15 and 27) and 18 of 20 in control logic (survivors 102
+and 108), exactly the bar for the first, so the patched bench's new cases
+catch no further mutant of this draw.
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run in the release run
+--------------------------
+
+The own checks' failing cases (``make own-check-fails``) are not part of
+``make signoff``. They were run at the three levels in the release run's
+checkout after it ended, and every bad input was caught: at ``sge_eco1`` the
+four-state runs with a fault, a scan chain with a flop bypassed, the size
+and idle-power bad inputs, an insertion delay shifted in a copy of the
+notes, an abstract with a moved pin, and skew bounds tighter than the
+layout's.
