@@ -54,12 +54,14 @@ ECO_HOOKUP = $(BUILD)/eco_hookup
 ECO_START_SPEF = $(ECO_START_DB:.odb=.spef)
 ECO_START_CHAINS = $(ECO_START_BUILD)/place/scan_chains.txt
 
+export ECO_LATE_GUARD ECO_EARLY_GUARD
+
 .PHONY: eco-hookup
 
 eco-hookup: $(ECO_HOOKUP)/$(DESIGN).odb
 
 $(ECO_HOOKUP)/inputs.sha: $(ECO_PATCH)/$(DESIGN).odb FORCE
-	$(call stamp,$@,eco_hookup $(FAST_LIBS) $(SCAN_CHAINS),flow/eco_hookup.tcl scripts/clock_report.tcl \
+	$(call stamp,$@,eco_hookup $(FAST_LIBS) $(SCAN_CHAINS) $(ECO_LATE_GUARD) $(ECO_EARLY_GUARD),flow/eco_hookup.tcl scripts/clock_report.tcl \
 	  $(layout_inputs) $< $(ECO_PATCH)/new_registers.txt $(ECO_START_SPEF) $(ECO_START_CHAINS))
 
 $(ECO_HOOKUP)/$(DESIGN).odb: $(ECO_HOOKUP)/inputs.sha

@@ -149,9 +149,9 @@ foreach net [$block getNets] {
 # or not. A new sink and its rerouted leaf delay the leaf's flops, and the new flop itself comes a little after
 # them. So a leaf is not a candidate if one of its flops lies within late_guard of its clock's latest arrival, or
 # within early_guard of its earliest, at either corner. The early side needs less room, since a delayed earliest
-# register moves that figure by no more than the leaf's own delay.
-set late_guard 1.0
-set early_guard 0.3
+# register moves that figure by no more than the leaf's own delay. Both guards are the level's settings.
+set late_guard $::env(ECO_LATE_GUARD)
+set early_guard $::env(ECO_EARLY_GUARD)
 set extremes [dict create]
 foreach inst [$block getInsts] {
     if {![is_flop $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} continue

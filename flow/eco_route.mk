@@ -6,9 +6,7 @@ ECO_PAD = $(BUILD)/eco_pad
 ECO_START_DEF = $(ECO_START_DB:.odb=.def)
 
 # hold padding
-# The new paths between clk and lite_clk keep the hold slack that bounds the skew between the clocks at the pins
-# in the integration notes (Clocks), so that the top's allowance for sge still holds: corner, launch, capture, ps.
-ECO_CROSS_CLOCK_HOLD = fast clk lite_clk 24.4 fast lite_clk clk 21.2 slow clk lite_clk 56.9 slow lite_clk clk 89.9
+# The targets between clk and lite_clk, ECO_CROSS_CLOCK_HOLD, are the level's settings.
 PAD_BUFFER = BUFx2_ASAP7_75t_R
 # first guess of one delay cell's delay at each corner, in ps; each round measures again and adds what is short
 PAD_DELAY = slow 40 fast 18
