@@ -54,18 +54,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=review_passes",
-      "+test=review_errors",
-      "+test=arith",
-      "+test=saturation",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=reset_traffic",
-      "+test=reset_min",
-      "+test=reset_sweep",
-      "+test=peak_grants"
+      "+test=workload +cases=build/sge_eco1/patched/tests/cases",
+      "+test=idle +cases=build/sge_eco1/patched/tests/cases",
+      "+test=review_passes +cases=build/sge_eco1/patched/tests/cases",
+      "+test=review_errors +cases=build/sge_eco1/patched/tests/cases",
+      "+test=arith +cases=build/sge_eco1/patched/tests/cases",
+      "+test=saturation +cases=build/sge_eco1/patched/tests/cases",
+      "+test=backpressure +cases=build/sge_eco1/patched/tests/cases",
+      "+test=registers +cases=build/sge_eco1/patched/tests/cases",
+      "+test=reset_traffic +cases=build/sge_eco1/patched/tests/cases",
+      "+test=reset_min +cases=build/sge_eco1/patched/tests/cases",
+      "+test=reset_sweep +cases=build/sge_eco1/patched/tests/cases",
+      "+test=peak_grants +cases=build/sge_eco1/patched/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
