@@ -10,12 +10,10 @@ OWN_CHECKS += check-abstracts
 OWN_CHECK_FAILS += check-abstracts-fails
 endif
 
-# The skew bounds between clk and lite_clk are held to sge's figures in the integration notes at sge and at an
-# ECO of it. The grade's own bounds are tighter than sge's, as the notes give them, so the grade has no such check.
-ifneq ($(filter sge,$(LEVEL) $(ECO_START_LEVEL)),)
+# The skew bounds between clk and lite_clk are held to the rows of the level in the integration notes, or at an
+# ECO level to those of its start level.
 OWN_CHECKS += check-cross-clock-bounds
 OWN_CHECK_FAILS += check-cross-clock-bounds-fails
-endif
 
 # the routed netlist once the flow has reached it, the placed one until then
 CHECK_NETLIST = $(if $(wildcard $(FINAL)/$(DESIGN).v),$(FINAL)/$(DESIGN).v,$(CHECK_PLACE)/$(DESIGN).v)
@@ -24,8 +22,10 @@ CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
 # An ECO level's chains are those that its placement stage lists, since later stages only route and pad.
 CHAIN_LIST = $(if $(ECO_START_LEVEL),$(ECO_PLACE_DIR),$(PLACE))/scan_chains.txt
 
-# An ECO level's benches are those of its patched copy, which holds every file of tb/.
+# An ECO level's benches are those of its patched copy, which holds every file of tb/, and read the cases of
+# that copy.
 CHECK_TB = $(if $(ECO_START_LEVEL),$(PATCHED)/tb,tb)
+CHECK_CASES = $(if $(ECO_START_LEVEL),+cases=$(PATCHED)/tests/cases)
 CHECK_RTL = $(if $(ECO_START_LEVEL),$(PATCHED)/rtl,rtl)
 
 # simulation models: the kit's cells, the project's SRAM models, and for the RTL its clock-gate model
@@ -128,7 +128,7 @@ POWER = $(CHECKS)/power
 $(POWER)/%_rtl.log: $(RTL_FILES) $(RTL_MODELS) $(CHECK_TB)/sge_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(RTL_MODELS) $(CHECK_TB)/sge_tb.sv > $(POWER)/$*_rtl.f
-	@$(call simulate_on,$(POWER)/$*_rtl.f,sge_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@.part 2>&1 \
+	@$(call simulate_on,$(POWER)/$*_rtl.f,sge_tb,1,$(CHECK_THREADS)) +test=$* $(CHECK_CASES) +period_ns=$(BENCH_PERIOD_NS) > $@.part 2>&1 \
 	  || { echo "FAIL idle_power: the $* run of the RTL failed, see $@.part"; exit 1; }
 	@mv $@.part $@
 
@@ -139,7 +139,7 @@ $(POWER)/%.vcd: $(POWER)/%_rtl.log $(wildcard $(CHECK_NETLIST)) $(SRAM_MODELS) $
 	  > $(POWER)/$*_netlist.f
 	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); to=$$(sed -n 's/^FIGURE $*_end_ns //p' $<); \
 	  test -n "$$from" -a -n "$$to" || { echo "FAIL idle_power: no window marks in $<"; exit 1; }; \
-	  $(call simulate_netlist,$(POWER)/$*_netlist.f,activity_tb,1,$(CHECK_THREADS)) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  $(call simulate_netlist,$(POWER)/$*_netlist.f,activity_tb,1,$(CHECK_THREADS)) +test=$* $(CHECK_CASES) +period_ns=$(BENCH_PERIOD_NS) \
 	    +activity_from_ns=$$from +activity_to_ns=$$to +activity_file=$(POWER)/$*_nets.vcd > $(POWER)/$*_netlist.log 2>&1 \
 	  || { echo "FAIL idle_power: the $* run of the netlist failed, see $(POWER)/$*_netlist.log"; exit 1; }
 	@$(PYTHON) checks/activity_pins.py $(CHECK_NETLIST) $(POWER)/$*_nets.vcd $@ \
@@ -192,18 +192,24 @@ check-clock-insertion-fails: $(INSERTION)/$(LEVEL)_views.sdc
 	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/shift_insertion_delay.expected > $(INSERTION)/$(LEVEL)_shifted.expected
 	@$(PYTHON) scripts/expect_lines.py $(INSERTION)/$(LEVEL)_shifted.txt $(INSERTION)/$(LEVEL)_shifted.expected
 
-# skew bounds between clk and lite_clk of the routed layout against sge's in the integration notes
+# skew bounds between clk and lite_clk of the routed layout against the quoted level's in the integration notes
 BOUNDS = $(CHECKS)/cross_clock_bounds
-bounds_check = $(PYTHON) checks/cross_clock_bounds.py $(TIMING)/cross_clock_bounds.txt --level $(LEVEL) \
-	--quoted-level sge
+bounds_check = $(PYTHON) checks/cross_clock_bounds.py $(TIMING)/cross_clock_bounds.txt --level $(LEVEL)
 
 check-cross-clock-bounds: cross-clock-bounds
-	@$(bounds_check) --notes doc/integration.rst
+	@$(bounds_check) --quoted-level $(QUOTED_LEVEL) --notes doc/integration.rst
 
-# the check must fail against a copy of the notes with every bound 10 ps wider
+# The check must fail against a copy of the notes with the quoted level's bounds 10 ps wider. On the grade's
+# layouts it must also fail against sge's bounds, of which the grade's own are tighter at three of four.
 check-cross-clock-bounds-fails: cross-clock-bounds
 	@mkdir -p $(BOUNDS)
-	@$(PYTHON) tests/cases/widen_cross_clock_bounds.py doc/integration.rst $(BOUNDS)/widened.rst --by 10
-	@$(bounds_check) --notes $(BOUNDS)/widened.rst > $(BOUNDS)/widened.txt; test $$? -eq 1
-	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/widen_cross_clock_bounds.expected > $(BOUNDS)/widened.expected
+	@$(PYTHON) tests/cases/widen_cross_clock_bounds.py doc/integration.rst $(BOUNDS)/widened.rst --level $(QUOTED_LEVEL) --by 10
+	@$(bounds_check) --quoted-level $(QUOTED_LEVEL) --notes $(BOUNDS)/widened.rst > $(BOUNDS)/widened.txt; test $$? -eq 1
+	@sed -e 's/@LEVEL@/$(LEVEL)/' -e 's/@QUOTED_LEVEL@/$(QUOTED_LEVEL)/' tests/cases/widen_cross_clock_bounds.expected \
+	  > $(BOUNDS)/widened.expected
 	@$(PYTHON) scripts/expect_lines.py $(BOUNDS)/widened.txt $(BOUNDS)/widened.expected
+ifeq ($(SGE_GRADE),sge_1250)
+	@$(bounds_check) --quoted-level sge --notes doc/integration.rst > $(BOUNDS)/against_sge.txt; test $$? -eq 1
+	@sed 's/@LEVEL@/$(LEVEL)/' tests/cases/grade_bounds_against_sge.expected > $(BOUNDS)/against_sge.expected
+	@$(PYTHON) scripts/expect_lines.py $(BOUNDS)/against_sge.txt $(BOUNDS)/against_sge.expected
+endif

@@ -4,16 +4,14 @@ import argparse
 import re
 import sys
 
+from clock_insertion import list_tables
+
 NAME = "cross_clock_bounds"
-SECTION = "Clocks"
+TABLE = "Skew bound at the pins"
 CORNERS = {"slow": "SS", "fast": "FF"}
 SIDES = ("late", "early")
-
-# The notes give the bounds in prose, FF first, each as how far a lite_clk edge may reach its pin after and
-# before the clk edge.
-QUOTED = re.compile(r"At FF a ``lite_clk`` edge may reach its pin at most ([\d.]+) ps after the ``clk`` edge"
-                    r".*? at most ([\d.]+) ps before it.*? At SS the bounds are ([\d.]+) and ([\d.]+) ps\.")
 ROW = re.compile(r"(\w+)\s+(-?[\d.]+) ps\s+(-?[\d.]+) ps")
+SIDE_LABEL = re.compile(r"``lite_clk`` (late|early) at most")
 
 
 def fail(reason):
@@ -21,35 +19,37 @@ def fail(reason):
     sys.exit(1)
 
 
-def section(text, title):
-    """Return the body of the section with this title, up to the next heading of any level."""
-    lines = text.splitlines()
-    starts = [index for index in range(len(lines) - 1)
-              if lines[index] == title and re.fullmatch(r"-{3,}", lines[index + 1])]
-    if len(starts) != 1:
-        return None
-    body = []
-    for index in range(starts[0] + 2, len(lines)):
-        if index + 1 < len(lines) and lines[index].strip() and re.fullmatch(r"[-=~^]{3,}", lines[index + 1]):
-            break
-        body.append(lines[index])
-    return "\n".join(body)
-
-
-def quoted_bounds(path):
+def quoted_bounds(path, level):
+    """Return {(corner, side): ps} of the level's rows in the notes' table of skew bounds."""
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"{error.strerror}: {path}")
-    body = section(text, SECTION)
-    if body is None:
-        fail(f"{path} has no single section headed '{SECTION}'")
-    found = QUOTED.findall(" ".join(body.split()))
-    if len(found) != 1:
-        fail(f"{len(found)} statements of the bounds between clk and lite_clk in section {SECTION} of {path}, not one")
-    fast_late, fast_early, slow_late, slow_early = (float(value) for value in found[0])
-    return {("fast", "late"): fast_late, ("fast", "early"): fast_early,
-            ("slow", "late"): slow_late, ("slow", "early"): slow_early}
+    tables = [rows for rows in list_tables(text) if rows and TABLE in rows[0]]
+    if len(tables) != 1:
+        fail(f"{path} has {len(tables)} tables headed '{TABLE}', not one")
+    header, *body = tables[0]
+    columns = {value: corner for corner, value in CORNERS.items()}
+    if header[:2] != ["Level", TABLE] or sorted(header[2:]) != sorted(columns):
+        fail(f"unparsed header of the skew bound table in {path}: {' | '.join(header)}")
+
+    quoted = {}
+    for row in body:
+        side = SIDE_LABEL.fullmatch(row[1]) if len(row) == len(header) else None
+        values = [re.fullmatch(r"(-?[\d.]+) ps", cell) for cell in row[2:]]
+        if not re.fullmatch(r"``\w+``", row[0]) or not side or not all(values):
+            fail(f"unparsed row of the skew bound table in {path}: {' | '.join(row)}")
+        if row[0].strip("`") != level:
+            continue
+        for column, found in zip(header[2:], values):
+            key = (columns[column], side.group(1))
+            if key in quoted:
+                fail(f"the {side.group(1)} bound at {column} is quoted twice for level {level} in {path}")
+            quoted[key] = float(found.group(1))
+    missing = [f"{side} at {CORNERS[corner]}" for corner in CORNERS for side in SIDES if (corner, side) not in quoted]
+    if missing:
+        fail(f"no quoted bound of level {level} in {path}: {', '.join(missing)}")
+    return quoted
 
 
 def measured_bounds(path):
@@ -82,7 +82,7 @@ def main():
     parser.add_argument("--quoted-level", required=True, help="level whose bounds the notes quote")
     args = parser.parse_args()
 
-    quoted = quoted_bounds(args.notes)
+    quoted = quoted_bounds(args.notes, args.quoted_level)
     measured = measured_bounds(args.report)
     print(f"level {args.level}, report {args.report}, held to the bounds of {args.quoted_level} in {args.notes}")
     print(f"{'bound':28} {'quoted':>8} {'measured':>9}")

@@ -189,11 +189,41 @@ must define it so at its divider. Paths between the two clocks inside the
 block are ordinary synchronous paths timed at one core period. They are not
 in the timing views, so the top must bring the rising edges of both clocks to
 the block's pins together. Their hold slack bounds the difference, as OpenSTA
-reads it from the routed netlist, each corner's parasitics and
-``sge_func.sdc`` with the derates. At FF a ``lite_clk`` edge may reach its
-pin at most 24.4 ps after the ``clk`` edge (the ``clk`` to ``lite_clk``
-paths) and at most 21.2 ps before it (the ``lite_clk`` to ``clk`` paths). At
-SS the bounds are 56.9 and 89.9 ps.
+reads it from the routed netlist, each corner's parasitics and the level's
+functional SDC with the derates. The table gives each level's bounds. A
+``lite_clk`` edge may reach its pin late against the ``clk`` edge by the
+worst hold slack of the ``clk`` to ``lite_clk`` paths, and early by that of
+the ``lite_clk`` to ``clk`` paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Skew bound at the pins
+     - SS
+     - FF
+   * - ``sge``
+     - ``lite_clk`` late at most
+     - 56.9 ps
+     - 24.4 ps
+   * - ``sge``
+     - ``lite_clk`` early at most
+     - 89.9 ps
+     - 21.2 ps
+   * - ``sge_1250``
+     - ``lite_clk`` late at most
+     - 49.6 ps
+     - 17.9 ps
+   * - ``sge_1250``
+     - ``lite_clk`` early at most
+     - 69.5 ps
+     - 23.5 ps
+
+``make cross-clock-bounds`` measures the bounds on a level's routed layout,
+and ``make check-cross-clock-bounds`` holds them to the rows of the level, or
+at an ECO level to those of its start level, since the chip was timed
+against that level's figures. It fails where a measured bound, rounded to
+0.1 ps, is tighter than the quoted one or the level has no rows.
 
 Every arc of the timing views counts from the block's clock pin and includes
 the block's clock tree. The views also give that tree's delay as the
@@ -433,11 +463,9 @@ must not be loaded together.
 The constraints of each level carry its periods in their grade table, and a
 copy handed off names its own grade, so the top reads them without setting
 ``SGE_GRADE``. The insertion delays of both grades are in the table under
-Clocks. The grade's bounds on the skew between ``clk`` and ``lite_clk`` at the pins
-are tighter than ``sge``'s (see Clocks): at FF a ``lite_clk`` edge may reach
-its pin at most 17.9 ps after the ``clk`` edge and at most 23.5 ps before
-it, and at SS 49.6 and 69.5 ps. ``make cross-clock-bounds`` reads these
-bounds from each level's routed layout.
+Clocks. The grade's bounds on the skew between ``clk`` and ``lite_clk`` at the
+pins are tighter than ``sge``'s at three of the four, and are in the table
+under Clocks too.
 
 The revised block sge_eco1
 --------------------------
