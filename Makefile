@@ -335,8 +335,8 @@ FROZEN_TABLE = $(CHECKS)/frozen/$(LEVEL).toml
 .PHONY: frozen-table
 
 frozen-table: $(ECO)/$(DESIGN).odb
-	$(PYTHON) signoff/$(LEVEL)_frozen.py signoff/$(LEVEL).toml --lists $(ECO) --start $(ECO_START_BUILD)/final/$(DESIGN).def \
-	  --tech-lef $(TECH_LEF) --out $(FROZEN_TABLE)
+	$(PYTHON) signoff/eco_frozen.py signoff/$(LEVEL).toml --lists $(ECO) --start $(ECO_START_BUILD)/final/$(DESIGN).def \
+	  --start-level $(ECO_START_LEVEL) --section '$(ECO_PLAN_SECTION)' --tech-lef $(TECH_LEF) --out $(FROZEN_TABLE)
 	diff -u signoff/$(LEVEL).toml $(FROZEN_TABLE) || { echo "signoff/$(LEVEL).toml differs from $(FROZEN_TABLE)"; exit 1; }
 
 signoff-level: layout handoff-level
