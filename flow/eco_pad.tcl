@@ -63,7 +63,8 @@ if {$::env(PAD_STEP) eq "measure"} {
     timing_summary $stage_dir
 
     # Every end that a changed net reaches, and each input of a new register, is held to the margin. In the
-    # functional mode a path between the two clocks is held to the bound that sge gives the top instead.
+    # functional mode a path between the two clocks is held to the bound that the start level gives the top
+    # instead, and every end between the clocks below its bound is measured too.
     set sources {}
     foreach name [dict keys $changed] {
         set net [$block findNet $name]
@@ -97,6 +98,11 @@ if {$::env(PAD_STEP) eq "measure"} {
     if {$::env(PAD_MODE) eq "func"} {
         foreach {corner from to slack} $::env(ECO_CROSS_CLOCK_HOLD) {
             dict set bounds $corner,$from,$to $slack
+            foreach path [find_timing_paths -path_delay min -scenes $corner -from [get_clocks $from] \
+                -to [get_clocks $to] -slack_max $slack -group_path_count 100000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                dict set ends [get_full_name $pin] $pin
+            }
         }
     }
 
@@ -118,6 +124,9 @@ if {$::env(PAD_STEP) eq "measure"} {
                 }
 
                 # The delay cell goes on the path's last pin that a changed net drives, next to the end.
+                # Changed wires near the held clock nets can also delay the capture of a path between the clocks
+                # that no changed net is on, and such an end takes its delay cell at its own input, so that the
+                # skew bound quoted for the start level still holds. That input's net becomes a changed net.
                 set pad none
                 set setup none
                 if {$slack < $required} {
@@ -126,6 +135,9 @@ if {$::env(PAD_STEP) eq "measure"} {
                             set pad [get_full_name [$point pin]]
                             break
                         }
+                    }
+                    if {$pad eq "none" && [dict exists $bounds $corner,$from,$to]} {
+                        set pad [get_full_name [[lindex [$path points] end] pin]]
                     }
                     if {$pad ne "none"} {
                         set worst [find_timing_paths -path_delay max -scenes $corner -through [get_pins $pad]]
