@@ -1,9 +1,9 @@
 PYTHON ?= python3
 
-# level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, or sge_eco1, the functional ECO
-# of sge, each with a settings file
+# level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, sge_eco1, the functional ECO of
+# sge, or sge_1250_eco1, the same ECO of the grade, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250 sge_eco1
+LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
