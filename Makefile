@@ -443,8 +443,9 @@ check-handoff-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	  test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(HANDOFF_WORK)/bad/check.txt tests/cases/break_handoff_views.expected
 
-# a grade's or an ECO's abstract against the released block's, in everything but the cell's name
-ABSTRACT_REFERENCE ?= $(HANDOFF)/sge.lef
+# a grade's abstract against the released block's, and an ECO's against its start level's, in everything but the
+# cell's name
+ABSTRACT_REFERENCE ?= $(HANDOFF)/$(or $(ECO_START_LEVEL),sge).lef
 ABSTRACT_CANDIDATE ?= $(HANDOFF)/$(LEVEL).lef
 ABSTRACT_WORK = $(CHECKS)/abstracts
 
