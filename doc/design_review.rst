@@ -6,8 +6,10 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R9
 are the faults found then. Rows R10 to R14 come from a second reading of the
 plan after those fixes. Rows R15 to R20 come from the review of the change
 from four MAC rows to five, rows R21 to R27 from the review of the
-1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade), and rows R28 to R32
-from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO: level sge_eco1).
+1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade), rows R28 to R32
+from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO: level sge_eco1),
+and rows R33 to R35 from the review of the same ECO on the grade,
+``sge_1250_eco1`` (Plan, Functional ECO of the grade: level sge_1250_eco1).
 Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
@@ -352,3 +354,43 @@ here belongs to the bench and is selected by ``+test=NAME``.
        exactly on 2^31 - 1 and -2^31 without a clamp.
      - Those cases of the patched bench, and mutants of the flag's selects
        in the patched RTL
+   * - R33
+     - The bench patch typed ``sge_eco1``'s copy of the cases into the
+       bench's case loader. Applied unchanged for ``sge_1250_eco1`` on a
+       clean checkout without ``build/sge_eco1``, every bench run, coverage,
+       the mutants, the gate simulation and the idle-power runs fail on
+       missing case files, and where that folder exists they read
+       ``sge_eco1``'s copy. CI runs the function checks at ``sge_eco1`` alone
+       and would not see it.
+     - Serious
+     - The patched bench takes the folder of its cases from ``+cases=``,
+       which each level's design description, extra bench and own checks
+       give, so the patch names no level. A run without it fails.
+     - A bench run of ``sge_1250_eco1`` with ``build/sge_eco1`` absent, and
+       the function checks of both ECO levels in ``make signoff`` (run 013)
+   * - R34
+     - The padding stage's targets between ``clk`` and ``lite_clk`` were
+       ``sge``'s bounds in a shared make file, and the bound check ran only
+       at ``sge`` and its ECO against ``sge``'s one sentence of bounds. A
+       new ``lite_clk`` to ``clk`` path of the grade with 22.0 ps of hold at
+       FF meets ``sge``'s 21.2 ps, is not padded, misses the grade's 23.5 ps
+       by 1.5 ps, and no check sees it.
+     - Serious
+     - The padding targets are each ECO level's settings, from its start
+       level's quoted bounds, and the integration notes give every level's
+       bounds in one table, which the bound check reads for the start level
+       of any ECO level.
+     - ``make check-cross-clock-bounds`` at ``sge_1250_eco1`` in ``make
+       signoff``, seen failing against ``sge``'s bounds, of which the grade's
+       layout is tighter at three of four (run 013)
+   * - R35
+     - The leaf guards (1.0 and 0.3 ps) were set in the shared hook-up
+       script. Cut to 0.8 ps for the grade, ``sge_eco1``'s hook-up would run
+       again with more candidates, ``SATURATED`` could move off its leaf, and
+       ``sge_eco1``'s committed frozen table would fail.
+     - Minor
+     - The guards are each ECO level's settings, with ``sge_eco1``'s values
+       unchanged.
+     - ``make frozen-table`` and the record check at ``sge_eco1`` in the same
+       ``make signoff``, and ``sge_eco1``'s final DEF and GDS equal to run
+       012's (run 013)

@@ -4,8 +4,10 @@ Integration
 The block ``sge`` is handed to chip integration as a hard macro, implemented
 flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Release 1.1 adds
 a 1.25 GHz grade of the same block, the level ``sge_1250``, which drops into
-the same place. Its function and ports are specified in the plan and in
-Interface. This document gives what the top needs to place, supply, clock
+the same place. Releases 1.2 and 1.3 add ``sge_eco1`` and ``sge_1250_eco1``,
+the two grades with a functional ECO that adds ``STATUS.SATURATED``, each of
+which drops into its start level's place. Function and ports are specified
+in the plan and in Interface. This document gives what the top needs to place, supply, clock
 and time either grade. Figures for ``sge`` come from the routed layout of
 release 1.0 (run 006, five MAC rows), which release 1.1 rebuilds unchanged,
 and figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
@@ -14,11 +16,11 @@ with the views that ``make handoff`` wrote from them.
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff/``,
+``make handoff`` writes the views of every level into ``build/handoff/``,
 each file named after its level, checks them and lists each file with its
-size and SHA-256 in ``sge_manifest.txt`` and ``sge_1250_manifest.txt``. The
-table names ``sge``'s files, and the grade's files are the same with
-``sge_1250`` in place of ``sge``. The GDS is written without time stamps, so
+level, ``ID``, size and SHA-256 in the level's manifest, such as
+``sge_manifest.txt``. The table names ``sge``'s files, and another level's
+files are the same with its name in place of ``sge``. The GDS is written without time stamps, so
 the same layout gives the same checksum.
 
 .. list-table::
@@ -493,6 +495,35 @@ port budgets. The figures below are from run 011.
 
 The hand-off views of ``sge_eco1`` name the cell ``sge`` like the other
 levels' views, and the hand-off manifest gives each file's level and ``ID``.
+
+The revised grade sge_1250_eco1
+-------------------------------
+
+``sge_1250_eco1`` is ``sge_1250`` with the same functional ECO (Plan,
+Functional ECO of the grade: level sge_1250_eco1). ``ID`` reads 0x53474502
+and ``STATUS`` bit 7 is ``SATURATED``, as in ``sge_eco1``. Outline, pins,
+supplies, the start cells' placement, the clock tree and the wires of every
+unchanged net are those of ``sge_1250``, so the chip takes the level in
+``sge_1250``'s place with ``sge_1250``'s port budgets, periods, constraints
+and SRAM power figures, and with the views named ``sge_1250_eco1``. The
+figures below are from run 013.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sge_1250_eco1``
+   * - ``ID``
+     - 0x53474502
+   * - Scan chains
+     - Chains 3 and 4 have 1,204 flops, since each took one new flop, so
+       chains 0, 1 and 6 have 1,203 and the other five 1,204. Chain 4
+       holds the flops of both clocks, as in ``sge_1250``
+   * - Skew bounds at the pins, routed layout with the flow's extraction
+     - A ``lite_clk`` edge at most 51.0 ps after ``clk`` and 69.7 ps before
+       it at SS, 18.0 and 23.6 ps at FF, so ``sge_1250``'s bounds still hold
+   * - Clock insertion delays
+     - ``sge_1250``'s figures, each within 0.4 ps
 
 What the views leave out
 ------------------------

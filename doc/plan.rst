@@ -956,8 +956,9 @@ release 1.0 is kept: no existing cell moves, pins, outline and the M8 and M9
 mesh stay exactly as released, and only the cells and wires that the change
 needs are added or rewired. The chip was timed against ``sge``'s views, so
 the level also keeps the clock insertion delays and the skew between ``clk``
-and ``lite_clk`` that the integration notes quote for ``sge``. ``sge_1250``
-does not take the change in this release.
+and ``lite_clk`` that the integration notes quote for ``sge``. Release 1.2
+did not apply the change to ``sge_1250``, which release 1.3 does as the
+level ``sge_1250_eco1``.
 
 Function
 ^^^^^^^^
@@ -1004,13 +1005,17 @@ applies to a copy in ``build/sge_eco1/patched``. The stages then run on
    The changed signal nets keep twice the minimum spacing on the clock
    layers (M4 to M7) while they are routed, so that none runs on the track
    beside a clock trunk.
-#. Hold is repaired on the new endpoints only, and the new paths between
+#. Hold is repaired on the new endpoints only, and the paths between
    ``clk`` and ``lite_clk`` are padded to the bounds of the integration
-   notes, not to the hold stage's own margin.
+   notes, not to the hold stage's own margin. A path between the clocks
+   that no changed net is on, but whose capture the changed wires delayed
+   below its bound, takes its delay cell at its end's own input. ``sge_eco1``
+   has no such path.
 #. Filler, GDS and the hand-off views follow as for ``sge``.
 
-The scripts find every object by query and take the start database as a
-setting, so that a later release can apply the same patch to ``sge_1250``.
+The scripts find every object by query and take the start database, the
+leaf guards and the padding targets as the level's settings, so that the
+same stages serve ``sge_1250_eco1``.
 
 Clock and skew
 ^^^^^^^^^^^^^^
@@ -1088,3 +1093,131 @@ Targets of sge_eco1
    * - Patch size
      - Tens of cells added, none moved
      - Figures of the frozen check
+
+Functional ECO of the grade: level sge_1250_eco1
+------------------------------------------------
+
+The chip is sold in both grades, and its software reads ``ID`` and
+``STATUS`` alike at either, so the grade takes the function of
+``sge_eco1`` (Interface, Saturation flag) as the same functional ECO on the
+routed database of ``sge_1250`` as released in 1.1. This gives the fourth
+level, ``sge_1250_eco1``. ``sge``, ``sge_1250`` and ``sge_eco1`` stay as
+released. The chip was timed against ``sge_1250``'s views, so the level
+keeps the grade's pins, outline, start placement, clock tree, the wires of
+every unchanged net, its clock insertion delays and the skew bounds between
+``clk`` and ``lite_clk`` that the integration notes quote for the grade.
+
+Patch and flow
+^^^^^^^^^^^^^^
+
+The patches in ``eco/`` are those of ``sge_eco1``, applied unchanged to a
+copy in ``build/sge_1250_eco1/patched``, so the patched RTL, bench and cases
+of the two levels are equal. The patched bench reads the cases of its own
+level's copy, from the folder that the level gives it with ``+cases=``
+(R33). The patched RTL is synthesized with ``sge_1250``'s script and
+settings at 800 ps, since the patch is computed against the grade's own
+netlist, whose cones differ from ``sge``'s. This netlist is the reference
+for equivalence. The stages of ``sge_eco1`` then run unchanged on
+``sge_1250``'s final database: the functional patch, the scan stitching into
+the shortest chains, the leaf choice by arrival, the legal placement with
+every start cell locked, the routing of the changed nets alone with every
+other net held and double spacing on M4 to M7, the hold padding, filler,
+GDS and views.
+
+The level's settings file names ``sge_1250`` as its start level and takes
+every other setting from the grade. It holds only what differs from
+``sge_eco1``, and types in no coordinate, instance or net name of either
+start layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``sge_eco1``
+     - ``sge_1250_eco1``
+   * - Start level and its final database
+     - ``sge``
+     - ``sge_1250``
+   * - Synthesis of the patched RTL
+     - ``sge``'s settings at 943.4 ps
+     - ``sge_1250``'s settings at 800 ps, LVT base with SLVT
+   * - Leaf guards, late and early
+     - 1.0 and 0.3 ps
+     - 1.0 and 0.3 ps
+   * - Padding targets between the clocks, FF late and early
+     - 24.4 and 21.2 ps
+     - 17.9 and 23.5 ps
+   * - Padding targets between the clocks, SS late and early
+     - 56.9 and 89.9 ps
+     - 49.6 and 69.5 ps
+
+The guards and the padding targets are settings of each ECO level, so that
+a change for the grade cannot move ``sge_eco1``'s leaves or targets (R34,
+R35). Where no leaf or no place in a chain meets a rule, the hook-up stage
+fails and names the rule. No rule failed on the grade's layout, and the
+guards stand unchanged.
+
+Clock and skew
+^^^^^^^^^^^^^^
+
+On the grade's tree the new flops took the leaves that the rules of
+``sge_eco1`` choose. The lite leaves of four ``clk`` to ``lite_clk`` bound
+paths' ends and one core leaf were left out, and the two flops went on a
+lite leaf of 12 sinks and a core leaf of 30 sinks, each within 5 um of the
+flop. Both joined chains of 1,203 flops with no added change of clock
+branch. The shifts seen on the grade's layout are in run 013.
+
+The routing of the changed nets keeps the clock trunks clear on M4 to M7,
+but the grade's lite leaves and the nine buffers of ``lite_clk``'s delay
+line drop to their pins on M2 and M3, where changed nets ran on the next
+track. That delayed the lite tree by 0.1 to 0.3 ps and took the worst
+``clk`` to ``lite_clk`` hold slack, on two unchanged paths into the error
+fields of ``STATUS``, 0.1 ps at FF and 0.3 ps at SS below the grade's
+quoted bounds. Double spacing on every signal layer made it worse
+(0.5 ps at SS), so the routing rule stayed that of ``sge_eco1``, and the
+padding stage instead holds every end between the clocks to the level's
+bound, padding an end that no changed net reaches at its own input. The two
+ends took one delay cell each, and their nets joined the changed nets.
+
+Timing is closed at 800 ps with ``sge_1250``'s uncertainty and OCV, setup at
+SS and hold at SS and FF in both modes. The clamp path from write-back's
+sum registers into ``job_saturated`` is a new endpoint at 800 ps.
+
+Targets of sge_1250_eco1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure for ``sge_1250_eco1``
+     - Measured by
+   * - Every target of ``sge_1250``
+     - As in Faster speed grade, at 800 ps
+     - Sign-off command and the project's own checks
+   * - Frozen layout
+     - Pins, outline, start placement, clock tree and the unchanged nets'
+       wires as in ``sge_1250``
+     - Frozen check of the sign-off command
+   * - Clock at the pins
+     - Insertion delays within 1 ps of ``sge_1250``'s quoted figures, and
+       skew bounds between ``clk`` and ``lite_clk`` no tighter than
+       ``sge_1250``'s
+     - Project's own checks on the routed layout
+   * - Abstract
+     - Equal to ``sge_1250``'s
+     - ``make check-abstracts`` on the two hand-off LEFs
+   * - Function
+     - The patched bench passes at 800 ps, with coverage and mutants of the
+       patched RTL
+     - Sign-off command
+   * - Equivalence
+     - The final netlist equals the patched RTL
+     - Sign-off command and the project's own proof
+   * - Patch size
+     - Tens of cells added, none moved
+     - Figures of the frozen check
+   * - Release run
+     - ``make signoff`` builds and signs off the four levels from a clean
+       checkout
+     - Sign-off command at every level

@@ -504,9 +504,17 @@ The level ``sge_eco1`` is verified by the same bench with the changes of
 ``eco/bench.patch``. ``make LEVEL=sge_eco1 patched`` applies that patch and
 the RTL change to a copy in ``build/sge_eco1/patched``, and the level's
 design description and sign-off configuration name the copy. The patched
-bench reads its cases from ``build/sge_eco1/patched/tests/cases``, expects
-``ID`` 0x53474502 and checks ``STATUS.SATURATED`` (Interface, Saturation
-flag) in every run.
+bench reads its cases from the folder given by ``+cases=``, which the
+level's design description, extra bench and own checks set to the copy's
+``tests/cases``, expects ``ID`` 0x53474502 and checks ``STATUS.SATURATED``
+(Interface, Saturation flag) in every run. A run without ``+cases=`` ends
+with ``BENCH FAIL``.
+
+The level ``sge_1250_eco1`` applies the same patches to a copy of its own in
+``build/sge_1250_eco1/patched``, which CI compares with ``sge_eco1``'s copy
+and finds equal. Its bench runs at the grade's period of 800 ps and reads
+its own copy's cases. Its ``bench`` check passed with ``build/sge_eco1``
+absent (run 013).
 
 The case files of the patch are written by ``eco/bench_cases.py`` from the
 reference model at the level ``sge_eco1``. Word 13 of each job in the job
