@@ -14,10 +14,12 @@ def main():
     args = parser.parse_args()
 
     lines = open(args.notes).read().splitlines(keepends=True)
+    # a row of the insertion delay table, whose label names a clock and a basis
     row = f"   * - ``{args.level}``\n"
-    starts = [index for index, line in enumerate(lines) if line == row]
+    starts = [index for index, line in enumerate(lines[:-1])
+              if line == row and re.match(r"     - ``\w+``, ", lines[index + 1])]
     if not starts:
-        sys.exit(f"shift_insertion_delay.py: no row of level {args.level} in {args.notes}")
+        sys.exit(f"shift_insertion_delay.py: no insertion delay row of level {args.level} in {args.notes}")
 
     # the row's label, then its first corner's figures
     index = starts[0] + 2
