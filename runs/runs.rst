@@ -251,3 +251,38 @@ and fill. Area is standard-cell area.
      - 0
      - 45,833
      - 7,314
+   * - 013
+     - working tree, before e38d95a
+     - ``sge_1250_eco1`` layout 1, the rules of ``sge_eco1`` on
+       ``sge_1250``'s final database; late skew bounds 0.3 ps (SS) and
+       0.1 ps (FF) tighter than ``sge_1250``'s
+     - +12.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (router's checker)
+     - 47,162
+     - 7,447
+   * - 013
+     - working tree, before e38d95a
+     - ``sge_1250_eco1`` layout 2, changed nets at double spacing on M2 to
+       M7; late bound at SS 0.5 ps tight, dropped
+     - +12.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (router's checker)
+     - 47,162
+     - 7,447
+   * - 013
+     - b8ea50f
+     - ``sge_1250_eco1`` layout 3, ends between the clocks padded to the
+       bounds; whole sign-off passed with ``--record``, every own check
+       passed (sign-off timing)
+     - +16.6
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 47,164
+     - 7,447

@@ -35,6 +35,24 @@ sge_1250,setup_slack_ns,0.016626
 sge_1250,synth_cells,41889
 sge_1250,timed_endpoints,40134
 sge_1250,wire_length_um,385853
+sge_1250_eco1,bench_idle_end_ns,7826.4
+sge_1250_eco1,bench_idle_start_ns,1426.4
+sge_1250_eco1,bench_indices_per_cycle,3.688
+sge_1250_eco1,bench_workload_end_ns,14327.2
+sge_1250_eco1,bench_workload_start_ns,61.6
+sge_1250_eco1,cell_area_um2,7447.07
+sge_1250_eco1,core_area_um2,27019.4
+sge_1250_eco1,die_area_um2,28458.3
+sge_1250_eco1,excepted_endpoints,3606
+sge_1250_eco1,exceptions,12
+sge_1250_eco1,hold_slack_ns,0.003984
+sge_1250_eco1,max_delays_ns,4.8
+sge_1250_eco1,period_ns,0.8
+sge_1250_eco1,power_mw,85.4914
+sge_1250_eco1,setup_slack_ns,0.016626
+sge_1250_eco1,synth_cells,41834
+sge_1250_eco1,timed_endpoints,40142
+sge_1250_eco1,wire_length_um,386216
 sge_eco1,bench_idle_end_ns,9235.2
 sge_eco1,bench_idle_start_ns,1683.2
 sge_eco1,bench_indices_per_cycle,3.688

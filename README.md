@@ -20,8 +20,8 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-The last release is 1.2, at commit 4b997c8. It holds three levels. `sge`
-is the 1.06 GHz block as released in 1.0 (commit cc5cb6f), rebuilt from the
+The last release is 1.2, at commit 4b997c8, with three levels. `sge` is
+the 1.06 GHz block as released in 1.0 (commit cc5cb6f), rebuilt from the
 same RTL and settings byte for byte. `sge_1250` is its 1.25 GHz grade from
 release 1.1, built from the same RTL, bench and constraints at 800 ps.
 `sge_eco1` is a functional ECO on `sge`'s routed database that adds
@@ -29,31 +29,38 @@ release 1.1, built from the same RTL, bench and constraints at 800 ps.
 sge_eco1), keeping `sge`'s pins, placement, clock tree and every unchanged
 wire. Run 012, `make signoff` on a clean checkout of that commit, gave
 SIGNOFF PASS at all three levels, and every own check of each level passed.
-The integration notes (`doc/integration.rst`) give what the top needs to
-take any of the three.
+
+Release 1.3 adds `sge_1250_eco1`, the same ECO on `sge_1250`'s routed
+database (Plan, Functional ECO of the grade: level sge_1250_eco1). Its
+layout passed the whole sign-off and every own check in run 013, in the
+working tree. It is not signed off until the release run, `make signoff` of
+the four levels on a clean checkout, passes. The integration notes
+(`doc/integration.rst`) give what the top needs to take any of the four.
 
 ## Targets
 
-Figures come from run 012, the release run at commit 4b997c8, whose record is
-in `runs/`. `sge`'s figures are those of release 1.0 (run 006) and
-`sge_1250`'s those of release 1.1 (run 009), to the last digit.
+Figures of `sge`, `sge_1250` and `sge_eco1` come from run 012, the release
+run at commit 4b997c8, whose record is in `runs/`. `sge`'s figures are those
+of release 1.0 (run 006) and `sge_1250`'s those of release 1.1 (run 009), to
+the last digit. `sge_1250_eco1`'s come from run 013, on the layout built at
+commit b8ea50f.
 
-| Target | Limit | `sge` | `sge_1250` | `sge_eco1` | Measured by |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps / 800.0 ps, slack at least 0 | +33.1 ps | +16.6 ps | +32.1 ps | sign-off command |
-| Hold at SS and FF | slack at least 0 | +5.5 ps (FF) | +4.9 ps (FF) | +5.4 ps (FF) | sign-off command |
-| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs | in both mode SDCs | in both mode SDCs | sign-off command, sdc check |
-| Size | about 44,500 cells as placed (corrected from 48,000 at five rows), at most 89,000 | 44,581 placed, 45,824 routed | 45,682 placed, 47,152 routed | 45,833 routed (18 added, 9 removed) | `make check-size`, sign-off command |
-| Outline | die 168.912 by 168.480 um, at most 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | sign-off goal |
-| Starting utilization | 46%, nearly square | 46.1%, aspect 1.003 | 46.3%, aspect 1.003 | 46.1%, `sge`'s floorplan | `make check-size` |
-| Abstract | the grade's and the ECO's equal to `sge`'s | the reference | equal, but the cell's name | equal, but the cell's name | `make check-abstracts` |
-| SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | 7.6% as routed | `make check-size` |
-| Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 1.42% VDD, 1.24% VSS | sign-off command |
-| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | 2.22% (0.553 of 24.84 mW) | `make check-idle-power` |
-| Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
-| Frozen layout (ECO) | pins, outline, start placement, clock tree and unchanged wires as in `sge` | n/a | n/a | kept, 24 of 24 items | sign-off frozen check |
-| Clock insertion (ECO) | within 1 ps of `sge`'s quoted figures | n/a | n/a | all 16 within 0.33 ps | `make check-clock-insertion` |
-| Skew bounds (ECO) | no tighter than `sge`'s (56.9 and 89.9 ps at SS, 24.4 and 21.2 ps at FF) | n/a | n/a | 57.0 and 90.8 ps at SS, 24.6 and 21.3 ps at FF | `make check-cross-clock-bounds` |
+| Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | Measured by |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 943.4 ps / 800.0 ps, slack at least 0 | +33.1 ps | +16.6 ps | +32.1 ps | +16.6 ps | sign-off command |
+| Hold at SS and FF | slack at least 0 | +5.5 ps (FF) | +4.9 ps (FF) | +5.4 ps (FF) | +4.0 ps (FF) | sign-off command |
+| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs | in both mode SDCs | in both mode SDCs | in both mode SDCs | sign-off command, sdc check |
+| Size | about 44,500 cells as placed (corrected from 48,000 at five rows), at most 89,000 | 44,581 placed, 45,824 routed | 45,682 placed, 47,152 routed | 45,833 routed (18 added, 9 removed) | 47,164 routed (21 added, 9 removed) | `make check-size`, sign-off command |
+| Outline | die 168.912 by 168.480 um, at most 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | sign-off goal |
+| Starting utilization | 46%, nearly square | 46.1%, aspect 1.003 | 46.3%, aspect 1.003 | 46.1%, `sge`'s floorplan | 46.3%, `sge_1250`'s floorplan | `make check-size` |
+| Abstract | the grade's equal to `sge`'s, each ECO's to its start level's | the reference | equal, but the cell's name | equal, but the cell's name | equal to `sge_1250`'s, but the cell's name | `make check-abstracts` |
+| SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | 7.6% as routed | 11.7% as routed | `make check-size` |
+| Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | sign-off command |
+| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | 2.22% (0.553 of 24.84 mW) | 2.52% (0.752 of 29.83 mW at 1.25 GHz) | `make check-idle-power` |
+| Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
+| Frozen layout (ECO) | pins, outline, start placement, clock tree and unchanged wires as in the start level | n/a | n/a | kept, 24 of 24 items | kept, 24 of 24 items | sign-off frozen check |
+| Clock insertion (ECO) | within 1 ps of the start level's quoted figures | n/a | n/a | all 16 within 0.33 ps | all 16 within 0.31 ps | `make check-clock-insertion` |
+| Skew bounds | no tighter than the level's or the start level's quoted bounds (`sge` 56.9 and 89.9 ps at SS, 24.4 and 21.2 ps at FF; `sge_1250` 49.6 and 69.5 ps, 17.9 and 23.5 ps) | 56.9 and 90.0 ps, 24.5 and 21.2 ps | 49.6 and 69.5 ps, 17.9 and 23.5 ps | 57.0 and 90.8 ps, 24.6 and 21.3 ps | 51.0 and 69.7 ps, 18.0 and 23.6 ps | `make check-cross-clock-bounds` |
 
 Power and IR figures rest on the SRAMs' typical-only views and on activity
 without delays, so they are estimates.
@@ -61,13 +68,22 @@ without delays, so they are estimates.
 ## Status
 
 Closed: the specification (Plan and Interface, in `doc/`), the review table
-with R1 to R32 (Design review), the verification notes, the integration
+with R1 to R35 (Design review), the verification notes, the integration
 notes, the reference model, the five-row RTL, the bench and its coverage and
 mutants, constraints for both modes and both grades, the flow to GDS with the
-hold ECO stage for `sge` and `sge_1250`, the functional ECO `sge_eco1` with
-its RTL and bench patches in `eco/`, the hand-off views of the three levels
-with their checks against routed timing, and the whole sign-off of the three
-levels with every own check (run 012).
+hold ECO stage for `sge` and `sge_1250`, the functional ECO of each grade
+with its RTL and bench patches in `eco/`, the hand-off views of the four
+levels with their checks against routed timing, and the whole sign-off of
+`sge`, `sge_1250` and `sge_eco1` with every own check (run 012).
+
+Open for `sge_1250_eco1`: the release run. The changed nets' wires on M2 and
+M3 beside the grade's `lite_clk` leaves and delay line delayed that tree by
+up to 0.31 ps and took the late skew bounds 0.3 ps (SS) and 0.1 ps (FF)
+below `sge_1250`'s. The padding stage now holds every end between the
+clocks to the start level's bound, which padded two unchanged paths, but the
+coupling itself is not kept away (run 013). Its FF hold slack is 0.9 ps
+below `sge_1250`'s, because the register that the port budgets count from,
+the one nearest the mean clock arrival, moved with the two new flops.
 
 Open for `sge_eco1`: the leaf choice keeps 1.0 ps from each clock's latest
 register and from the skew bounds' paths, a margin taken from the shifts
@@ -88,8 +104,8 @@ rules or SRAM layouts, so the GDS holds the SRAMs as empty cells. The grade's
 drop was estimated on its first routed layout, since the sign-off's power
 needs routed wires, and not on its first placement (run 007). The gain of a
 stripe for each MAC row rests on one placement of each kind (run 008). The
-own checks' failing cases run beside the release run, not in it (runs 009
-and 012).
+own checks' failing cases run beside the release run, not in it (runs 009,
+012 and 013).
 
 ## Use
 
@@ -97,20 +113,21 @@ The flow needs the installed tools that `tools/` lists with their versions
 (synthesis, place and route, simulation and equivalence), OpenROAD and
 KLayout, and the sign-off command `signoff`, which is the project's sign-off.
 `build/` may be a link to a folder elsewhere. Every target works on `sge`,
-on the grade with `LEVEL=sge_1250` and on the ECO with `LEVEL=sge_eco1`,
-except `make signoff` and `make handoff`, which run all three. At
-`sge_eco1`, `make layout` applies the patches in `eco/` to a copy, builds
-`sge`'s layout if needed, and runs the ECO stages on it.
+on the grade with `LEVEL=sge_1250` and on the ECOs with `LEVEL=sge_eco1` and
+`LEVEL=sge_1250_eco1`, except `make signoff` and `make handoff`, which run
+all four. At an ECO level, `make layout` applies the patches in `eco/` to
+the level's copy, builds its start level's layout if needed, and runs the
+ECO stages on it.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, sign-off function checks, `sge` to placement with equivalence, floorplan check and early sign-off, the grade to placement with its floorplan check and early sign-off, and the ECO's patch, function checks and early sign-off on its patched synthesis |
+| `bash .ci/run` | The test command: model tests, sign-off function checks, `sge` to placement with equivalence, floorplan check and early sign-off, the grade to placement with its floorplan check and early sign-off, `sge_eco1`'s patch, function checks and early sign-off on its patched synthesis, and the grade's ECO patch, compared with `sge_eco1`'s, and early sign-off on its synthesis at 800 ps |
 | `make bench`, `make bench-sim` | The bench in the two-state and four-state simulators |
 | `make place` | Synthesis, floorplan, scan, grid and placement |
 | `make picture` | The placement picture by unit, `doc/sge_units.png` |
 | `make equivalence` | Placed netlist against the RTL |
-| `make layout` | The flow to GDS with the hold ECO, or at `sge_eco1` the ECO stages to GDS |
+| `make layout` | The flow to GDS with the hold ECO, or at an ECO level the ECO stages to GDS |
 | `make handoff` | Every level's hand-off views in `build/handoff`, checked against routed timing |
 | `make signoff` | Every level: layout, hand-off views, the sign-off command and the own checks |
 | `make slack-screen`, `make row-wires`, `make cross-clock-bounds` | Reports on a stage's layout: endpoints below the grade's screens, each MAC row's wires and slack, the skew that the top may allow between the clocks |
-| `signoff run signoff/sge.toml` | The sign-off command alone, on the built layout (`signoff/sge_1250.toml` for the grade, `signoff/sge_eco1.toml` for the ECO) |
+| `signoff run signoff/sge.toml` | The sign-off command alone, on the built layout (`signoff/sge_1250.toml` for the grade, `signoff/sge_eco1.toml` and `signoff/sge_1250_eco1.toml` for the ECOs) |
