@@ -540,8 +540,8 @@ Open items
 
 * Every timing and power figure that rests on the SRAMs is an estimate, since
   their views are typical only.
-* Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off and 4.9 ps in
-  ``sge_1250``'s. Timing the block flat inside the top can read hold a few
+* Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off, 4.9 ps in
+  ``sge_1250``'s and 4.0 ps in ``sge_1250_eco1``'s. Timing the block flat inside the top can read hold a few
   picoseconds worse, so the top should check the block's hold flat, from the
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
