@@ -286,3 +286,47 @@ and fill. Area is standard-cell area.
      - 0
      - 47,164
      - 7,447
+   * - 014
+     - 946f3ab
+     - Release 1.3, ``sge`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +33.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,824
+     - 7,312
+   * - 014
+     - 946f3ab
+     - Release 1.3, ``sge_1250`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +16.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 47,152
+     - 7,445
+   * - 014
+     - 946f3ab
+     - Release 1.3, ``sge_eco1`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +32.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 45,833
+     - 7,314
+   * - 014
+     - 946f3ab
+     - Release 1.3, ``sge_1250_eco1`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +16.6
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 47,164
+     - 7,447

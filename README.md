@@ -20,30 +20,27 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-The last release is 1.2, at commit 4b997c8, with three levels. `sge` is
+The last release is 1.3, at commit 946f3ab, with four levels. `sge` is
 the 1.06 GHz block as released in 1.0 (commit cc5cb6f), rebuilt from the
 same RTL and settings byte for byte. `sge_1250` is its 1.25 GHz grade from
 release 1.1, built from the same RTL, bench and constraints at 800 ps.
-`sge_eco1` is a functional ECO on `sge`'s routed database that adds
+`sge_eco1` (release 1.2) and `sge_1250_eco1` (release 1.3) are the same
+functional ECO on the routed database of each grade, which adds
 `STATUS.SATURATED` and reads `ID` 0x53474502 (Plan, Functional ECO: level
-sge_eco1), keeping `sge`'s pins, placement, clock tree and every unchanged
-wire. Run 012, `make signoff` on a clean checkout of that commit, gave
-SIGNOFF PASS at all three levels, and every own check of each level passed.
-
-Release 1.3 adds `sge_1250_eco1`, the same ECO on `sge_1250`'s routed
-database (Plan, Functional ECO of the grade: level sge_1250_eco1). Its
-layout passed the whole sign-off and every own check in run 013, in the
-working tree. It is not signed off until the release run, `make signoff` of
-the four levels on a clean checkout, passes. The integration notes
-(`doc/integration.rst`) give what the top needs to take any of the four.
+sge_eco1, and Functional ECO of the grade: level sge_1250_eco1), keeping the
+start level's pins, placement, clock tree and every unchanged wire. Run 014,
+`make signoff` on a clean checkout of that commit, gave SIGNOFF PASS at all
+four levels, and every own check of each level passed. The integration
+notes (`doc/integration.rst`) give what the top needs to take any of the
+four.
 
 ## Targets
 
-Figures of `sge`, `sge_1250` and `sge_eco1` come from run 012, the release
-run at commit 4b997c8, whose record is in `runs/`. `sge`'s figures are those
-of release 1.0 (run 006) and `sge_1250`'s those of release 1.1 (run 009), to
-the last digit. `sge_1250_eco1`'s come from run 013, on the layout built at
-commit b8ea50f.
+Figures come from run 014, the release run at commit 946f3ab, whose record
+is in `runs/`. Each level's layout and sign-off figures are those of its
+first release to the last digit: `sge`'s of release 1.0 (run 006),
+`sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of release 1.2 (run 011)
+and `sge_1250_eco1`'s of run 013.
 
 | Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | Measured by |
 |---|---|---|---|---|---|---|
@@ -74,16 +71,18 @@ mutants, constraints for both modes and both grades, the flow to GDS with the
 hold ECO stage for `sge` and `sge_1250`, the functional ECO of each grade
 with its RTL and bench patches in `eco/`, the hand-off views of the four
 levels with their checks against routed timing, and the whole sign-off of
-`sge`, `sge_1250` and `sge_eco1` with every own check (run 012).
+the four levels with every own check (run 014).
 
-Open for `sge_1250_eco1`: the release run. The changed nets' wires on M2 and
+Open for `sge_1250_eco1`: the changed nets' wires on M2 and
 M3 beside the grade's `lite_clk` leaves and delay line delayed that tree by
 up to 0.31 ps and took the late skew bounds 0.3 ps (SS) and 0.1 ps (FF)
 below `sge_1250`'s. The padding stage now holds every end between the
 clocks to the start level's bound, which padded two unchanged paths, but the
 coupling itself is not kept away (run 013). Its FF hold slack is 0.9 ps
 below `sge_1250`'s, because the register that the port budgets count from,
-the one nearest the mean clock arrival, moved with the two new flops.
+the one nearest the mean clock arrival, moved with the two new flops. The
+leaf guards are `sge_eco1`'s, and the shifts seen on the grade's layout, up
+to 0.31 ps, stay inside them, but they are not derived for any patch.
 
 Open for `sge_eco1`: the leaf choice keeps 1.0 ps from each clock's latest
 register and from the skew bounds' paths, a margin taken from the shifts
@@ -105,7 +104,7 @@ drop was estimated on its first routed layout, since the sign-off's power
 needs routed wires, and not on its first placement (run 007). The gain of a
 stripe for each MAC row rests on one placement of each kind (run 008). The
 own checks' failing cases run beside the release run, not in it (runs 009,
-012 and 013).
+012 and 014).
 
 ## Use
 
