@@ -10,7 +10,7 @@ the RTL, applied the patches in ``eco/`` to a copy for each ECO level, ran
 the ECO stages on each start level's final database, wrote every level's
 hand-off views, and ran the sign-off command and every own check of each
 level. It took 84.4 minutes on 8 threads, with a CI run on another clean
-checkout beside it for its first 8 minutes.
+checkout beside it for its first 5 minutes.
 
 Changes since release 1.2
 -------------------------
