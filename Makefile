@@ -11,6 +11,7 @@ SGE_GRADE = sge
 PIN_SOURCE_LEVEL =
 PIN_SOURCE_DEF =
 ROW_GUIDES = band
+ECO_PATCHES =
 ECO_START_LEVEL =
 BUILD = build/flow
 HANDOFF = build/handoff
@@ -309,6 +310,11 @@ clean:
 
 # bench
 include tb/bench.mk
+
+# a level built from a patched copy of the sources
+ifneq ($(ECO_PATCHES),)
+include flow/patched.mk
+endif
 
 # a functional ECO on the final database of another level
 ifneq ($(ECO_START_LEVEL),)

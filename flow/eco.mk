@@ -1,22 +1,3 @@
-# patched copy of the sources
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/*))
-
-$(PATCHED)/inputs.sha: FORCE
-	$(call stamp,$@,patch,$(ECO_PATCHES) $(ECO_SOURCES))
-
-$(PATCHED)/applied: $(PATCHED)/inputs.sha
-	rm -rf $(PATCHED)/rtl $(PATCHED)/tb $(PATCHED)/tests
-	mkdir -p $(PATCHED)/tests
-	cp -r rtl tb $(PATCHED)/ && cp -r tests/cases $(PATCHED)/tests/cases
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(PATCHED) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: patched
-
-patched: $(PATCHED)/applied
-
-$(RTL_FILES): $(PATCHED)/applied ;
-
 # the start level's final database, built with its own settings alone
 ECO_START_DB = $(ECO_START_BUILD)/eco/$(DESIGN).odb
 
@@ -24,8 +5,6 @@ ECO_START_DB = $(ECO_START_BUILD)/eco/$(DESIGN).odb
 $(ECO_START_DB): MAKEOVERRIDES =
 $(ECO_START_DB): FORCE
 	env -u RTL_FILES -u NUM_THREADS $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) layout
-
-$(SYNTH)/inputs.sha: $(PATCHED)/applied
 
 # functional patch: the fan-in cones of the changed and new registers, copied from the patched synthesis into the
 # start database, and the gates that then drive nothing removed
