@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare a block's abstract with a reference abstract in everything but the cell's name."""
+"""Compare a block's abstract with a reference abstract in everything but the cell's name, or by its pins' edges."""
 import argparse
 import bisect
 import math
@@ -10,6 +10,8 @@ from decimal import Decimal
 
 NAME = "abstracts"
 SUPPLY_USES = {"POWER", "GROUND"}
+SUPPLY_LAYER = "M9"
+EDGES = ("west", "east", "north", "south")
 SHOWN_DIFFERENCES = 50
 TOKEN = re.compile(r'"[^"]*"|#[^\n]*|;|[^\s;#]+')
 
@@ -321,6 +323,131 @@ def compare(reference, candidate, printer):
     return lines
 
 
+def bounds(values):
+    xs, ys = values[0::2], values[1::2]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def place(pin, macro):
+    """The edges that a pin's shapes touch, its layers, and twice the centre of its span along its edge."""
+    left, bottom = (-value for value in macro["origin"])
+    right, top = left + macro["size"][0], bottom + macro["size"][1]
+    shapes = [item for port in pin["ports"] for item in port]
+    boxes = [bounds(item[2]) for item in shapes]
+    edges = set()
+    for x1, y1, x2, y2 in boxes:
+        edges |= {edge for edge, touches in zip(EDGES, (x1 == left, x2 == right, y2 == top, y1 == bottom))
+                  if touches}
+    edges = tuple(edge for edge in EDGES if edge in edges)
+    position = None
+    if len(edges) == 1:
+        axis = 1 if edges[0] in ("west", "east") else 0
+        touching = [box for box in boxes
+                    if (box[0] == left, box[2] == right, box[3] == top, box[1] == bottom)[EDGES.index(edges[0])]]
+        position = min(box[axis] for box in touching) + max(box[axis + 2] for box in touching)
+    return {"shapes": len(shapes), "edges": edges, "layers": tuple(sorted({item[0] for item in shapes})),
+            "position": position,
+            "outside": any(x1 < left or y1 < bottom or x2 > right or y2 > top for x1, y1, x2, y2 in boxes)}
+
+
+def placement_faults(label, placed):
+    if not placed["shapes"]:
+        return [f"{label} has no shape"]
+    lines = [f"{label} lies partly outside the outline"] if placed["outside"] else []
+    if not placed["edges"]:
+        lines.append(f"{label} stands on no edge")
+    elif len(placed["edges"]) > 1:
+        lines.append(f"{label} stands on {len(placed['edges'])} edges, {' and '.join(placed['edges'])}")
+    return lines
+
+
+def signal_pins(macro):
+    return {name: pin for name, pin in macro["pins"].items() if pin["use"] not in SUPPLY_USES}
+
+
+def pins_per_edge(macro):
+    placed = [place(pin, macro) for pin in signal_pins(macro).values()]
+    counts = [sum(1 for item in placed if item["edges"] == (edge,)) for edge in EDGES]
+    return ", ".join(f"{edge} {count}" for edge, count in zip(EDGES, counts)) + \
+        f", on no single edge {len(placed) - sum(counts)}"
+
+
+def supplies(macro):
+    return ", ".join(f"{name} {pin['use']} {sum(len(port) for port in pin['ports'])} shapes on "
+                     f"{'+'.join(sorted({item[0] for port in pin['ports'] for item in port})) or 'no layer'}"
+                     for name, pin in macro["pins"].items() if pin["use"] in SUPPLY_USES) or "none"
+
+
+def compare_edges(reference, candidate, printer):
+    """Signal pins on the reference's edges, layers and order along each edge, and supply pins on the supply layer."""
+    lines = []
+    if reference["class"] != candidate["class"]:
+        lines.append(f"class {candidate['class'] or 'none'} against {reference['class'] or 'none'}")
+    reference_signals, candidate_signals = signal_pins(reference), signal_pins(candidate)
+    if not reference_signals:
+        lines.append("the reference has no signal pin")
+
+    # each signal pin by name
+    on_edge = {edge: [] for edge in EDGES}
+    for name, pin in reference_signals.items():
+        old = place(pin, reference)
+        faults = placement_faults(f"reference pin {name}", old)
+        lines += faults
+        if name not in candidate["pins"]:
+            lines.append(f"pin {name} missing")
+            continue
+        other = candidate["pins"][name]
+        for field in ("direction", "use"):
+            if pin[field] != other[field]:
+                lines.append(f"pin {name} {field} {other[field] or 'none'} against {pin[field] or 'none'}")
+        new = place(other, candidate)
+        new_faults = placement_faults(f"pin {name}", new)
+        lines += new_faults
+        if new["shapes"] and new["layers"] != old["layers"]:
+            lines.append(f"pin {name} on {'+'.join(new['layers'])} against {'+'.join(old['layers'])}")
+        if faults or new_faults:
+            continue
+        if new["edges"] != old["edges"]:
+            lines.append(f"pin {name} on the {new['edges'][0]} edge against the {old['edges'][0]}")
+            continue
+        on_edge[old["edges"][0]].append((old["position"], name, new["position"]))
+    for name, pin in candidate_signals.items():
+        if name not in reference["pins"]:
+            lines.append(f"pin {name} extra")
+        elif reference["pins"][name]["use"] in SUPPLY_USES:
+            lines.append(f"pin {name} use {pin['use']} against {reference['pins'][name]['use']}")
+
+    # order along each edge
+    pairs = 0
+    for edge, pins in on_edge.items():
+        pins.sort()
+        for (old_first, first, new_first), (old_second, second, new_second) in zip(pins, pins[1:]):
+            pairs += 1
+            if (old_first < old_second) != (new_first < new_second) or \
+                    (old_first == old_second) != (new_first == new_second):
+                lines.append(f"{edge} pins {first} and {second} out of order: at "
+                             f"{printer.length(Decimal(new_first) / 2)} and {printer.length(Decimal(new_second) / 2)} "
+                             f"um against {printer.length(Decimal(old_first) / 2)} and "
+                             f"{printer.length(Decimal(old_second) / 2)} um")
+
+    # supply pins
+    for name, pin in reference["pins"].items():
+        if pin["use"] in SUPPLY_USES and name not in candidate["pins"]:
+            lines.append(f"supply pin {name} missing")
+    for use in ("POWER", "GROUND"):
+        if not any(pin["use"] == use for pin in candidate["pins"].values()):
+            lines.append(f"no supply pin with use {use}")
+    for name, pin in candidate["pins"].items():
+        if pin["use"] not in SUPPLY_USES:
+            continue
+        layers = sorted({item[0] for port in pin["ports"] for item in port})
+        if not layers:
+            lines.append(f"supply pin {name} has no shape")
+        elif layers != [SUPPLY_LAYER]:
+            lines.append(f"supply pin {name} on {'+'.join(layers)} against {SUPPLY_LAYER} alone")
+    return lines, sum(len(pins) for pins in on_edge.values()), pairs
+
+
 def summary(role, path, macro, printer):
     pins = macro["pins"].values()
     supplies = sum(1 for pin in pins if pin["use"] in SUPPLY_USES)
@@ -334,9 +461,14 @@ def summary(role, path, macro, printer):
 def main():
     parser = argparse.ArgumentParser(
         description="Compare an abstract LEF with a reference: class, size, origin, every pin's direction, use "
-                    "and shapes, and the obstructions. The cell's name is not compared.")
+                    "and shapes, and the obstructions. The cell's name is not compared. With "
+                    "--same-edges-and-order, the candidate keeps its own size and pin positions instead.")
     parser.add_argument("reference", help="LEF of the released block")
     parser.add_argument("candidate", help="LEF that must match it")
+    parser.add_argument("--same-edges-and-order", action="store_true",
+                        help="let the size and pin positions differ, and compare instead each signal pin's edge, "
+                             "layers, direction and use, the pins' order along each edge, and that every supply pin "
+                             f"is on {SUPPLY_LAYER} alone")
     args = parser.parse_args()
 
     macros = []
@@ -355,10 +487,19 @@ def main():
     printer = Printer(grid)
     print(summary("reference", args.reference, reference, printer))
     print(summary("candidate", args.candidate, candidate, printer))
-    print("compared class, size, origin, foreign offset, symmetry, site, each pin's direction, use, antenna "
-          f"figures and shapes, and the obstructions, at {printer.length(1)} um, all but the cell's name")
+    if args.same_edges_and_order:
+        differences, ordered, pairs = compare_edges(reference, candidate, printer)
+        for role, macro in (("reference", reference), ("candidate", candidate)):
+            print(f"{role} signal pins per edge: {pins_per_edge(macro)}")
+            print(f"{role} supply pins: {supplies(macro)}")
+        print(f"compared class, each signal pin's edge, layers, direction and use, the order of {ordered} pins "
+              f"in {pairs} neighbouring pairs along the edges, and the supply pins' layers, at "
+              f"{printer.length(1)} um, letting the size and pin positions differ")
+    else:
+        print("compared class, size, origin, foreign offset, symmetry, site, each pin's direction, use, antenna "
+              f"figures and shapes, and the obstructions, at {printer.length(1)} um, all but the cell's name")
+        differences = compare(reference, candidate, printer)
 
-    differences = compare(reference, candidate, printer)
     for line in differences[:SHOWN_DIFFERENCES]:
         print(f"FAIL {NAME}: {line}")
     if len(differences) > SHOWN_DIFFERENCES:
