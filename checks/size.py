@@ -65,7 +65,8 @@ def main():
     errors = []
     notes = []
     check_floorplan.check_utilization(check_floorplan.read_def(args.start), lefs,
-                                      float(settings["CORE_UTILIZATION"]), errors, notes)
+                                      float(settings["CORE_UTILIZATION"]), errors, notes,
+                                      check_floorplan.least_utilization(settings))
     check_floorplan.check_outline(check_floorplan.read_def(args.placed), errors, notes)
     notes_text = "\n".join(notes)
     utilization = figure(notes_text, r"start utilization ([\d.]+)%", "start utilization", "the floorplan check")

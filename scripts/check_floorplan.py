@@ -147,7 +147,7 @@ def core_box(design):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def check_utilization(start, lefs, target, errors, notes):
+def check_utilization(start, lefs, target, errors, notes, minimum=None):
     rows = start["rows"]
     if not rows:
         errors.append("start: the DEF has no rows, so the core is unknown")
@@ -166,6 +166,13 @@ def check_utilization(start, lefs, target, errors, notes):
     notes.append(f"start utilization {utilization:.1f}% of a {core_area:.0f} um2 core (target {target:g}%)")
     if abs(utilization - target) > 2.0:
         errors.append(f"start utilization {utilization:.1f}% is not within 2 points of {target:g}%")
+    if minimum is not None and utilization < minimum:
+        errors.append(f"start utilization {utilization:.2f}% is below the least of {minimum:g}%")
+
+
+def least_utilization(settings):
+    text = settings.get("MIN_START_UTILIZATION", "")
+    return float(text) if text else None
 
 
 def check_outline(design, errors, notes):
@@ -471,7 +478,7 @@ def main():
     errors = []
     notes = []
 
-    check_utilization(start, lefs, float(settings["CORE_UTILIZATION"]), errors, notes)
+    check_utilization(start, lefs, float(settings["CORE_UTILIZATION"]), errors, notes, least_utilization(settings))
     check_outline(placed, errors, notes)
     check_macros(placed, lefs, float(settings["MACRO_HALO"]), errors, notes)
     signal = check_layers(placed, settings, errors, notes)
