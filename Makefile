@@ -1,9 +1,9 @@
 PYTHON ?= python3
 
 # level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, sge_eco1, the functional ECO of
-# sge, or sge_1250_eco1, the same ECO of the grade, each with a settings file
+# sge, sge_1250_eco1, the same ECO of the grade, or sge_compact, the cost-down derivative, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1
+LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
@@ -11,7 +11,10 @@ SGE_GRADE = sge
 PIN_SOURCE_LEVEL =
 PIN_SOURCE_DEF =
 ROW_GUIDES = band
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+MIN_START_UTILIZATION =
 ECO_PATCHES =
+ABSTRACT_COMPARISON =
 ECO_START_LEVEL =
 BUILD = build/flow
 HANDOFF = build/handoff
@@ -55,11 +58,11 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TAP_CELL TAP_DISTANCE PLACE_DONT_
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH SCAN_OUTPUTS
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
-export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES
+export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES PORT_STRIP_WEST PORT_STRIP_EAST REGION_FILL MIN_START_UTILIZATION
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade clean signoff report slack-screen cross-clock-bounds FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact clean signoff report slack-screen cross-clock-bounds FORCE
 
 all: place
 
@@ -84,7 +87,7 @@ layout_inputs = flow/setup.tcl $(FLOW_SDC) $(sort flow/settings.mk $(LEVEL_SETTI
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
 
 $(FLOORPLAN)/inputs.sha: $(SYNTH)/$(DESIGN).v $(PIN_SOURCE_DEF) FORCE
-	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND) $(ROW_GUIDES),flow/floorplan.tcl $(layout_inputs) $< $(PIN_SOURCE_DEF))
+	$(call stamp,$@,floorplan $(EXTRA_ROW_BAND) $(ROW_GUIDES),$(FLOORPLAN_SCRIPT) $(layout_inputs) $< $(PIN_SOURCE_DEF))
 
 # A grade takes its pins from the floorplan of the level that it replaces, which is built with its own settings
 # alone: no variable given on this make's command line reaches it.
@@ -95,7 +98,7 @@ $(PIN_SOURCE_DEF): FORCE
 endif
 
 $(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
-	STAGE_DIR=$(FLOORPLAN) STAGE_NETLIST=$(SYNTH)/$(DESIGN).v $(call layout,$(FLOORPLAN),floorplan,flow/floorplan.tcl)
+	STAGE_DIR=$(FLOORPLAN) STAGE_NETLIST=$(SYNTH)/$(DESIGN).v $(call layout,$(FLOORPLAN),floorplan,$(FLOORPLAN_SCRIPT))
 
 scan: $(SCAN)/$(DESIGN).odb
 
@@ -286,13 +289,19 @@ check-floorplan: $(CHECK_PLACE)/$(DESIGN).odb
 	$(floorplan_check) $(CHECK_PLACE)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)
 
 # the check must fail on a floorplan that breaks its rules, with settings that name no band for row 4,
-# and name each rule that it breaks
+# and name each rule that it breaks, and at a level with a least starting utilization also that one
 check-floorplan-fails:
 	mkdir -p $(BUILD)
 	sed 's/^EXTRA_ROW_BAND = .*/EXTRA_ROW_BAND = east/' flow/settings.mk > $(BUILD)/bad_floorplan.mk
 	$(PYTHON) scripts/check_floorplan.py --settings $(BUILD)/bad_floorplan.mk tests/cases/bad_floorplan.def \
 	  --start tests/cases/bad_floorplan.def $(floorplan_lefs) > $(BUILD)/bad_floorplan.txt; test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_floorplan.txt tests/cases/bad_floorplan.expected
+ifneq ($(MIN_START_UTILIZATION),)
+	$(PYTHON) scripts/check_floorplan.py --settings $(LEVEL_SETTINGS) tests/cases/bad_floorplan.def \
+	  --start tests/cases/bad_floorplan.def $(floorplan_lefs) > $(BUILD)/bad_utilization.txt; test $$? -eq 1
+	sed 's/@LEAST@/$(MIN_START_UTILIZATION)/' tests/cases/bad_utilization.expected > $(BUILD)/bad_utilization.expected
+	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_utilization.txt $(BUILD)/bad_utilization.expected
+endif
 
 # continuous integration
 # At an ECO level the sign-off reads the patched copy of the RTL and the bench.
@@ -304,6 +313,10 @@ ci-flow: place equivalence check-floorplan check-floorplan-fails early
 # the grade through placement, with its floorplan check and sign-off's early checks on its placed DEF
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=sge_1250 place check-floorplan early
+
+# the cost-down derivative through placement, from its patched copy, with its floorplan check and the early checks
+ci-compact:
+	$(MAKE) --no-print-directory LEVEL=sge_compact place check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(CHECKS) build/bench
@@ -331,7 +344,15 @@ include checks/checks.mk
 signoff:
 	@status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
-	done; exit $$status
+	done; $(MAKE) --no-print-directory check-released || status=1; exit $$status
+
+# The four levels of release 1.3 come out of every build with the final DEF and GDS that were released.
+RELEASED_SUMS = runs/release_1_3.sha256
+
+.PHONY: check-released
+
+check-released:
+	sha256sum --strict -c $(RELEASED_SUMS)
 
 # The [frozen] table of an ECO level names what its ECO stage changed, so it is generated from the stage's lists
 # and committed. The target writes it again into the build and fails where the committed table differs, and an
@@ -468,3 +489,22 @@ check-abstracts-fails:
 	$(PYTHON) scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_WORK)/moved_pin.lef \
 	  > $(ABSTRACT_WORK)/moved_pin.txt; test $$? -eq 1
 	$(PYTHON) scripts/expect_lines.py $(ABSTRACT_WORK)/moved_pin.txt tests/cases/move_abstract_pin.expected
+
+# the derivative's abstract against the released block's: its own size and pin positions, sge's edges, layers and
+# order for the signal pins, and the supply pins on M9
+ABSTRACT_EDGES_WORK = $(CHECKS)/abstract_edges
+
+.PHONY: check-abstract-edges check-abstract-edges-fails
+
+check-abstract-edges:
+	$(PYTHON) scripts/compare_abstracts.py --same-edges-and-order $(HANDOFF)/sge.lef $(ABSTRACT_CANDIDATE)
+
+# the check must fail on a copy of sge's abstract with two neighbouring west pins swapped, one west pin on the south
+# edge, one on M5 and the ground pin on M8
+check-abstract-edges-fails:
+	mkdir -p $(ABSTRACT_EDGES_WORK)
+	$(PYTHON) tests/cases/swap_abstract_pins.py $(HANDOFF)/sge.lef $(ABSTRACT_EDGES_WORK)/swapped_pins.lef \
+	  --swap s_axis_tvalid s_axis_tready --move s_axis_tlast south 74.016 --layer 's_axis_tuser[1]' M5 --layer VSS M8
+	$(PYTHON) scripts/compare_abstracts.py --same-edges-and-order $(HANDOFF)/sge.lef \
+	  $(ABSTRACT_EDGES_WORK)/swapped_pins.lef > $(ABSTRACT_EDGES_WORK)/swapped_pins.txt; test $$? -eq 1
+	$(PYTHON) scripts/expect_lines.py $(ABSTRACT_EDGES_WORK)/swapped_pins.txt tests/cases/swap_abstract_pins.expected

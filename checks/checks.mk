@@ -4,8 +4,12 @@ FINAL ?= $(BUILD)/final
 OWN_CHECKS = check-xprop check-scan check-size check-floorplan check-idle-power check-clock-insertion
 OWN_CHECK_FAILS = check-xprop-fails check-scan-fails check-size-fails check-idle-power-fails check-clock-insertion-fails
 
-# A grade's abstract and an ECO's must equal sge's, so their checks also compare the two hand-off LEFs.
-ifneq ($(LEVEL),sge)
+# A grade's abstract and an ECO's must equal sge's, so their checks also compare the two hand-off LEFs. The
+# derivative's abstract has its own size and pin positions, and keeps sge's edges, layers and pin order.
+ifeq ($(ABSTRACT_COMPARISON),edges)
+OWN_CHECKS += check-abstract-edges
+OWN_CHECK_FAILS += check-abstract-edges-fails
+else ifneq ($(LEVEL),sge)
 OWN_CHECKS += check-abstracts
 OWN_CHECK_FAILS += check-abstracts-fails
 endif
@@ -22,11 +26,11 @@ CHECK_SPEF = $(wildcard $(TIMING)/func/$(DESIGN).spef)
 # An ECO level's chains are those that its placement stage lists, since later stages only route and pad.
 CHAIN_LIST = $(if $(ECO_START_LEVEL),$(ECO_PLACE_DIR),$(PLACE))/scan_chains.txt
 
-# An ECO level's benches are those of its patched copy, which holds every file of tb/, and read the cases of
-# that copy.
-CHECK_TB = $(if $(ECO_START_LEVEL),$(PATCHED)/tb,tb)
-CHECK_CASES = $(if $(ECO_START_LEVEL),+cases=$(PATCHED)/tests/cases)
-CHECK_RTL = $(if $(ECO_START_LEVEL),$(PATCHED)/rtl,rtl)
+# A patched level's benches are those of its patched copy, which holds every file of tb/, and read the cases
+# of that copy.
+CHECK_TB = $(if $(ECO_PATCHES),$(PATCHED)/tb,tb)
+CHECK_CASES = $(if $(ECO_PATCHES),+cases=$(PATCHED)/tests/cases)
+CHECK_RTL = $(if $(ECO_PATCHES),$(PATCHED)/rtl,rtl)
 
 # simulation models: the kit's cells, the project's SRAM models, and for the RTL its clock-gate model
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
