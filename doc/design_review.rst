@@ -8,8 +8,10 @@ plan after those fixes. Rows R15 to R20 come from the review of the change
 from four MAC rows to five, rows R21 to R27 from the review of the
 1.25 GHz grade, ``sge_1250`` (Plan, Faster speed grade), rows R28 to R32
 from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO: level sge_eco1),
-and rows R33 to R35 from the review of the same ECO on the grade,
-``sge_1250_eco1`` (Plan, Functional ECO of the grade: level sge_1250_eco1).
+rows R33 to R35 from the review of the same ECO on the grade,
+``sge_1250_eco1`` (Plan, Functional ECO of the grade: level sge_1250_eco1),
+and rows R36 to R40 from the review of the cost-down derivative,
+``sge_compact`` (Plan, Cost-down derivative: level sge_compact).
 Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
@@ -394,3 +396,63 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - ``make frozen-table`` and the record check at ``sge_eco1`` in the same
        ``make signoff``, and ``sge_eco1``'s final DEF and GDS equal to run
        012's (run 013)
+   * - R36
+     - The die-area goal of 22,150 um2 was set from ``sge``'s 6,849.5 um2 of
+       scan-inserted cells, but the level synthesizes the patched RTL,
+       42,012 cells against 41,702. At 60% the floorplan script keeps the
+       core 334 steps wide only below 6,911 um2 of cells, 61.5 um2 or about
+       65 cells above ``sge``'s figure. One step wider the die is 149.040 by
+       149.040 um (22,212.9 um2) and fails the goal, and since the outline
+       was derived again at every build, a later synthesis could cross the
+       step.
+     - Serious
+     - The slot is 149.040 by 149.040 um and the goal at most 22,213 um2,
+       which both roundings meet. The outline is derived once from the
+       level's scan-inserted netlist at the first floorplan and fixed in the
+       level's settings as ``FROZEN_CORE``.
+     - The die-area goal of the level's sign-off, and the project's own size
+       check of its starting utilization (60%, no less than 59.5%)
+   * - R37
+     - The area left free by the macros and their halos is 12,976 um2
+       against release 1.0's 19,114 um2, 68% and not 73%. Scaled by the cell
+       density, release 1.0's drop becomes 2.09% on VDD, over the 2% limit,
+       and 1.83% on VSS, and placement alone moved release 1.0's drop from
+       1.07% to 1.42% on one grid. With ``sge``'s straps the first routed
+       layout would fail, and straps added after the arrangement was chosen
+       would take tracks that the trial routes had counted as free.
+     - Serious
+     - The level's grid is made denser before the trial placements, sized
+       by the same scaling for a drop of about 1.6%, and the trials run on
+       it.
+     - The IR check of the level's sign-off, and the routing figures of the
+       trial placements, taken on the final grid
+   * - R38
+     - The southern operand banks stand one row step lower, so the cluster
+       with its halos is 93.84 um high. The derivative's row bands are then
+       62.8 by 50.9 um, which the rows' 2,900 um2 of cells fill to 91%, and
+       not 62.5 by 52.1 um filled to 89%. The conclusion that release 1.0's
+       arrangement does not fit stands.
+     - Minor
+     - The band figures are corrected in the plan.
+     - The floorplan script's plan report of ``sge_compact``
+   * - R39
+     - The hold-buffer area quoted for release 1.0, 91 um2, was run 005's
+       total for 1,117 hold buffers, 803 of them on SRAM inputs. Release 1.0
+       (run 006) holds 708 hold buffers in 57.8 um2.
+     - Minor
+     - The pin channels are sized from the number of hold buffers on SRAM
+       inputs in the level's first routed layout, with release 1.0's total
+       as the first bound.
+     - The level's run record of the pin channels against the count of
+       SRAM-input hold buffers on its first routed layout
+   * - R40
+     - Run 014 lists seven files, without ``sge``'s final DEF, and gives
+       each hash as eight hex digits. A shared script change that reaches
+       only that DEF, such as a region or pin property, has nothing to fail
+       against, and ``sge_eco1``'s frozen check sees only what it keeps.
+     - Minor
+     - The full SHA-256 of the eight final DEF and GDS files of the four
+       released levels, from a clean build of release 1.3, is recorded in
+       ``runs/release_1_3.sha256`` before any shared script changes.
+     - The comparison of the release run's build with
+       ``runs/release_1_3.sha256`` by ``make check-released``

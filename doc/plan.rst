@@ -1221,3 +1221,278 @@ Targets of sge_1250_eco1
      - ``make signoff`` builds and signs off the four levels from a clean
        checkout
      - Sign-off command at every level
+
+Cost-down derivative: level sge_compact
+---------------------------------------
+
+The chip's cost-down derivative reserves a slot of 149.040 by 149.040 um for
+the engine, 21.9% less than the 28,458.3 um2 of release 1.0, and takes the
+function of release 1.2, with ``STATUS.SATURATED`` and ``ID`` 0x53474502 as
+given in Interface, Saturation flag. The outline of release 1.0 does not fit
+the slot, so the block is laid out anew at 1.06 GHz as a fifth flat level,
+``sge_compact``. The derivative is a new top, and the level has an outline,
+pin positions, power grid, clock tree and abstract of its own. The tile
+buffer, the NoC bridge and the AXI4-Lite fabric keep their directions, so
+every signal pin stays on the edge and layer that it has in ``sge``, in the
+same order. The clocks, modes, constraints and port budgets are those of
+``sge``. ``sge``, ``sge_1250``, ``sge_eco1`` and ``sge_1250_eco1`` stay as
+released in 1.3, byte for byte.
+
+Netlist and outline
+^^^^^^^^^^^^^^^^^^^
+
+The patches in ``eco/`` are applied to a copy of the RTL and bench in
+``build/sge_compact/patched``, and the patched bench reads the cases of that
+copy from the folder that the level gives it (R33). The patched RTL is
+synthesized with ``sge``'s script and settings at 943.4 ps. The netlist
+therefore has the logic of ``sge_eco1``'s reference, which came to 42,012
+cells after synthesis against ``sge``'s 41,702 (run 010).
+
+The outline follows the rule of ``sge`` (First floorplan), with the
+scan-inserted standard-cell area and the 5,617.9 um2 of macros over the core
+area, at a starting utilization of 60% instead of 46%. The floorplan script
+rounds the core to its steps of 0.432 um across and 2.16 um up, which leaves
+two possible outlines for this netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan-inserted cell area
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+   * - Below 6,911 um2
+     - 144.288 by 144.720
+     - 148.608 by 149.040
+     - 22,148.5
+   * - Above 6,911 um2, one step wider
+     - 144.720 by 144.720
+     - 149.040 by 149.040
+     - 22,212.9
+
+The level's die-area goal is at most 22,213 um2, which both outlines meet,
+and the larger one fills the slot (R36). The outline is derived once, from
+the level's scan-inserted netlist at the first floorplan, and is then fixed
+in the level's settings as ``FROZEN_CORE``, as ``sge``'s was at RTL freeze,
+so that a later synthesis cannot move it. The starting utilization is held
+at 60%, and at no less than 59.5% after the rounding to the steps. The
+frozen core is given by the floorplan script's plan report and the run
+records.
+
+Floorplan
+^^^^^^^^^
+
+The arrangement of release 1.0 does not shrink to this core. Its fixed
+widths (port strips of 12 um, pin channels of 10 um, halos of 2.16 um and a
+spine of 30 um) would stay while the core loses about 20 um each way. The
+row bands between the pin channels of the SRAM column and of the psum bank
+would go from about 82.8 by 70.3 um to 62.8 by 50.9 um, and the rows'
+2,900 um2 of cells would fill about 91% of them instead of about half (R38).
+The area left free by the macros and their halos falls from 19,114 to
+12,976 um2, 68% of release 1.0's, and release 1.0's routed cell area of
+7,312 um2 (run 006) would fill 56% of it instead of 38%. The level can close
+only if its logic uses most of that area. Its floorplan is therefore
+designed anew from the data flow, in a floorplan script of the level that
+finds every object by query, to these rules:
+
+* Each region is sized from the area of its cells at a planned fill, and
+  each reserved width (pin channels, port strips and spine) is derived from
+  what it holds.
+* Release 1.0 holds 708 hold buffers in 57.8 um2 in all (run 006), far less
+  than its 10 um channels take. The pin channels are sized from the number
+  of hold buffers on SRAM inputs in the level's first routed layout, with
+  release 1.0's total as the first bound (R39).
+* The operand cluster stays at the center of the crossbar's fan-in and
+  fan-out. No row's longest wire to the spine, to its funnel shift or to
+  write-back is longer than in release 1.0.
+* The mask and gradient banks stand next to the compressor and the
+  scheduler, and the psum bank next to write-back and egress.
+* Each macro faces its logic with its pin side, in R0 or MY, with its pins
+  on M4 on the routing tracks. It stands on the site and row grid, and its
+  halo is clear of the other macros.
+* Every signal pin keeps ``sge``'s edge, layer and order. ``sge``'s 133
+  west pins stand in 49.2 um of its 168.5 um edge, so scaled to the shorter
+  edge they take 43.6 um at a pitch of two M4 tracks or more.
+
+The arrangement is chosen from two or three trial placements. They are
+compared by placed WNS at SS, by global route overflow and the hottest
+cell, and by bin density, and the comparison is recorded with its figures.
+The hottest trial-route cell of the five-row placement behind release 1.0
+was at 101%, at the center of the crossbar, with a start of 46% (run 005),
+so detailed routing starts only once global routing has no overflow.
+
+Chosen arrangement
+^^^^^^^^^^^^^^^^^^
+
+The level keeps the data flow of release 1.0 and derives its widths afresh.
+From west to east the core holds a port strip, the column of mask and
+gradient banks facing east, the region of the compressor, scheduler,
+gradient feed, ingress and the register file, the operand cluster with the
+crossbar spine between its pin edges, the write-back region, the psum bank
+facing west and the egress strip. MAC rows 0 and 1 take the band north of
+the cluster and rows 2 to 4 the band south of it, each band reaching from
+the column's pin channel to the psum bank's. The widths are these:
+
+* Pin channels are 3.024 um (7 sites). The first bound is release 1.0's
+  57.8 um2 of hold buffers, at half fill along one 42 um bank edge 2.75 um,
+  rounded up to the site grid (R39). The level's first routed layout has
+  one hold buffer on an SRAM input, of 0.07 um2 (run 015), so the channels
+  keep room for the SRAM pins' wires rather than for buffers. They were not
+  narrowed, since that layout routed without a violation.
+* The port strips are 4.32 um (10 sites) on the west and east. They hold the
+  pins' turns from M4 to the layers that cross the column and the psum bank,
+  and the port registers nearest the pins.
+* The three logic regions share what is left across, in proportion to the
+  width that each needs at a fill of 65% over the height of the macros
+  beside it. The floorplan script derives this from the cells' area by unit.
+
+The floorplan script's plan report (run 015) gives the figures of the frozen
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cell area (um2)
+     - Width needed at 65% (um)
+     - Width given (um)
+   * - Compressor, scheduler, feed, ingress and registers
+     - 995.7
+     - 11.02
+     - 17.22
+   * - Spine, between the two pin channels
+     - 526.0
+     - 8.74
+     - 13.65
+   * - Write-back
+     - 472.0
+     - 8.22
+     - 12.84
+
+The spine is 23.99 um between the banks' edges, against 30 um in release
+1.0. The bands are 91.864 um wide, 20.64 um high in the north and 30.24 um
+in the south, and the rows' cells fill 63% and 64% of them. The cluster
+stands where it splits the height beside it in the ratio of the bands' row
+area, as in ``sge``.
+
+Power grid
+^^^^^^^^^^
+
+The level has a mesh of its own on M8 and M9 with its supply pins on M9,
+and each macro keeps a finer grid of its own as in ``sge``. The standard
+cells draw about the current of release 1.0's in 68% of the free area.
+Scaled by the cell density alone, release 1.0's drop of 1.42% on VDD and
+1.24% on VSS (run 006) becomes about 2.09% and 1.83%, over the limit on VDD
+(R37). Placement alone moved release 1.0's drop from 1.07% to 1.42% on one
+grid (runs 005 and 006).
+
+The grid is therefore made denser before the trial placements, sized by the
+same scaling for a drop of about 1.6%. The trials' routing figures then
+count its straps, and no strap added later takes a track that a trial
+counted as free. The straps on M5 to M7 and the mesh pitch are settings of
+the level. The worst drop of release 1.0 stood at a clock buffer at the end
+of a row segment beside an operand bank's keep-out, where the core straps
+stop and the rails reach the next M5 strap up to 10.8 um away. A drop that
+builds along a rail grows with that length, so the level's M5 straps are at
+5.4 um, half ``sge``'s pitch, which takes the scaled 2.09% to about 1.05%
+and leaves margin for the smaller spine. M6, M7 and the mesh keep ``sge``'s
+pitches. The drop is
+measured on the level's first routed layout and must stay within 2% per
+rail with ``sge``'s SRAM power.
+
+Clock and timing
+^^^^^^^^^^^^^^^^
+
+The clock tree is built anew with the structure of ``sge``, with the root
+gate near the clock root, the finer gates of each unit and the same
+buffers. The insertion delays and the skew bounds between ``clk`` and
+``lite_clk`` at the pins are the level's own. The integration notes give
+them in the level's row, and the bound check runs against that row.
+
+Setup and hold close at SS and FF in both modes at 943.4 ps, with ``sge``'s
+uncertainty, OCV and port budgets. The worst setup path of ``sge`` had
++33.1 ps at SS (run 006). The shorter wires of the smaller core help it,
+and the denser placement can lengthen detours.
+
+Flow and records
+^^^^^^^^^^^^^^^^
+
+The level's settings are in ``flow/sge_compact.mk``, and it builds into
+``build/sge_compact``. A script that the level shares with another level
+changes only behind a setting that the other levels leave at their old
+value. The full SHA-256 of the eight final DEF and GDS files of the four
+released levels, from a clean build of release 1.3, was recorded in
+``runs/release_1_3.sha256`` before any shared script changed. The release
+run compares its build with it through ``make check-released`` (R40).
+
+The sign-off configuration of the level includes its locked limits, which
+are ``sge``'s with the die-area goal added, and describes the patched copy.
+The function checks of the patched RTL and bench are those of ``sge_eco1``,
+so CI runs them once, and it takes the level through global placement with
+its floorplan check and an early sign-off on its placed DEF. ``make
+signoff`` and ``make handoff`` cover the five levels, and the hand-off
+manifest gives the level and ``ID`` of each view.
+
+Targets of sge_compact
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure for ``sge_compact``
+     - Measured by
+   * - Clock
+     - 1.06 GHz, setup at SS with 5% OCV, hold at SS and FF, in both modes
+     - Sign-off command
+   * - Uncertainty and port budgets
+     - 28 ps setup, 8 ps hold, and ``sge``'s budgets at each edge
+     - Sign-off command
+   * - Outline
+     - Die within the slot of 149.040 by 149.040 um, at most 22,213 um2,
+       fixed in the level's settings
+     - Goal of the sign-off command on the die area
+   * - Utilization
+     - 60% at start for the level's scan-inserted netlist, no less than
+       59.5% after the rounding to the steps
+     - Project's own size check
+   * - Size
+     - The patched netlist's cell count, at most 89,000
+     - Project's own script and the sign-off command
+   * - SLVT share
+     - At most 35% of cells
+     - Project's own script
+   * - IR drop
+     - At most 2% static drop per rail, with ``sge``'s SRAM power
+     - Sign-off command
+   * - Idle power
+     - At most 15% of full-load standard-cell power
+     - Project's own script on the ``idle`` and ``workload`` runs
+   * - Throughput
+     - At least 3.2 positions per cycle on the bench workload
+     - ``FIGURE indices_per_cycle`` of the ``workload`` run, a goal of the
+       sign-off command
+   * - Function
+     - The patched bench passes, with coverage and mutants of the patched
+       RTL
+     - Sign-off command
+   * - Equivalence
+     - The final netlist equals the patched RTL
+     - Sign-off command and the project's own proof
+   * - Abstract
+     - The level's own size, signal pins on ``sge``'s edges and layers and
+       in its order, supply pins on M9
+     - Project's own script on the level's and ``sge``'s hand-off LEFs
+   * - Clock at the pins
+     - Insertion delays and skew bounds quoted for the level in the
+       integration notes
+     - Project's own checks on the routed layout
+   * - Released levels
+     - Final DEF and GDS of ``sge``, ``sge_1250``, ``sge_eco1`` and
+       ``sge_1250_eco1`` equal to those of release 1.3
+     - ``make check-released`` in the release run, against the recorded
+       SHA-256
+   * - Release run
+     - ``make signoff`` builds and signs off the five levels from a clean
+       checkout
+     - Sign-off command at every level

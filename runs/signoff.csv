@@ -53,6 +53,24 @@ sge_1250_eco1,setup_slack_ns,0.016626
 sge_1250_eco1,synth_cells,41834
 sge_1250_eco1,timed_endpoints,40142
 sge_1250_eco1,wire_length_um,386216
+sge_compact,bench_idle_end_ns,9235.2
+sge_compact,bench_idle_start_ns,1683.2
+sge_compact,bench_indices_per_cycle,3.688
+sge_compact,bench_workload_end_ns,16906.1
+sge_compact,bench_workload_start_ns,72.7
+sge_compact,cell_area_um2,7339.48
+sge_compact,core_area_um2,20881.4
+sge_compact,die_area_um2,22148.5
+sge_compact,excepted_endpoints,3606
+sge_compact,exceptions,12
+sge_compact,hold_slack_ns,0.005544
+sge_compact,max_delays_ns,4.9434
+sge_compact,period_ns,0.9434
+sge_compact,power_mw,72.1183
+sge_compact,setup_slack_ns,0.022567
+sge_compact,synth_cells,42012
+sge_compact,timed_endpoints,40142
+sge_compact,wire_length_um,380818
 sge_eco1,bench_idle_end_ns,9235.2
 sge_eco1,bench_idle_start_ns,1683.2
 sge_eco1,bench_indices_per_cycle,3.688
