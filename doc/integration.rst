@@ -6,11 +6,14 @@ flat on ASAP7 for 1.06 GHz with eight SRAM macros inside. Release 1.1 adds
 a 1.25 GHz grade of the same block, the level ``sge_1250``, which drops into
 the same place. Releases 1.2 and 1.3 add ``sge_eco1`` and ``sge_1250_eco1``,
 the two grades with a functional ECO that adds ``STATUS.SATURATED``, each of
-which drops into its start level's place. Function and ports are specified
+which drops into its start level's place. Release 1.4 adds ``sge_compact``,
+the function of ``sge_eco1`` at 1.06 GHz in a smaller outline for the chip's
+cost-down derivative, with its own pin positions. Function and ports are specified
 in the plan and in Interface. This document gives what the top needs to place, supply, clock
 and time either grade. Figures for ``sge`` come from the routed layout of
 release 1.0 (run 006, five MAC rows), which release 1.1 rebuilds unchanged,
-and figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
+figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
+and figures for ``sge_compact`` from its first routed layout (run 015),
 with the views that ``make handoff`` wrote from them.
 
 Views
@@ -145,6 +148,13 @@ pitch of 0.096 um or more.
 The abstract obstructs M1 to M9 over the whole outline, so the top routes
 nothing across the block and reaches it only at its pins.
 
+``sge_compact`` has an outline of 148.608 by 149.040 um (22,148.5 um2),
+fixed in its settings. Its signal pins have ``sge``'s shape, edge, layer and
+order, at positions scaled from ``sge``'s edges to its own and put on the
+routing tracks, again at a pitch of 0.096 um or more. Along the west and east
+edges they span 85.0 to 128.6 um and 30.5 to 119.1 um, along the north and
+south edges 1.8 to 146.9 um and 1.9 to 128.7 um.
+
 Supplies
 --------
 
@@ -152,6 +162,9 @@ Supplies
 from y = 2.151 to 166.329 um. ``VDD`` has 15 stripes, centred at
 x = 10.36 um and every 10.8 um after it up to 161.56 um. ``VSS`` has 15
 stripes, centred at x = 7.16 um and every 10.8 um after it up to 158.36 um.
+At ``sge_compact`` the stripes run from y = 2.151 to 146.889 um, 13 of
+each, with ``VDD`` centred at x = 10.36 um to 139.96 um and ``VSS`` at
+x = 7.16 um to 136.76 um, every 10.8 um.
 The top connects its supply to these stripes. The block's own mesh runs on
 M8 and M9, its straps on M5 to M7, and each SRAM has a finer grid of its own
 up to M7.
@@ -165,6 +178,10 @@ analysis of run 006 gave each macro more than that, about 6.0, 5.0 and
 and 1.24% on ``VSS``, against the specification's 2% per rail. The block is
 flat and takes the whole limit at its own level, so the drop of the top's
 grid to these pins comes on top of it.
+
+``sge_compact`` has straps on M5 every 5.4 um instead of 10.8 um, and its
+drop was 0.70% on ``VDD`` and 0.66% on ``VSS`` with the same SRAM power
+(run 015).
 
 Clocks
 ------
@@ -220,6 +237,14 @@ the ``lite_clk`` to ``clk`` paths.
      - ``lite_clk`` early at most
      - 69.5 ps
      - 23.5 ps
+   * - ``sge_compact``
+     - ``lite_clk`` late at most
+     - 57.3 ps
+     - 20.1 ps
+   * - ``sge_compact``
+     - ``lite_clk`` early at most
+     - 67.9 ps
+     - 18.6 ps
 
 ``make cross-clock-bounds`` measures the bounds on a level's routed layout,
 and ``make check-cross-clock-bounds`` holds them to the rows of the level, or
@@ -277,6 +302,22 @@ block as to any other cell.
      - ``lite_clk``, routed timing with the SDC's derates
      - 277.6 to 320.4 ps
      - 162.5 to 187.0 ps
+   * - ``sge_compact``
+     - ``clk``, in the views
+     - 254.7 to 285.5 ps
+     - 150.9 to 168.8 ps
+   * - ``sge_compact``
+     - ``clk``, routed timing with the SDC's derates
+     - 242.0 to 299.8 ps
+     - 143.4 to 177.2 ps
+   * - ``sge_compact``
+     - ``lite_clk``, in the views
+     - 295.7 to 306.5 ps
+     - 173.2 to 178.8 ps
+   * - ``sge_compact``
+     - ``lite_clk``, routed timing with the SDC's derates
+     - 280.9 to 321.9 ps
+     - 164.5 to 187.8 ps
 
 The insertion delays are at zero slew at the pins, and the views agree with
 the routed timing without derates to 0.1 ps. The hold times at the inputs
