@@ -7,12 +7,13 @@ the scan ports. This document gives what is seen at the ports and in the
 registers, and the outcome wherever two requests meet on one address or
 resource. The function itself is specified in the plan.
 
-The block comes in four levels with the same ports. ``sge`` is release 1.0
+The block comes in five levels with the same ports. ``sge`` is release 1.0
 at 1.06 GHz, ``sge_1250`` its 1.25 GHz grade with the same logic, and
 ``sge_eco1`` and ``sge_1250_eco1`` are the two grades revised by a
-functional ECO that adds the field ``STATUS.SATURATED``. Software tells the
+functional ECO that adds the field ``STATUS.SATURATED``. ``sge_compact`` has
+the revised function at 1.06 GHz in a smaller outline. Software tells the
 revised block by ``ID``, and the levels with one ``ID`` differ only in
-timing.
+timing and layout.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,9 @@ timing.
    * - ``sge_1250_eco1``
      - 0x53474502
      - ``STATUS.SATURATED``, core clock 800 ps, lite clock 1,600 ps
+   * - ``sge_compact``
+     - 0x53474502
+     - ``STATUS.SATURATED``, outline of 148.608 by 149.040 um
 
 Ports
 -----
@@ -320,7 +324,7 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
    * - 0x00
      - ``ID``
      - RO
-     - 0x53474501, or 0x53474502 in ``sge_eco1`` and ``sge_1250_eco1``
+     - 0x53474501, or 0x53474502 in ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact``
      - Block identifier
    * - 0x04
      - ``CTRL``
@@ -333,7 +337,7 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - 0
      - [0] ``BUSY`` (RO), [1] ``DONE`` (W1C), [2] ``ERROR`` (W1C),
        [3] ``DISCARD`` (RO), [4] ``REFUSED`` (W1C), [5] ``CORE_RESET`` (RO),
-       [6] ``ABORTED`` (W1C), [7] ``SATURATED`` (W1C, ``sge_eco1`` and ``sge_1250_eco1`` only)
+       [6] ``ABORTED`` (W1C), [7] ``SATURATED`` (W1C, ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact`` only)
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
@@ -419,7 +423,7 @@ Register bits that no field names read 0.
 Saturation flag
 ^^^^^^^^^^^^^^^
 
-In ``sge_eco1`` and ``sge_1250_eco1`` the core keeps one clamp flag for the
+In ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact`` the core keeps one clamp flag for the
 running job. The flag
 is cleared when the core takes a job's start. It is set by every write of a
 write-back to the partial-sum bank in which at least one of the word's four

@@ -516,6 +516,14 @@ and finds equal. Its bench runs at the grade's period of 800 ps and reads
 its own copy's cases. Its ``bench`` check passed with ``build/sge_eco1``
 absent (run 013).
 
+The level ``sge_compact`` also applies the same patches, to a copy in
+``build/sge_compact/patched``, which CI compares with ``sge_eco1``'s copy.
+Its bench runs at 943.4 ps like ``sge_eco1``'s, so the function checks of
+``sge_eco1`` in CI stand for it. Its own sign-off runs the bench, coverage
+and mutants on its copy. In run 015 the bench alone caught 26 of 30 mutants
+over all modules and 18 of 20 in control logic, and with the extra bench 29
+of 30 and 19 of 20, as at ``sge_eco1``.
+
 The case files of the patch are written by ``eco/bench_cases.py`` from the
 reference model at the level ``sge_eco1``. Word 13 of each job in the job
 table holds the model's clamp flag of the job. Every run whose files come out

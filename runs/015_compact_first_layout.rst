@@ -140,9 +140,10 @@ The rows' wires, from ``make row-wires`` on the placed layouts, against
 The plan asks that no row's longest wire be longer than in release 1.0.
 Trial A misses that for rows 2 and 4 from the spine and for row 0 to
 write-back, and trial D for row 2 from the spine and row 0 to write-back.
-Row 0's longest connection to write-back is summed over a buffer tree that
-repair built in every trial of this core and not in ``sge``, which was not
-traced further. The worst setup paths into rows 2 and 4 keep 47.4 and 47.0 ps
+Row 0's longest connection to write-back is the buffer tree of the row's
+``drain_loaded`` flop, 35 nets with 1,083 um of half-perimeters in all. The
+same flop exists in ``sge``, where its connection was not the row's longest,
+and why the report counts it differently there was not traced. The worst setup paths into rows 2 and 4 keep 47.4 and 47.0 ps
 on the placed layout, so the longer wires cost no closure, but the rule is
 not met.
 

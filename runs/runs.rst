@@ -330,3 +330,53 @@ and fill. Area is standard-cell area.
      - 0
      - 47,164
      - 7,447
+   * - 015
+     - 8e446fd
+     - ``sge_compact`` trial A, placement (guides by band, density 0.62), kept
+     - +22.0
+     - 0
+     - not timed (no tree)
+     - 0 (trial global route, 17.91%)
+     - not run
+     - 44,617
+     - 7,118
+   * - 015
+     - 8e446fd
+     - ``sge_compact`` trial B, placement (guides by row)
+     - +11.4
+     - 0
+     - not timed (no tree)
+     - 0 (17.23%)
+     - not run
+     - 44,347
+     - n/a
+   * - 015
+     - 8e446fd
+     - ``sge_compact`` trial C, placement (guides by row, row 4 north)
+     - +16.1
+     - 0
+     - not timed (no tree)
+     - 0 (17.67%)
+     - not run
+     - 44,611
+     - n/a
+   * - 015
+     - 8e446fd
+     - ``sge_compact`` trial D, placement (guides by band, density 0.70)
+     - +21.0
+     - 0
+     - not timed (no tree)
+     - 0 (16.53%)
+     - not run
+     - 44,208
+     - n/a
+   * - 015
+     - 8e446fd
+     - ``sge_compact`` first layout, routed, whole sign-off passed
+     - +22.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 46,100
+     - 7,339

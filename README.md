@@ -10,7 +10,9 @@ that write-back saturates into a partial-sum bank. Tiles arrive on a 128-bit
 AXI4-Stream input, results leave on a 128-bit AXI4-Stream output, and a
 32-bit AXI4-Lite port at half the core clock configures the job. The block,
 `sge`, is closed flat on ASAP7 at 1.06 GHz with eight SRAM macros, and its
-grade `sge_1250` is closed at 1.25 GHz in the same outline and pins.
+grade `sge_1250` is closed at 1.25 GHz in the same outline and pins. The
+cost-down derivative `sge_compact` is closed at 1.06 GHz in an outline 22.2%
+smaller.
 
 ![Placement by unit, release 1.0](doc/sge_units.png)
 
@@ -28,36 +30,46 @@ release 1.1, built from the same RTL, bench and constraints at 800 ps.
 functional ECO on the routed database of each grade, which adds
 `STATUS.SATURATED` and reads `ID` 0x53474502 (Plan, Functional ECO: level
 sge_eco1, and Functional ECO of the grade: level sge_1250_eco1), keeping the
-start level's pins, placement, clock tree and every unchanged wire. Run 014,
-`make signoff` on a clean checkout of that commit, gave SIGNOFF PASS at all
-four levels, and every own check of each level passed. The integration
-notes (`doc/integration.rst`) give what the top needs to take any of the
-four.
+start level's pins, placement, clock tree and every unchanged wire. The
+integration notes (`doc/integration.rst`) give what the top needs to take
+any of the levels.
+
+Release 1.4 adds a fifth level, `sge_compact` (Plan, Cost-down derivative:
+level sge_compact): release 1.2's function laid out anew at 1.06 GHz for a
+slot of 149.040 by 149.040 um, in a die of 148.608 by 149.040 um
+(22,148.5 um2) derived at 60% starting utilization, with `sge`'s pin edges,
+layers and order. Its first layout gave SIGNOFF PASS and passed every own
+check (run 015, with the layout scripts of commit 8e446fd). The release
+run, `make signoff` on a clean checkout of 1e629f6 over the five levels with
+the comparison of the four released levels against their release 1.3
+checksums, is run 016.
 
 ## Targets
 
-Figures come from run 014, the release run at commit 946f3ab, whose record
-is in `runs/`. Each level's layout and sign-off figures are those of its
-first release to the last digit: `sge`'s of release 1.0 (run 006),
-`sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of release 1.2 (run 011)
-and `sge_1250_eco1`'s of run 013.
+Figures of the four released levels come from run 014, the release run at
+commit 946f3ab, whose record is in `runs/`. Each level's layout and sign-off
+figures are those of its first release to the last digit: `sge`'s of release
+1.0 (run 006), `sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of
+release 1.2 (run 011) and `sge_1250_eco1`'s of run 013. `sge_compact`'s come
+from its first layout and sign-off, run 015, with the layout scripts of
+commit 8e446fd.
 
-| Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | Measured by |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps / 800.0 ps, slack at least 0 | +33.1 ps | +16.6 ps | +32.1 ps | +16.6 ps | sign-off command |
-| Hold at SS and FF | slack at least 0 | +5.5 ps (FF) | +4.9 ps (FF) | +5.4 ps (FF) | +4.0 ps (FF) | sign-off command |
-| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs | in both mode SDCs | in both mode SDCs | in both mode SDCs | sign-off command, sdc check |
-| Size | about 44,500 cells as placed (corrected from 48,000 at five rows), at most 89,000 | 44,581 placed, 45,824 routed | 45,682 placed, 47,152 routed | 45,833 routed (18 added, 9 removed) | 47,164 routed (21 added, 9 removed) | `make check-size`, sign-off command |
-| Outline | die 168.912 by 168.480 um, at most 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | sign-off goal |
-| Starting utilization | 46%, nearly square | 46.1%, aspect 1.003 | 46.3%, aspect 1.003 | 46.1%, `sge`'s floorplan | 46.3%, `sge_1250`'s floorplan | `make check-size` |
-| Abstract | the grade's equal to `sge`'s, each ECO's to its start level's | the reference | equal, but the cell's name | equal, but the cell's name | equal to `sge_1250`'s, but the cell's name | `make check-abstracts` |
-| SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | 7.6% as routed | 11.7% as routed | `make check-size` |
-| Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | sign-off command |
-| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | 2.22% (0.553 of 24.84 mW) | 2.52% (0.752 of 29.83 mW at 1.25 GHz) | `make check-idle-power` |
-| Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
-| Frozen layout (ECO) | pins, outline, start placement, clock tree and unchanged wires as in the start level | n/a | n/a | kept, 24 of 24 items | kept, 24 of 24 items | sign-off frozen check |
-| Clock insertion (ECO) | within 1 ps of the start level's quoted figures | n/a | n/a | all 16 within 0.33 ps | all 16 within 0.31 ps | `make check-clock-insertion` |
-| Skew bounds | no tighter than the level's or the start level's quoted bounds (`sge` 56.9 and 89.9 ps at SS, 24.4 and 21.2 ps at FF; `sge_1250` 49.6 and 69.5 ps, 17.9 and 23.5 ps) | 56.9 and 90.0 ps, 24.5 and 21.2 ps | 49.6 and 69.5 ps, 17.9 and 23.5 ps | 57.0 and 90.8 ps, 24.6 and 21.3 ps | 51.0 and 69.7 ps, 18.0 and 23.6 ps | `make check-cross-clock-bounds` |
+| Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | `sge_compact` | Measured by |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 943.4 ps / 800.0 ps, slack at least 0 | +33.1 ps | +16.6 ps | +32.1 ps | +16.6 ps | +22.6 ps | sign-off command |
+| Hold at SS and FF | slack at least 0 | +5.5 ps (FF) | +4.9 ps (FF) | +5.4 ps (FF) | +4.0 ps (FF) | +5.5 ps (FF) | sign-off command |
+| Uncertainty | 28 ps setup, 8 ps hold | in both mode SDCs | in both mode SDCs | in both mode SDCs | in both mode SDCs | in both mode SDCs | sign-off command, sdc check |
+| Size | about 44,500 cells as placed (corrected from 48,000 at five rows), at most 89,000 | 44,581 placed, 45,824 routed | 45,682 placed, 47,152 routed | 45,833 routed (18 added, 9 removed) | 47,164 routed (21 added, 9 removed) | 44,617 placed, 46,100 routed | `make check-size`, sign-off command |
+| Outline | die 168.912 by 168.480 um, at most 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 28,458.3 um2 | 148.608 by 149.040 um, 22,148.5 um2, goal at most 22,213 um2 | sign-off goal |
+| Starting utilization | 46%, nearly square | 46.1%, aspect 1.003 | 46.3%, aspect 1.003 | 46.1%, `sge`'s floorplan | 46.3%, `sge_1250`'s floorplan | 59.8% (60%, at least 59.5%), aspect 0.997 | `make check-size` |
+| Abstract | the grade's equal to `sge`'s, each ECO's to its start level's | the reference | equal, but the cell's name | equal, but the cell's name | equal to `sge_1250`'s, but the cell's name | own size, `sge`'s pin edges, layers and order | `make check-abstracts`, `make check-abstract-edges` |
+| SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | 7.6% as routed | 11.7% as routed | 6.4% as placed | `make check-size` |
+| Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 0.70% VDD, 0.66% VSS | sign-off command |
+| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | 2.22% (0.553 of 24.84 mW) | 2.52% (0.752 of 29.83 mW at 1.25 GHz) | 2.28% (0.568 of 24.93 mW) | `make check-idle-power` |
+| Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | 3.688 | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
+| Frozen layout (ECO) | pins, outline, start placement, clock tree and unchanged wires as in the start level | n/a | n/a | kept, 24 of 24 items | kept, 24 of 24 items | n/a | sign-off frozen check |
+| Clock insertion (ECO) | within 1 ps of the start level's quoted figures | n/a | n/a | all 16 within 0.33 ps | all 16 within 0.31 ps | all 16 within 0.1 ps of its own rows | `make check-clock-insertion` |
+| Skew bounds | no tighter than the level's or the start level's quoted bounds (`sge` 56.9 and 89.9 ps at SS, 24.4 and 21.2 ps at FF; `sge_1250` 49.6 and 69.5 ps, 17.9 and 23.5 ps) | 56.9 and 90.0 ps, 24.5 and 21.2 ps | 49.6 and 69.5 ps, 17.9 and 23.5 ps | 57.0 and 90.8 ps, 24.6 and 21.3 ps | 51.0 and 69.7 ps, 18.0 and 23.6 ps | 57.3 and 67.9 ps, 20.1 and 18.6 ps, its own rows | `make check-cross-clock-bounds` |
 
 Power and IR figures rest on the SRAMs' typical-only views and on activity
 without delays, so they are estimates.
@@ -65,13 +77,26 @@ without delays, so they are estimates.
 ## Status
 
 Closed: the specification (Plan and Interface, in `doc/`), the review table
-with R1 to R35 (Design review), the verification notes, the integration
+with R1 to R40 (Design review), the verification notes, the integration
 notes, the reference model, the five-row RTL, the bench and its coverage and
 mutants, constraints for both modes and both grades, the flow to GDS with the
-hold ECO stage for `sge` and `sge_1250`, the functional ECO of each grade
-with its RTL and bench patches in `eco/`, the hand-off views of the four
-levels with their checks against routed timing, and the whole sign-off of
-the four levels with every own check (run 014).
+hold ECO stage for `sge`, `sge_1250` and `sge_compact`, the functional ECO of
+each grade with its RTL and bench patches in `eco/`, the hand-off views of
+the five levels with their checks against routed timing, the whole sign-off
+of the four released levels with every own check (run 014), and the first
+layout of `sge_compact` with SIGNOFF PASS and every own check (run 015).
+
+Open for `sge_compact`: the plan asks that no MAC row's longest wire to the
+spine or to write-back be longer than in release 1.0, and the placed layout
+misses that for rows 2 and 4 from the spine (124.0 and 116.5 um against 95.1
+and 92.6 um) and for row 0 to write-back, whose longest connection is the buffer
+tree of its `drain_loaded` flop, 35 nets and 1,083 um in all, which in
+`sge` was not the row's longest for a reason not traced (run 015). Their paths keep about 47 ps of
+placed setup slack. Row 4 has 80% of its cells in its band, exactly the
+floorplan check's bound. The pin channels were sized from release 1.0's
+hold-buffer area and not narrowed to the one SRAM-input hold buffer of the
+level's first layout. Trial D (placement density 0.70), which gave shorter
+row wires, was not routed.
 
 Open for `sge_1250_eco1`: the changed nets' wires on M2 and
 M3 beside the grade's `lite_clk` leaves and delay line delayed that tree by
@@ -112,21 +137,23 @@ The flow needs the installed tools that `tools/` lists with their versions
 (synthesis, place and route, simulation and equivalence), OpenROAD and
 KLayout, and the sign-off command `signoff`, which is the project's sign-off.
 `build/` may be a link to a folder elsewhere. Every target works on `sge`,
-on the grade with `LEVEL=sge_1250` and on the ECOs with `LEVEL=sge_eco1` and
-`LEVEL=sge_1250_eco1`, except `make signoff` and `make handoff`, which run
-all four. At an ECO level, `make layout` applies the patches in `eco/` to
+on the grade with `LEVEL=sge_1250`, on the ECOs with `LEVEL=sge_eco1` and
+`LEVEL=sge_1250_eco1`, and on the derivative with `LEVEL=sge_compact`, except
+`make signoff` and `make handoff`, which run all five. `make signoff` ends by
+comparing the four released levels' final DEF and GDS with their release 1.3
+checksums (`make check-released`). At an ECO level, `make layout` applies the patches in `eco/` to
 the level's copy, builds its start level's layout if needed, and runs the
 ECO stages on it.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, sign-off function checks, `sge` to placement with equivalence, floorplan check and early sign-off, the grade to placement with its floorplan check and early sign-off, `sge_eco1`'s patch, function checks and early sign-off on its patched synthesis, and the grade's ECO patch, compared with `sge_eco1`'s, and early sign-off on its synthesis at 800 ps |
+| `bash .ci/run` | The test command: model tests, sign-off function checks, `sge` to placement with equivalence, floorplan check and early sign-off, the grade to placement with its floorplan check and early sign-off, `sge_eco1`'s patch, function checks and early sign-off on its patched synthesis, the grade's ECO patch, compared with `sge_eco1`'s, and early sign-off on its synthesis at 800 ps, and `sge_compact`'s patch, compared with `sge_eco1`'s, the level to placement with its floorplan check and early sign-off |
 | `make bench`, `make bench-sim` | The bench in the two-state and four-state simulators |
 | `make place` | Synthesis, floorplan, scan, grid and placement |
-| `make picture` | The placement picture by unit, `doc/sge_units.png` |
+| `make picture` | The placement picture by unit, `doc/LEVEL_units.png` |
 | `make equivalence` | Placed netlist against the RTL |
 | `make layout` | The flow to GDS with the hold ECO, or at an ECO level the ECO stages to GDS |
 | `make handoff` | Every level's hand-off views in `build/handoff`, checked against routed timing |
 | `make signoff` | Every level: layout, hand-off views, the sign-off command and the own checks |
 | `make slack-screen`, `make row-wires`, `make cross-clock-bounds` | Reports on a stage's layout: endpoints below the grade's screens, each MAC row's wires and slack, the skew that the top may allow between the clocks |
-| `signoff run signoff/sge.toml` | The sign-off command alone, on the built layout (`signoff/sge_1250.toml` for the grade, `signoff/sge_eco1.toml` and `signoff/sge_1250_eco1.toml` for the ECOs) |
+| `signoff run signoff/sge.toml` | The sign-off command alone, on the built layout (`signoff/sge_1250.toml` for the grade, `signoff/sge_eco1.toml` and `signoff/sge_1250_eco1.toml` for the ECOs, `signoff/sge_compact.toml` for the derivative) |
