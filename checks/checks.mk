@@ -116,12 +116,15 @@ check-size:
 	@$(size_check) --netlist $(CHECK_PLACE)/$(DESIGN).v --placed $(CHECK_PLACE)/$(DESIGN).def \
 	  --start $(CHECK_START)/$(DESIGN).def
 
-# the check must fail a small netlist of mostly SLVT cells on a wide, nearly empty floorplan
+# the check must fail a small netlist of mostly SLVT cells on a wide, nearly empty floorplan, and at a level with a
+# least starting utilization also on that
 check-size-fails:
 	@mkdir -p $(CHECKS)/size
 	@$(size_check) --netlist tests/cases/bad_size.v --placed tests/cases/bad_floorplan.def \
 	  --start tests/cases/bad_floorplan.def > $(CHECKS)/size/bad.txt; test $$? -eq 1
-	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/size/bad.txt tests/cases/bad_size.expected
+	@sed -e 's/@UTILIZATION@/$(CORE_UTILIZATION)/' -e 's/@LEAST@/$(MIN_START_UTILIZATION)/' \
+	  $(if $(MIN_START_UTILIZATION),tests/cases/bad_size_least.expected,tests/cases/bad_size.expected) > $(CHECKS)/size/bad.expected
+	@$(PYTHON) scripts/expect_lines.py $(CHECKS)/size/bad.txt $(CHECKS)/size/bad.expected
 
 # idle standard-cell power over the workload's, from the netlist's activity in each run's window
 IDLE_POWER_LIMIT_PCT = 15
