@@ -566,6 +566,43 @@ figures below are from run 013.
    * - Clock insertion delays
      - ``sge_1250``'s figures, each within 0.4 ps
 
+The derivative sge_compact
+--------------------------
+
+``sge_compact`` has the function of ``sge_eco1`` (Plan, Cost-down
+derivative: level sge_compact), so ``ID`` reads 0x53474502 and
+``STATUS.SATURATED`` is present. It is a new top for the chip's cost-down
+derivative and does not drop into ``sge``'s place. Its outline, pins and
+supply stripes are given under Outline and pins and under Supplies, its
+bounds and insertion delays in the tables under Clocks. The ports, port
+budgets, periods and constraints are ``sge``'s. ``make check-abstract-edges``
+holds its LEF to ``sge``'s edge, layer, direction and order of every signal
+pin and to supply pins on M9 alone, and found no difference. Its views name
+the cell ``sge`` like the other levels', and the manifest gives the level
+and ``ID`` of each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What changes for the top
+     - ``sge_compact``
+   * - Outline
+     - 148.608 by 149.040 um, against 168.912 by 168.480 um
+   * - Signal pins
+     - ``sge``'s edges, layers and order, positions scaled by 0.885 along
+       the west and east edges and 0.880 along the north and south edges,
+       then put on the tracks
+   * - Supply pins
+     - 13 stripes of each rail on M9, from y = 2.151 to 146.889 um
+   * - Static IR drop, VDD and VSS
+     - 0.70%, 0.66%, with ``sge``'s SRAM power
+   * - Standard-cell power at TT, workload
+     - 72.1 mW with the SRAMs
+   * - Hold slack at FF, block alone
+     - +5.5 ps
+   * - Idle standard-cell power over full load
+     - 2.28% (0.568 of 24.93 mW)
+
 What the views leave out
 ------------------------
 
@@ -582,7 +619,8 @@ Open items
 * Every timing and power figure that rests on the SRAMs is an estimate, since
   their views are typical only.
 * Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off, 4.9 ps in
-  ``sge_1250``'s and 4.0 ps in ``sge_1250_eco1``'s. Timing the block flat inside the top can read hold a few
+  ``sge_1250``'s, 4.0 ps in ``sge_1250_eco1``'s and 5.5 ps in
+  ``sge_compact``'s. Timing the block flat inside the top can read hold a few
   picoseconds worse, so the top should check the block's hold flat, from the
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the

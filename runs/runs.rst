@@ -380,3 +380,58 @@ and fill. Area is standard-cell area.
      - 0
      - 46,100
      - 7,339
+   * - 016
+     - 1e629f6
+     - Release 1.4, ``sge`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +33.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,824
+     - 7,312
+   * - 016
+     - 1e629f6
+     - Release 1.4, ``sge_1250`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +16.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 47,152
+     - 7,445
+   * - 016
+     - 1e629f6
+     - Release 1.4, ``sge_eco1`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +32.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 45,833
+     - 7,314
+   * - 016
+     - 1e629f6
+     - Release 1.4, ``sge_1250_eco1`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +16.6
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 47,164
+     - 7,447
+   * - 016
+     - 1e629f6
+     - Release 1.4, ``sge_compact`` from a clean checkout, whole sign-off and
+       own checks passed
+     - +22.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 46,100
+     - 7,339

@@ -22,7 +22,7 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-The last release is 1.3, at commit 946f3ab, with four levels. `sge` is
+The last release is 1.4, at commit 1e629f6, with five levels. `sge` is
 the 1.06 GHz block as released in 1.0 (commit cc5cb6f), rebuilt from the
 same RTL and settings byte for byte. `sge_1250` is its 1.25 GHz grade from
 release 1.1, built from the same RTL, bench and constraints at 800 ps.
@@ -30,29 +30,24 @@ release 1.1, built from the same RTL, bench and constraints at 800 ps.
 functional ECO on the routed database of each grade, which adds
 `STATUS.SATURATED` and reads `ID` 0x53474502 (Plan, Functional ECO: level
 sge_eco1, and Functional ECO of the grade: level sge_1250_eco1), keeping the
-start level's pins, placement, clock tree and every unchanged wire. The
-integration notes (`doc/integration.rst`) give what the top needs to take
-any of the levels.
-
-Release 1.4 adds a fifth level, `sge_compact` (Plan, Cost-down derivative:
-level sge_compact): release 1.2's function laid out anew at 1.06 GHz for a
-slot of 149.040 by 149.040 um, in a die of 148.608 by 149.040 um
-(22,148.5 um2) derived at 60% starting utilization, with `sge`'s pin edges,
-layers and order. Its first layout gave SIGNOFF PASS and passed every own
-check (run 015, with the layout scripts of commit 8e446fd). The release
-run, `make signoff` on a clean checkout of 1e629f6 over the five levels with
-the comparison of the four released levels against their release 1.3
-checksums, is run 016.
+start level's pins, placement, clock tree and every unchanged wire.
+`sge_compact` (release 1.4) is the cost-down derivative (Plan, Cost-down
+derivative: level sge_compact): release 1.2's function laid out anew at
+1.06 GHz for a slot of 149.040 by 149.040 um, in a die of 148.608 by
+149.040 um (22,148.5 um2) derived at 60% starting utilization, with `sge`'s
+pin edges, layers and order. Run 016, `make signoff` on a clean checkout of
+1e629f6, gave SIGNOFF PASS at all five levels, every own check of each
+level passed, and the four earlier levels' final DEF and GDS matched their
+release 1.3 checksums. The integration notes (`doc/integration.rst`) give
+what the top needs to take any of the five.
 
 ## Targets
 
-Figures of the four released levels come from run 014, the release run at
-commit 946f3ab, whose record is in `runs/`. Each level's layout and sign-off
-figures are those of its first release to the last digit: `sge`'s of release
-1.0 (run 006), `sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of
-release 1.2 (run 011) and `sge_1250_eco1`'s of run 013. `sge_compact`'s come
-from its first layout and sign-off, run 015, with the layout scripts of
-commit 8e446fd.
+Figures come from run 016, the release run at commit 1e629f6, whose record
+is in `runs/`. Each level's layout and sign-off figures are those of its
+first release to the last digit: `sge`'s of release 1.0 (run 006),
+`sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of release 1.2 (run 011),
+`sge_1250_eco1`'s of run 013 and `sge_compact`'s of run 015.
 
 | Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | `sge_compact` | Measured by |
 |---|---|---|---|---|---|---|---|
@@ -81,10 +76,10 @@ with R1 to R40 (Design review), the verification notes, the integration
 notes, the reference model, the five-row RTL, the bench and its coverage and
 mutants, constraints for both modes and both grades, the flow to GDS with the
 hold ECO stage for `sge`, `sge_1250` and `sge_compact`, the functional ECO of
-each grade with its RTL and bench patches in `eco/`, the hand-off views of
-the five levels with their checks against routed timing, the whole sign-off
-of the four released levels with every own check (run 014), and the first
-layout of `sge_compact` with SIGNOFF PASS and every own check (run 015).
+each grade with its RTL and bench patches in `eco/`, the cost-down
+derivative with its own floorplan, the hand-off views of the five levels
+with their checks against routed timing, and the whole sign-off
+of the five levels with every own check (run 016).
 
 Open for `sge_compact`: the plan asks that no MAC row's longest wire to the
 spine or to write-back be longer than in release 1.0, and the placed layout
@@ -96,7 +91,11 @@ placed setup slack. Row 4 has 80% of its cells in its band, exactly the
 floorplan check's bound. The pin channels were sized from release 1.0's
 hold-buffer area and not narrowed to the one SRAM-input hold buffer of the
 level's first layout. Trial D (placement density 0.70), which gave shorter
-row wires, was not routed.
+row wires, was not routed. The specification's starting utilization of 46%
+binds the released levels; `sge_compact` starts at 60%, as its plan section
+sets for the derivative's slot, and its own checks hold it to that. Its
+floorplan script repeats about 40 lines of `sge`'s (macro checks, keep-outs,
+taps, pin channels and row guides), since `sge`'s script stays as released.
 
 Open for `sge_1250_eco1`: the changed nets' wires on M2 and
 M3 beside the grade's `lite_clk` leaves and delay line delayed that tree by
@@ -129,7 +128,7 @@ drop was estimated on its first routed layout, since the sign-off's power
 needs routed wires, and not on its first placement (run 007). The gain of a
 stripe for each MAC row rests on one placement of each kind (run 008). The
 own checks' failing cases run beside the release run, not in it (runs 009,
-012 and 014).
+012, 014 and 016).
 
 ## Use
 
