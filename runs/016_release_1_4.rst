@@ -79,6 +79,20 @@ bounds. At ``sge_compact`` they read its patched RTL and bench, its own rows
 of insertion delays and bounds, and compared its LEF with ``sge``'s by
 edge, layer and pin order.
 
+Failing cases
+-------------
+
+After the release run the checkout was brought to commit 838e78c, which
+changes only documents, records and the expected lines of the size check's
+failing case, and ``make own-check-fails`` ran at the five levels. Every bad
+input was caught at each level: the RTL without the output register's
+reset, the bypassed scan flop, the small SLVT netlist on a wide floorplan
+(at ``sge_compact`` also below its least starting utilization), the workload
+taken as idle, the insertion delay moved by 10 ps, the moved abstract pin
+(at ``sge_compact`` the swapped, moved and re-layered pins against ``sge``'s
+abstract), the quoted bounds widened by 10 ps, and at the grade's two levels
+``sge``'s bounds.
+
 Release bars
 ------------
 
