@@ -1,9 +1,10 @@
 PYTHON ?= python3
 
 # level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, sge_eco1, the functional ECO of
-# sge, sge_1250_eco1, the same ECO of the grade, or sge_compact, the cost-down derivative, each with a settings file
+# sge, sge_1250_eco1, the same ECO of the grade, sge_compact, the cost-down derivative, sge_spare, sge laid out
+# again with spare cells, or sge_spare_eco1, sge_eco1's change on it in metal only, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact
+LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact sge_spare
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
@@ -16,6 +17,15 @@ MIN_START_UTILIZATION =
 ECO_PATCHES =
 ABSTRACT_COMPARISON =
 ECO_START_LEVEL =
+SPARE_PITCH =
+SPARE_GRID =
+SPARE_REACH =
+SPARE_TABLE =
+SPARE_USED =
+ECO_METAL_ONLY =
+ECO_SPARE_TABLE =
+ECO_SPARE_REACH =
+SPARE_SYNTH_CELLS =
 BUILD = build/flow
 HANDOFF = build/handoff
 CHECKS = build/checks
@@ -59,10 +69,11 @@ export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH P
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
 export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES PORT_STRIP_WEST PORT_STRIP_EAST REGION_FILL MIN_START_UTILIZATION
+export SPARE_PITCH SPARE_GRID SPARE_REACH
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact clean signoff report slack-screen cross-clock-bounds FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact ci-spare clean signoff report slack-screen cross-clock-bounds FORCE
 
 all: place
 
@@ -119,12 +130,14 @@ $(GRID)/$(DESIGN).odb: $(GRID)/inputs.sha
 place: $(PLACE)/$(DESIGN).odb
 
 $(PLACE)/inputs.sha: $(GRID)/$(DESIGN).odb FORCE
-	$(call stamp,$@,place,flow/place.tcl $(layout_inputs) $<)
+	$(call stamp,$@,place$(if $(SPARE_PITCH), spares $(SPARE_PITCH) $(SPARE_GRID) $(SPARE_REACH)),flow/place.tcl \
+	  $(if $(SPARE_PITCH),flow/spares.tcl) $(layout_inputs) $<)
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
 	STAGE_DIR=$(PLACE) STAGE_INPUT=$(GRID)/$(DESIGN).odb $(call layout,$(PLACE),place,flow/place.tcl)
 	$(PYTHON) scripts/cell_report.py $(PLACE)/$(DESIGN).v $(SLOW_LIBS) --slvt-max $(SLVT_MAX_SHARE) >> $(PLACE)/summary.txt
 	cat $(PLACE)/area.txt >> $(PLACE)/summary.txt
+	$(if $(SPARE_PITCH),cat $(PLACE)/spares.txt >> $(PLACE)/summary.txt)
 	sed -n '/Final congestion report/,/^Total/p' $(PLACE)/place.log >> $(PLACE)/summary.txt
 	cat $(PLACE)/summary.txt
 
@@ -263,7 +276,7 @@ picture: doc/$(LEVEL)_units.png
 $(PLACE)/$(DESIGN)_units.png: $(PLACE)/$(DESIGN).odb scripts/unit_picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
-	  timeout 600 openroad -gui -no_splash -threads $(NUM_THREADS) scripts/unit_picture.tcl > $(PLACE)/picture.log 2>&1
+	  $(if $(SPARE_TABLE),PICTURE_SPARES=$(SPARE_TABLE) )timeout 600 openroad -gui -no_splash -threads $(NUM_THREADS) scripts/unit_picture.tcl > $(PLACE)/picture.log 2>&1
 	test -s $@ || (tail -20 $(PLACE)/picture.log; exit 1)
 	grep 'cells named by unit' $(PLACE)/picture.log
 
@@ -285,8 +298,11 @@ row-wires:
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings $(LEVEL_SETTINGS)
 floorplan_lefs = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# a level with spare cells is also held to its cluster table, and an ECO level's used spares only to place and clock
+spare_options = $(if $(SPARE_TABLE), --spares $(SPARE_TABLE)$(if $(SPARE_USED), --spares-used $(SPARE_USED)))
+
 check-floorplan: $(CHECK_PLACE)/$(DESIGN).odb
-	$(floorplan_check) $(CHECK_PLACE)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)
+	$(floorplan_check) $(CHECK_PLACE)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)$(spare_options)
 
 # the check must fail on a floorplan that breaks its rules, with settings that name no band for row 4,
 # and name each rule that it breaks, and at a level with a least starting utilization also that one
@@ -303,6 +319,29 @@ ifneq ($(MIN_START_UTILIZATION),)
 	$(PYTHON) scripts/expect_lines.py $(BUILD)/bad_utilization.txt $(BUILD)/bad_utilization.expected
 endif
 
+# At a level with spare cells the check must fail on copies of the placed DEF and the table with the spine's clusters
+# left out, one spare input untied and one spare flop out of its chain, each for its own rule.
+ifneq ($(SPARE_TABLE),)
+.PHONY: check-spares-fails
+
+BAD_SPARES = $(BUILD)/bad_spares
+bad_spares_check = $(floorplan_check) $(BAD_SPARES)/$(1).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs) \
+	  --spares $(BAD_SPARES)/$(1).txt$(if $(SPARE_USED), --spares-used $(SPARE_USED)) > $(BAD_SPARES)/$(1).out; \
+	  test $$? -eq 1
+bad_spares_expect = sed -f $(BAD_SPARES)/names.sed tests/cases/bad_spares_$(1).expected > $(BAD_SPARES)/$(1).expected && \
+	  $(PYTHON) scripts/expect_lines.py $(BAD_SPARES)/$(1).out $(BAD_SPARES)/$(1).expected
+
+check-spares-fails: $(CHECK_PLACE)/$(DESIGN).odb
+	rm -rf $(BAD_SPARES) && mkdir -p $(BAD_SPARES)
+	$(PYTHON) tests/cases/break_spares.py $(CHECK_PLACE)/$(DESIGN).def $(SPARE_TABLE) $(BAD_SPARES)$(if $(SPARE_USED), --used $(SPARE_USED))
+	$(call bad_spares_check,spine)
+	$(call bad_spares_expect,spine)
+	$(call bad_spares_check,untied)
+	$(call bad_spares_expect,untied)
+	$(call bad_spares_check,unchained)
+	$(call bad_spares_expect,unchained)
+endif
+
 # continuous integration
 # At an ECO level the sign-off reads the patched copy of the RTL and the bench.
 ci-signoff: $(RTL_FILES)
@@ -317,6 +356,11 @@ ci-grade:
 # the cost-down derivative through placement, from its patched copy, with its floorplan check and the early checks
 ci-compact:
 	$(MAKE) --no-print-directory LEVEL=sge_compact place check-floorplan check-floorplan-fails early
+
+# the base with spare cells through placement, with its floorplan, scan and spare check, that check's failing
+# cases and the early checks
+ci-spare:
+	$(MAKE) --no-print-directory LEVEL=sge_spare place check-floorplan check-spares-fails early
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(CHECKS) build/bench
@@ -346,8 +390,8 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; $(MAKE) --no-print-directory check-released || status=1; exit $$status
 
-# The four levels of release 1.3 come out of every build with the final DEF and GDS that were released.
-RELEASED_SUMS = runs/release_1_3.sha256
+# The five levels of release 1.4 come out of every build with the final DEF and GDS that were released.
+RELEASED_SUMS = runs/release_1_4.sha256
 
 .PHONY: check-released
 
@@ -363,7 +407,8 @@ FROZEN_TABLE = $(CHECKS)/frozen/$(LEVEL).toml
 
 frozen-table: $(ECO)/$(DESIGN).odb
 	$(PYTHON) signoff/eco_frozen.py signoff/$(LEVEL).toml --lists $(ECO) --start $(ECO_START_BUILD)/final/$(DESIGN).def \
-	  --start-level $(ECO_START_LEVEL) --section '$(ECO_PLAN_SECTION)' --tech-lef $(TECH_LEF) --out $(FROZEN_TABLE)
+	  --start-level $(ECO_START_LEVEL) --section '$(ECO_PLAN_SECTION)' --tech-lef $(TECH_LEF) $(if $(ECO_METAL_ONLY),--metal-only) \
+	  --out $(FROZEN_TABLE)
 	diff -u signoff/$(LEVEL).toml $(FROZEN_TABLE) || { echo "signoff/$(LEVEL).toml differs from $(FROZEN_TABLE)"; exit 1; }
 
 signoff-level: layout handoff-level

@@ -11,6 +11,11 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# spare cells, ahead of the chains so that their flops are stitched with the others
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
+    source flow/spares.tcl
+}
+
 # scan chains, stitched by clock branch and location
 # the clock gate that a clock pin hangs on, or the clock port where no gate lies between, and the port at the root
 proc clock_branch {iterm} {
