@@ -102,10 +102,12 @@ def read_def(path):
     heights = sorted({y for _, y, _, _ in rows})
     height = min((b - a for a, b in zip(heights, heights[1:])), default=0)
     design["rows"] = [(x, y, x + count * step, y + height) for x, y, count, step in rows]
+    design["site_rows"] = rows
+    design["row_height"] = height
     for item in statements(section(text, "COMPONENTS")):
         words = item.split()
         component = {"master": words[2], "status": None, "location": None, "orient": "N", "halo": None}
-        placed = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
+        placed = re.search(r"\+\s*(PLACED|FIRM|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
         if placed:
             component["status"] = placed.group(1)
             component["location"] = (int(placed.group(2)), int(placed.group(3)))
@@ -459,6 +461,355 @@ def check_chains(design, lefs, settings, chains, errors, notes):
     for chain in range(chains, chains + 8):
         if f"scan_in[{chain}]" in design["pins"]:
             errors.append(f"scan_in[{chain}] exists beyond the {chains} planned chains")
+    return stitched
+
+
+# spare cells by kind, each cluster's cells named after it, and the control region's second AOI21 and OAI21
+# (Plan, Spare cells)
+SPARE_KINDS = {"inv_0": "INVx1", "inv_1": "INVx1", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1",
+               "nor2_1": "NOR2x1", "aoi21_0": "AOI21x1", "oai21_0": "OAI21x1", "xor2": "XOR2x1", "buf": "BUFx2",
+               "flop": "SDFHx1", "tie": "TIELOx1"}
+CONTROL_KINDS = {"aoi21_1": "AOI21x1", "oai21_1": "OAI21x1"}
+SPARE_GATES = {"inv_0", "inv_1", "nand2_0", "nand2_1", "nor2_0", "nor2_1", "aoi21_0", "oai21_0", "aoi21_1", "oai21_1",
+               "xor2", "buf"}
+SPARE_REGIONS = ("grid", "spine", "control")
+SPARE_CLOCKS = ("clk", "lite_clk")
+SPARE_REACH = 20.0
+
+# the database's names of the DEF orientations, which a table may also use
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
+# cells that a clock or a scan path may pass without changing what it carries
+PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def read_spare_table(path):
+    clusters = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"check_floorplan.py: {error.strerror}: {path}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            cells = []
+            for word in words[5:]:
+                instance, master, x, y, orient = word.split(":")
+                cells.append({"name": instance, "master": master, "x": float(x), "y": float(y),
+                              "orient": ORIENTATIONS.get(orient, orient)})
+            clusters.append({"name": words[0], "region": words[1], "x": float(words[2]), "y": float(words[3]),
+                             "clock": words[4], "cells": cells})
+        except (ValueError, IndexError):
+            sys.exit(f"check_floorplan.py: {path}:{number}: unparsed line: {line[:80]}")
+    if not clusters:
+        sys.exit(f"check_floorplan.py: {path} lists no spare cluster")
+    return clusters
+
+
+def read_names(path):
+    try:
+        return {line.strip() for line in open(path) if line.strip() and not line.startswith("#")}
+    except OSError as error:
+        sys.exit(f"check_floorplan.py: {error.strerror}: {path}")
+
+
+def spare_kind(cluster, instance):
+    prefix = cluster["name"] + "_"
+    return instance[len(prefix):] if instance.startswith(prefix) else None
+
+
+def check_spare_places(design, lefs, clusters, errors, notes):
+    dbu = design["dbu"]
+    components = design["components"]
+    listed = set()
+    regions = defaultdict(int)
+    area = 0.0
+    for cluster in clusters:
+        name = cluster["name"]
+        regions[cluster["region"]] += 1
+        if cluster["region"] not in SPARE_REGIONS:
+            errors.append(f"spare cluster {name} is in region {cluster['region']}, "
+                          f"not one of {', '.join(SPARE_REGIONS)}")
+        if cluster["clock"] not in SPARE_CLOCKS:
+            errors.append(f"spare cluster {name} has clock {cluster['clock']}, not clk or lite_clk")
+        kinds = [spare_kind(cluster, cell["name"]) for cell in cluster["cells"]]
+        planned = dict(SPARE_KINDS, **(CONTROL_KINDS if cluster["region"] == "control" else {}))
+        if sorted(kinds, key=str) != sorted(planned):
+            errors.append(f"spare cluster {name} lists {len(kinds)} cells, not one each of "
+                          f"{' '.join(name + '_' + kind for kind in planned)}")
+        boxes = []
+        missing = []
+        moved = []
+        for cell, kind in zip(cluster["cells"], kinds):
+            instance = cell["name"]
+            listed.add(instance)
+            if kind in planned:
+                family = planned[kind] + "_ASAP7_75t_"
+                flavour = ("L" if cluster["region"] == "spine" else "R") if kind in SPARE_GATES else None
+                if not cell["master"].startswith(family) or flavour and cell["master"] != family + flavour:
+                    errors.append(f"spare {instance} is listed as {cell['master']}, not {family}{flavour or '*'}")
+            component = components.get(instance)
+            if component is None:
+                missing.append(instance)
+                continue
+            origin = (round(cell["x"] * dbu), round(cell["y"] * dbu))
+            if component["master"] != cell["master"]:
+                errors.append(f"spare {instance} is {component['master']}, listed {cell['master']}")
+            elif component["location"] != origin or component["orient"] != cell["orient"]:
+                moved.append(f"{instance} at {component['location']} {component['orient']}, "
+                             f"listed {origin} {cell['orient']}")
+            if component["master"] in lefs and component["location"] is not None:
+                boxes.append(placed_box(design, lefs, component))
+                area += cell_area(lefs, component["master"])
+        if missing:
+            errors.append(f"spare cluster {name}: {len(missing)} cells not in the DEF, the first {missing[0]}")
+        if moved:
+            errors.append(f"spare cluster {name}: {len(moved)} cells off their listed place, the first {moved[0]}")
+        if boxes:
+            centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                      (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+            if abs(centre[0] - cluster["x"] * dbu) > 1 or abs(centre[1] - cluster["y"] * dbu) > 1:
+                errors.append(f"spare cluster {name} is listed at ({cluster['x']:.3f}, {cluster['y']:.3f}) um, "
+                              f"its cells' centre is ({centre[0] / dbu:.3f}, {centre[1] / dbu:.3f}) um")
+    unlisted = sorted(name for name in components if name.startswith("spare_") and name not in listed)
+    if unlisted:
+        errors.append(f"{len(unlisted)} spare instances of the DEF are not in the table, the first {unlisted[0]}")
+    counts = ", ".join(f"{region} {regions[region]}" for region in SPARE_REGIONS)
+    notes.append(f"spare clusters {len(clusters)} ({counts}), {len(listed)} cells, {area:.1f} um2")
+
+
+def check_spare_reach(design, clusters, errors, notes):
+    # half database units, so that every site centre and cluster centre is a whole number
+    dbu = design["dbu"]
+    limit = round(SPARE_REACH * dbu * 2)
+    height = design["row_height"]
+    centres = [(round(cluster["x"] * dbu * 2), round(cluster["y"] * dbu * 2), cluster["name"]) for cluster in clusters]
+    rows = defaultdict(list)
+    for x, y, count, step in design["site_rows"]:
+        rows[2 * y + height].append((2 * x + step, 2 * step, count))
+    if not rows:
+        errors.append("the DEF has no rows, so the spare reach is unknown")
+        return
+
+    sites = 0
+    worst = (-1, None, None, None)
+    far = []
+    for y, segments in sorted(rows.items()):
+        # the distance along the row is the lower envelope of one V per cluster, and only the clusters
+        # that lie below the others somewhere on the row are kept, in order of x
+        envelope = []
+        for cx, dy, name in sorted((cx, abs(y - cy), name) for cx, cy, name in centres):
+            if envelope and envelope[-1][1] + cx - envelope[-1][0] <= dy:
+                continue
+            while envelope and dy + cx - envelope[-1][0] <= envelope[-1][1]:
+                envelope.pop()
+            envelope.append((cx, dy, name))
+        reach = sorted((cx - limit + dy, cx + limit - dy) for cx, dy, name in envelope if dy <= limit)
+
+        for first, pitch, count in segments:
+            sites += count
+
+            # the farthest site: a row end, or a site beside the crossing of two neighbouring Vs
+            candidates = {0, count - 1}
+            for (ax, ady, _), (bx, bdy, _) in zip(envelope, envelope[1:]):
+                index = (ax + bx + bdy - ady - 2 * first) // (2 * pitch)
+                candidates |= {min(max(index, 0), count - 1), min(max(index + 1, 0), count - 1)}
+            for index in candidates:
+                x = first + index * pitch
+                distance, name = min((abs(x - cx) + dy, name) for cx, dy, name in envelope)
+                if distance > worst[0]:
+                    worst = (distance, name, x, y)
+
+            # sites outside every cluster's reach
+            position = 0
+            for low, high in reach:
+                start = max(-(-(low - first) // pitch), 0)
+                stop = min((high - first) // pitch, count - 1)
+                if start > stop:
+                    continue
+                if start > position:
+                    far.append((y, first + position * pitch, first + (start - 1) * pitch))
+                position = max(position, stop + 1)
+            if position < count:
+                far.append((y, first + position * pitch, first + (count - 1) * pitch))
+
+    def um(value):
+        return value / dbu / 2
+
+    distance, name, x, y = worst
+    notes.append(f"spare reach: worst site {um(distance):.3f} um from the nearest cluster {name}, at "
+                 f"({um(x):.3f}, {um(y):.3f}) um, of {sites} sites in {len(design['site_rows'])} rows")
+    if not far:
+        return
+
+    # far sites gathered into areas of neighbouring rows, within a micron of each other along the rows
+    pitch = 2 * design["site_rows"][0][3]
+    areas = [[x1, y, x2, y, (x2 - x1) // pitch + 1] for y, x1, x2 in far]
+    gap = round(2 * dbu)
+    merged = True
+    while merged:
+        merged = False
+        kept = []
+        for area in areas:
+            for other in kept:
+                if other[1] - 2 * height <= area[3] and area[1] <= other[3] + 2 * height \
+                        and area[0] <= other[2] + gap and area[2] >= other[0] - gap:
+                    other[:] = [min(other[0], area[0]), min(other[1], area[1]), max(other[2], area[2]),
+                                max(other[3], area[3]), other[4] + area[4]]
+                    merged = True
+                    break
+            else:
+                kept.append(area)
+        areas = kept
+    areas.sort(key=lambda area: -area[4])
+    notes.append(f"spare reach: {sum(area[4] for area in areas)} sites further than {SPARE_REACH:g} um from every "
+                 f"cluster, in {len(areas)} areas")
+    for x1, y1, x2, y2, count in areas[:10]:
+        notes.append(f"spare reach: {count} sites further than {SPARE_REACH:g} um within ({um(x1):.3f}, {um(y1):.3f}) "
+                     f"to ({um(x2):.3f}, {um(y2):.3f}) um")
+    errors.append(f"standard-cell sites lie further than {SPARE_REACH:g} um from every spare cluster's centre")
+
+
+def connectivity(design, lefs):
+    net_of = {}
+    driver = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            net_of[(inst, pin)] = name
+            if inst == "PIN":
+                driver.setdefault(name, ("PIN", pin))
+                continue
+            master = design["components"].get(inst, {}).get("master")
+            if lefs.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+                driver[name] = (inst, pin)
+    return net_of, driver
+
+
+def pin_direction(design, lefs, inst, pin):
+    master = design["components"].get(inst, {}).get("master")
+    return lefs.get(master, {}).get("pins", {}).get(pin, {}).get("direction")
+
+
+def signal_pins(design, lefs, inst, direction):
+    master = design["components"].get(inst, {}).get("master")
+    return sorted(pin for pin, data in lefs.get(master, {}).get("pins", {}).items()
+                  if data["direction"] == direction and data["use"] not in SUPPLY_USES)
+
+
+def trace_back(design, lefs, net_of, driver, net):
+    """The port that a net comes from through buffers and inverters, and the cells passed."""
+    passed = []
+    for _ in range(len(design["components"]) + 1):
+        if net not in driver:
+            return None, passed
+        inst, pin = driver[net]
+        if inst == "PIN":
+            return pin, passed
+        master = design["components"][inst]["master"]
+        passed.append(f"{inst} ({master})")
+        inputs = signal_pins(design, lefs, inst, "INPUT")
+        if not PASSING.match(master) or len(inputs) != 1:
+            return None, passed
+        net = net_of.get((inst, inputs[0]))
+    return None, passed
+
+
+def check_spare_nets(design, lefs, clusters, used, errors):
+    net_of, driver = connectivity(design, lefs)
+    components = design["components"]
+    for cluster in clusters:
+        instances = {cell["name"]: spare_kind(cluster, cell["name"]) for cell in cluster["cells"]
+                     if cell["name"] in components}
+        tie = cluster["name"] + "_tie"
+        tie_net = net_of.get((tie, "L"))
+        if tie in instances and tie not in used:
+            if tie_net is None:
+                errors.append(f"spare tie {tie} drives no net")
+            else:
+                for inst, pin in design["nets"][tie_net]["pins"]:
+                    if (inst, pin) == (tie, "L"):
+                        continue
+                    if inst not in instances or pin_direction(design, lefs, inst, pin) != "INPUT":
+                        errors.append(f"spare tie {tie} net {tie_net} drives {inst} {pin}, "
+                                      f"not a spare input of its cluster")
+
+        for inst, kind in sorted(instances.items()):
+            if inst in used or (kind not in SPARE_KINDS and kind not in CONTROL_KINDS) or kind == "tie":
+                continue
+
+            # inputs tied
+            for pin in ["D"] if kind == "flop" else signal_pins(design, lefs, inst, "INPUT"):
+                net = net_of.get((inst, pin))
+                if tie_net is None or net != tie_net:
+                    errors.append(f"spare input {inst} {pin} is on {net or 'no net'}, not tied by {tie}")
+
+            # outputs unloaded, but for the chain
+            if kind != "flop":
+                for pin in signal_pins(design, lefs, inst, "OUTPUT"):
+                    net = net_of.get((inst, pin))
+                    if net is not None and len(design["nets"][net]["pins"]) > 1:
+                        errors.append(f"spare output {inst} {pin} is loaded on net {net}")
+                continue
+            net = net_of.get((inst, "QN"))
+            found = None
+            for _ in range(len(components) + 1):
+                if net is None:
+                    break
+                others = [(other, pin) for other, pin in design["nets"][net]["pins"] if driver.get(net) != (other, pin)]
+                if len(others) != 1:
+                    found = f"{len(others)} loads on net {net}"
+                    break
+                other, pin = others[0]
+                master = components.get(other, {}).get("master", "")
+                if other == "PIN" and pin.startswith("scan_out") or pin == "SI" and master.startswith("SDF") \
+                        or pin == "D" and master.startswith("DLL"):
+                    break
+                passing = PASSING.match(master) or master.startswith("AND2")
+                if passing and pin_direction(design, lefs, other, pin) == "INPUT":
+                    net = net_of.get((other, signal_pins(design, lefs, other, "OUTPUT")[0]))
+                    continue
+                found = f"{other} {pin}"
+                break
+            if found:
+                errors.append(f"spare flop {inst} QN drives {found}, not the next scan element alone")
+
+
+def check_spare_flops(design, lefs, clusters, stitched, errors):
+    net_of, driver = connectivity(design, lefs)
+    for cluster in clusters:
+        flop = cluster["name"] + "_flop"
+        if flop not in design["components"]:
+            continue
+        if flop not in stitched:
+            errors.append(f"spare flop {flop} is in no scan chain")
+        port, passed = trace_back(design, lefs, net_of, driver, net_of.get((flop, "SE")))
+        if port != "scan_en":
+            reached = port or (passed[-1] if passed else "no net")
+            errors.append(f"spare flop {flop} SE is not on scan_en (reaches {reached})")
+        port, passed = trace_back(design, lefs, net_of, driver, net_of.get((flop, "CLK")))
+        gates = [cell for cell in passed if "(ICG" in cell]
+        if gates:
+            errors.append(f"spare flop {flop} clock passes the clock gate {gates[0]}")
+        elif port is None:
+            errors.append(f"spare flop {flop} clock reaches no port (stops at {passed[-1] if passed else 'no net'})")
+        elif port != cluster["clock"]:
+            errors.append(f"spare flop {flop} hangs on {port}, planned {cluster['clock']}")
+
+
+def check_spares(design, lefs, table, used_list, stitched, errors, notes):
+    clusters = read_spare_table(table)
+    used = read_names(used_list) if used_list else set()
+    cells = {cell["name"] for cluster in clusters for cell in cluster["cells"]}
+    for name in sorted(used - cells):
+        errors.append(f"used spare {name} is not in the spare table")
+    if used_list:
+        notes.append(f"spare cells used by a fix {len(used & cells)}, held to place, master, chain and clock alone")
+    check_spare_places(design, lefs, clusters, errors, notes)
+    check_spare_reach(design, clusters, errors, notes)
+    check_spare_nets(design, lefs, clusters, used, errors)
+    check_spare_flops(design, lefs, clusters, stitched, errors)
 
 
 def main():
@@ -469,7 +820,12 @@ def main():
     parser.add_argument("--start", required=True, help="DEF at the start of placement, for utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", metavar="TABLE", help="spare cluster table that the placed DEF is held to")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="spare instances that a fix used, held only to their place, master, chain and clock")
     args = parser.parse_args()
+    if args.spares_used and not args.spares:
+        parser.error("--spares-used needs --spares")
 
     settings = read_settings(args.settings)
     lefs = read_lefs(args.lef)
@@ -485,13 +841,16 @@ def main():
     supply_top = "M" + str(max(layer_index(name) for name in settings["SUPPLY_LAYERS"].split()))
     check_pins(placed, settings, signal, supply_top, errors, notes)
     check_rows(placed, start, lefs, settings, float(settings["MACRO_HALO"]), errors, notes)
-    check_chains(placed, lefs, settings, int(settings["SCAN_CHAINS"]), errors, notes)
+    stitched = check_chains(placed, lefs, settings, int(settings["SCAN_CHAINS"]), errors, notes)
+    if args.spares:
+        check_spares(placed, lefs, args.spares, args.spares_used, stitched, errors, notes)
 
     for note in notes:
         print(note)
     for error in errors:
         print(f"FAIL {error}")
-    print(f"{len(errors)} rules broken" if errors else "floorplan and scan targets met")
+    met = "floorplan, scan and spare targets met" if args.spares else "floorplan and scan targets met"
+    print(f"{len(errors)} rules broken" if errors else met)
     sys.exit(1 if errors else 0)
 
 

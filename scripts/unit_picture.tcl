@@ -30,6 +30,9 @@ proc unit_of {name} {
     return ""
 }
 
+# spare cells in a colour of their own, at a level that has them
+set spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""}]
+
 # Synthesis flattens all but the MAC rows, so most gates carry no unit in their names. Each such gate
 # takes the unit of the nearest named cell that it feeds, found backwards from the named cells.
 set unit [dict create]
@@ -54,6 +57,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
             if {![$driver isOutputSignal]} continue
             set source [$driver getInst]
             if {[dict exists $unit $source] || [[$source getMaster] isBlock]} continue
+            if {$spares && [string match spare_* [$source getName]]} continue
             dict set unit $source $label
             lappend queue $source
         }
@@ -68,6 +72,26 @@ dict for {inst label} $unit {
             gui::highlight_inst [$inst getName] $group
         }
     }
+}
+
+# The spare clusters are a few sites wide, so each is also marked at its center.
+if {$spares} {
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_\d+)_} [$inst getName] - cluster]} {
+            gui::highlight_inst [$inst getName] 5
+            set box [$inst getBBox]
+            dict lappend clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    dict for {cluster boxes} $clusters {
+        set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + \
+            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2.0 / $dbu}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + \
+            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2.0 / $dbu}]
+        add_label -position [list $x $y] -anchor center -color white -size 7 "+"
+    }
+    puts "spare clusters marked: [dict size $clusters]"
 }
 
 # macros named at their centers
