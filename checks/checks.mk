@@ -14,6 +14,20 @@ OWN_CHECKS += check-abstracts
 OWN_CHECK_FAILS += check-abstracts-fails
 endif
 
+# A level with spare cells is held to its cluster table on the final layout too, after the clock tree, the repairs
+# and the router, and its check's failing cases run with the others.
+ifneq ($(SPARE_TABLE),)
+OWN_CHECK_FAILS += check-spares-fails
+ifeq ($(ECO_START_LEVEL),)
+OWN_CHECKS += check-spares-final
+endif
+endif
+
+.PHONY: check-spares-final
+
+check-spares-final:
+	$(floorplan_check) $(FINAL)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)$(spare_options)
+
 # The skew bounds between clk and lite_clk are held to the rows of the level in the integration notes, or at an
 # ECO level to those of its start level.
 OWN_CHECKS += check-cross-clock-bounds

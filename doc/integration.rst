@@ -245,6 +245,14 @@ the ``lite_clk`` to ``clk`` paths.
      - ``lite_clk`` early at most
      - 67.9 ps
      - 18.6 ps
+   * - ``sge_spare``
+     - ``lite_clk`` late at most
+     - 67.9 ps
+     - 28.7 ps
+   * - ``sge_spare``
+     - ``lite_clk`` early at most
+     - 69.6 ps
+     - 23.6 ps
 
 ``make cross-clock-bounds`` measures the bounds on a level's routed layout,
 and ``make check-cross-clock-bounds`` holds them to the rows of the level, or
@@ -318,6 +326,22 @@ block as to any other cell.
      - ``lite_clk``, routed timing with the SDC's derates
      - 280.9 to 321.9 ps
      - 164.5 to 187.8 ps
+   * - ``sge_spare``
+     - ``clk``, in the views
+     - 279.2 to 325.6 ps
+     - 168.4 to 197.2 ps
+   * - ``sge_spare``
+     - ``clk``, routed timing with the SDC's derates
+     - 265.3 to 341.9 ps
+     - 160.0 to 207.1 ps
+   * - ``sge_spare``
+     - ``lite_clk``, in the views
+     - 304.5 to 320.6 ps
+     - 177.9 to 186.2 ps
+   * - ``sge_spare``
+     - ``lite_clk``, routed timing with the SDC's derates
+     - 289.3 to 336.6 ps
+     - 169.0 to 195.5 ps
 
 The insertion delays are at zero slew at the pins, and the views agree with
 the routed timing without derates to 0.1 ps. The hold times at the inputs
