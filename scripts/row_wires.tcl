@@ -105,8 +105,10 @@ proc is_named {inst} {
     regexp {^(u_|g_row)} [$inst getName]
 }
 
+# Synthesis names the inverters inside a MAC row after the row, and repair may replace one by a cell of its
+# own, so a buffer or inverter is a relay whatever its name.
 proc is_relay {inst} {
-    expr {![is_named $inst] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
 proc span {pins} {
@@ -188,11 +190,12 @@ foreach {inst label} $unit {
 
 # connections from named spine cells into each row, and from each row's cells toward write-back
 # A connection counts only where every load lies in the one unit, which leaves out the reset, valid and
-# enable trees that synthesis shares between units.
+# enable trees that synthesis shares between units. A buffer or inverter starts none, since it belongs to the
+# connection of the cell that drives it.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_named $driver]} continue
+    if {$driver eq "NULL" || ![is_named $driver] || [is_relay $driver]} continue
     set source_unit [unit_of $driver]
     if {$source_unit ne "spine" && ![string match "row *" $source_unit]} continue
     lassign [connection $net] lengths loads
