@@ -4,6 +4,7 @@ EQCHECK ?= eqcheck
 POPPY ?= poppy
 
 synthesize = $(GATESYN) --run-record $(1)/run.json tools/synth.tcl
+synthesize_spares = $(GATESYN) --run-record $(1)/run.json tools/spare_synth.tcl
 layout = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(1)/$(2).log $(3) > /dev/null 2>&1 || (tail -20 $(1)/$(2).log; exit 1)
 reference = $(GATESYN) ref --top $(DESIGN) --threads $(NUM_THREADS) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) $(2)
 prove = $(EQCHECK) --config $(1)
