@@ -24,7 +24,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# A metal-only fix keeps the start layout's fillers as they stand.
+if {![info exists ::env(ECO_METAL_ONLY)] || $::env(ECO_METAL_ONLY) eq ""} {
+    filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+}
 check_placement
 connect_supplies
 check_power_grid -net VDD

@@ -21,10 +21,17 @@ proc read_list {file} {
     return $names
 }
 
+# In metal-only mode a new register is a pair of nets, its D and QN, that a spare flop takes further below.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) ne ""}]
 set new_registers {}
 set register_clocks [dict create]
+set spare_registers {}
 foreach line [read_list $::env(ECO_PATCH_DIR)/new_registers.txt] {
     lassign $line name port
+    if {$metal_only} {
+        lappend spare_registers $line
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco_hookup: new register $name is not in the database"
@@ -483,6 +490,12 @@ if {$start_lines ne $listed} {
     puts $report [join $start_lines \n]
     close $report
     error "eco_hookup: the chains traced in the start database differ from $::env(ECO_START_CHAINS), see $stage_dir/start_chains.txt"
+}
+
+# metal only: each new register takes a spare flop, which is already in its tree and chain
+if {$metal_only} {
+    source flow/eco_spare_flops.tcl
+    exit
 }
 
 # Each new flop goes between two consecutive flops of its own clock, where it adds the least wire. Only the

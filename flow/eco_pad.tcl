@@ -202,6 +202,12 @@ if {![dict size $need]} {
     exit
 }
 
+# metal only: the delay cells are free spare buffers in reach of each pad pin, and no cell is added
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) ne ""} {
+    source flow/eco_spare_pad.tcl
+    exit
+}
+
 set step [dict create {*}$::env(PAD_DELAY)]
 set before [dict create]
 foreach inst [$block getInsts] {

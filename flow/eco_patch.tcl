@@ -77,8 +77,24 @@ proc eco_rewire {name pin reference} {
     note_net $net
 }
 
+# metal only: the gates and registers of the edit are bound to spares once it has run
+proc eco_spare_cell {name type pins} {
+    lappend ::spare_cells [list $name $type $pins]
+}
+
+proc eco_spare_register {name type pins} {
+    lappend ::spare_registers [list $name $type $pins]
+}
+
+set spare_cells {}
+set spare_registers {}
 set loosened {}
 source $::env(ECO_EDIT)
+
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) ne ""} {
+    source flow/eco_spares.tcl
+    exit
+}
 
 # dead gates
 # A gate goes when none of its outputs has a load left, and its inputs are then looked at in turn. Taps,

@@ -17,6 +17,12 @@ proc write_list {file names} {
 
 set patch_dir $::env(ECO_PATCH_DIR)
 set hookup_dir $::env(ECO_HOOKUP_DIR)
+
+# metal only: no cell moves and the fillers stay, so the stage gathers the lists and the report
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) ne ""} {
+    source flow/eco_spare_place.tcl
+    exit
+}
 set new_cells [dict create]
 foreach name [read_list $patch_dir/new_cells.txt] {
     set inst [$block findInst $name]

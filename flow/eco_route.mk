@@ -55,7 +55,8 @@ eco-pad: $(ECO_PAD)/$(DESIGN).odb
 $(ECO_PAD)/inputs.sha: $(ECO_ROUTE)/$(DESIGN).odb FORCE
 	$(call stamp,$@,eco-pad $(FAST_LIBS) $(RCX_RULES) $(ECO_HOLD_MARGIN) $(ECO_CROSS_CLOCK_HOLD) $(PAD_BUFFER) \
 	  $(PAD_DELAY) $(PAD_ROUNDS) $(MODES),flow/eco_pad.tcl scripts/timing_summary.tcl $(route_scripts) \
-	  $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $< $(addprefix $(ECO_ROUTE)/,$(ECO_LISTS)))
+	  $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $< $(addprefix $(ECO_ROUTE)/,$(ECO_LISTS)) \
+	  $(ECO_SPARE_PAD_INPUTS))
 
 pad_lists = PAD_CHANGED_NETS=$(1)/changed_nets.txt PAD_NEW_CELLS=$(1)/new_cells.txt PAD_REMOVED_CELLS=$(1)/removed_cells.txt \
 	PAD_CLOCK_SINKS=$(1)/new_clock_sinks.txt PAD_REMOVED_NETS=$(1)/removed_nets.txt

@@ -440,6 +440,35 @@ class Model:
         return result ^ self.mask if self.stored_is_inverted(cell) else result
 
 
+def read_spares(path):
+    """Spare instances of the cluster table, and their types: the master's name up to the kit's suffix."""
+    instances = set()
+    types = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{error.strerror}: {path}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) < 6:
+            fail(f"{path}: cluster line with no cells: {line}")
+        for cell in words[5:]:
+            fields = cell.split(":")
+            if len(fields) != 5:
+                fail(f"{path}: cell entry {cell!r} is not INSTANCE:MASTER:X:Y:ORIENT")
+            instances.add(fields[0])
+            types.add(fields[1].split("_ASAP7_75t_")[0])
+    if not instances:
+        fail(f"{path}: no spare cells")
+    return instances, types
+
+
+def spare_type(master):
+    return master.split("_ASAP7_75t_")[0]
+
+
 def degenerate(signature, width, least):
     ones = bin(signature).count("1")
     return min(ones, width - ones) < least
@@ -457,6 +486,7 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--least", type=int, default=32,
                         help="fewest ones or zeros for a net to be matched by its simulated values")
+    parser.add_argument("--spares", help="cluster table of the start layout: bind to its spares and add no cell")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -474,12 +504,14 @@ def main():
     old_model = Model(start, cells, args.patterns, args.seed, constants)
 
     twins = dict(pair.split(":") for pair in args.scan_flops.split())
+    spares, spare_types = read_spares(args.spares) if args.spares else (set(), set())
 
     # compare points
     # Register states, input ports and macro and clock-gate outputs are shared inputs, drawn by name, so that equal
     # next-state functions give equal values on every pattern. A register whose values differ has changed.
     new_registers = {name for name, inst in patched.instances.items() if new_model.is_register(inst)}
-    old_registers = {name for name, inst in start.instances.items() if old_model.is_register(inst)}
+    # The spare flops are registers of the start netlist that the patched synthesis cannot have.
+    old_registers = {name for name, inst in start.instances.items() if old_model.is_register(inst) and name not in spares}
     added = sorted(new_registers - old_registers)
     lost = sorted(old_registers - new_registers)
     if lost:
@@ -528,6 +560,8 @@ def main():
             continue
         instance, pin = old_model.driver[net]
         if instance is not None and cells[instance.master].black_box and instance.master.startswith("ICG"):
+            continue
+        if instance is not None and instance.name in spares:
             continue
         signature = old_model.value(net)
         if degenerate(signature, args.patterns, args.least):
@@ -647,13 +681,18 @@ def main():
     for name in created:
         lines.append(f"eco_create_net {name}")
     lines.append("")
-    lines.append("# new registers, as the scan twins of the synthesized flops")
+    if spares:
+        lines.append("# new registers, each bound later to a spare flop of its clock")
+    else:
+        lines.append("# new registers, as the scan twins of the synthesized flops")
     for name in added:
         instance = patched.instances[name]
         found = re.match(r"(\w+?)_(ASAP7_\w+)$", instance.master)
         if not found or found.group(1) not in twins:
             fail(f"new register {name} is a {instance.master}, which has no scan twin")
         master = f"{twins[found.group(1)]}_{found.group(2)}"
+        if spares and twins[found.group(1)] not in spare_types:
+            fail(f"new register {name} needs a {twins[found.group(1)]}, which is no spare type")
         connections = []
         for pin, net in sorted(instance.pins.items()):
             if pin == "CLK":
@@ -664,19 +703,31 @@ def main():
             else:
                 target = net_map.get(net) or source_of(net)
                 connections.append(f"{pin} {reference(target)}")
-        lines.append(f"eco_create_cell {{{name}}} {master} {{{' '.join(connections)}}}")
+        if spares:
+            lines.append(f"eco_spare_register {{{name}}} {twins[found.group(1)]} {{{' '.join(connections)}}}")
+        else:
+            lines.append(f"eco_create_cell {{{name}}} {master} {{{' '.join(connections)}}}")
     lines.append("")
-    lines.append("# copied gates")
+    lines.append("# copied gates, each bound to a spare of its type" if spares else "# copied gates")
     for instance in plan_cells:
         connections = []
         for pin, net in sorted(instance.pins.items()):
             if net not in net_map:
                 continue
             connections.append(f"{pin} {reference(net_map[net])}")
-        lines.append(f"eco_create_cell {cell_names[instance.name]} {instance.master} {{{' '.join(connections)}}}")
+        if spares:
+            if spare_type(instance.master) not in spare_types:
+                fail(f"gate {instance.name} of the cones is a {instance.master}, which is no spare type")
+            lines.append(f"eco_spare_cell {cell_names[instance.name]} {spare_type(instance.master)} "
+                         f"{{{' '.join(connections)}}}")
+        else:
+            lines.append(f"eco_create_cell {cell_names[instance.name]} {instance.master} {{{' '.join(connections)}}}")
     for net, source in inverters:
-        lines.append(f"eco_create_cell {new_cell_name()} INVx1_ASAP7_75t_R "
-                     f"{{A {{net {{{source}}}}} Y {reference(net_map[net])}}}")
+        if spares:
+            lines.append(f"eco_spare_cell {new_cell_name()} INVx1 {{A {{net {{{source}}}}} Y {reference(net_map[net])}}}")
+        else:
+            lines.append(f"eco_create_cell {new_cell_name()} INVx1_ASAP7_75t_R "
+                         f"{{A {{net {{{source}}}}} Y {reference(net_map[net])}}}")
     lines.append("")
     lines.append("# changed registers take their new next state")
     for name in changed:
@@ -688,6 +739,8 @@ def main():
     with open(args.report, "w") as handle:
         handle.write(f"patterns simulated: {args.patterns}\n")
         handle.write(f"registers compared: {len(new_registers & old_registers)}\n")
+        if spares:
+            handle.write(f"spare cells left out of the comparison: {len(spares)}\n")
         handle.write(f"registers changed: {len(changed)}\n")
         for name in changed:
             handle.write(f"  {name}\n")

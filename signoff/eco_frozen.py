@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 import tomllib
 
@@ -21,6 +22,20 @@ GROUPS = [
                                 "(Design review, R29)"]),
     ("removed_nets.txt", None, ["removed nets: the outputs of the dead gates, removed with them"]),
 ]
+# A metal-only ECO keeps every cell of the start layout in its place with its master, so its exceptions are the
+# changed nets alone, grouped by why they changed.
+METAL_KEEP = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+METAL_GROUPS = [
+    (re.compile(r"^spare_\d+_low$"), ["tie nets of the bound spares: each loses the inputs of the spares that the fix",
+                                      "takes (Plan, {section})"]),
+    (re.compile(r"^eco_hold_net_\d+$"), ["hold padding: the nets of the spare buffers put in front of short ends",
+                                          "(Plan, {section})"]),
+    (re.compile(r""), ["changed cones: the new nets and the start nets that gain or lose a pin of a bound spare or a",
+                       "rewired register, the only nets routed again (Plan, {section})"]),
+]
+METAL_REASON = ("A metal-only ECO on the final database of {start}: the change is made with the start layout's spare "
+                "cells alone, so no cell is added, removed, resized or moved, and only the changed nets are routed "
+                "again (Plan, {section}; Design review, R42 and R43).")
 REASON = ("A functional ECO on the final database of {start}: new flops join the kept clock tree, dead gates and "
           "their nets are removed, and only the changed nets are routed again (Plan, {section}; "
           "Design review, R29 and R30).")
@@ -72,16 +87,18 @@ def names(path, section):
     return sorted(found)
 
 
-def table(level, start_level, section, start, layers, lists):
+def table(level, start_level, section, start, layers, lists, metal_only=False):
+    keep, reason = (METAL_KEEP, METAL_REASON) if metal_only else (KEEP, REASON)
+    groups = [(None, None, comment) for _, comment in METAL_GROUPS] if metal_only else GROUPS
     lines = [f"{MARK} from the ECO stage's lists and the kit's",
              f"# technology LEF: make frozen-table LEVEL={level} writes it again and shows any difference",
              "[frozen]",
              f"start = {json.dumps(start)}",
-             f"keep = {json.dumps(KEEP)}",
+             f"keep = {json.dumps(keep)}",
              f"layers = {json.dumps(layers)}",
-             f"reason = {json.dumps(REASON.format(start=start_level, section=section))}",
+             f"reason = {json.dumps(reason.format(start=start_level, section=section))}",
              "except = ["]
-    for (_, _, comment), items in zip(GROUPS, lists):
+    for (_, _, comment), items in zip(groups, lists):
         lines += [f"    # {part.format(section=section)}" for part in comment]
         lines += [f"    {json.dumps(item)}," for item in items]
     lines.append("]")
@@ -96,6 +113,7 @@ def main():
     parser.add_argument("--start-level", required=True, help="level whose final database the ECO starts from")
     parser.add_argument("--section", required=True, help="title of the plan's section on the ECO level")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--metal-only", action="store_true", help="the ECO added and removed no cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -108,9 +126,20 @@ def main():
         fail(f"no top supply layer in the limits that {args.config} includes ({error})")
 
     layers = kit_layers(args.tech_lef, top)
-    lists = [names(pathlib.Path(args.lists) / file, section) for file, section, _ in GROUPS]
+    if args.metal_only:
+        for file, section, _ in GROUPS:
+            if file != "changed_nets.txt" and names(pathlib.Path(args.lists) / file, None):
+                fail(f"{file} of a metal-only ECO names cells or nets")
+        lists = [[] for _ in METAL_GROUPS]
+        for net in names(pathlib.Path(args.lists) / "changed_nets.txt", None):
+            index = next(index for index, (pattern, _) in enumerate(METAL_GROUPS) if pattern.search(net))
+            lists[index].append(net)
+        groups = [(None, None, comment) for _, comment in METAL_GROUPS]
+    else:
+        lists = [names(pathlib.Path(args.lists) / file, section) for file, section, _ in GROUPS]
+        groups = GROUPS
     level = pathlib.Path(args.config).stem
-    written = head + table(level, args.start_level, args.section, args.start, layers, lists)
+    written = head + table(level, args.start_level, args.section, args.start, layers, lists, args.metal_only)
     try:
         tomllib.loads(written)
     except tomllib.TOMLDecodeError as error:
@@ -118,7 +147,7 @@ def main():
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     open(args.out, "w").write(written)
     print(f"{args.out}: {len(layers)} layers, " +
-          ", ".join(f"{len(items)} {comment[0].split(':')[0]}" for (_, _, comment), items in zip(GROUPS, lists)))
+          ", ".join(f"{len(items)} {comment[0].split(':')[0]}" for (_, _, comment), items in zip(groups, lists)))
 
 
 if __name__ == "__main__":
