@@ -4,7 +4,7 @@ PYTHON ?= python3
 # sge, sge_1250_eco1, the same ECO of the grade, sge_compact, the cost-down derivative, sge_spare, sge laid out
 # again with spare cells, or sge_spare_eco1, sge_eco1's change on it in metal only, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact sge_spare
+LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact sge_spare sge_spare_eco1
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
