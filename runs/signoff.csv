@@ -107,3 +107,21 @@ sge_spare,setup_slack_ns,0.016084
 sge_spare,synth_cells,41702
 sge_spare,timed_endpoints,40284
 sge_spare,wire_length_um,403635
+sge_spare_eco1,bench_idle_end_ns,9235.2
+sge_spare_eco1,bench_idle_start_ns,1683.2
+sge_spare_eco1,bench_indices_per_cycle,3.688
+sge_spare_eco1,bench_workload_end_ns,16906.1
+sge_spare_eco1,bench_workload_start_ns,72.7
+sge_spare_eco1,cell_area_um2,7436.62
+sge_spare_eco1,core_area_um2,27019.4
+sge_spare_eco1,die_area_um2,28458.3
+sge_spare_eco1,excepted_endpoints,3612
+sge_spare_eco1,exceptions,12
+sge_spare_eco1,hold_slack_ns,0.006357
+sge_spare_eco1,max_delays_ns,4.9434
+sge_spare_eco1,period_ns,0.9434
+sge_spare_eco1,power_mw,72.7651
+sge_spare_eco1,setup_slack_ns,0.016084
+sge_spare_eco1,synth_cells,42012
+sge_spare_eco1,timed_endpoints,40291
+sge_spare_eco1,wire_length_um,405587
