@@ -10,8 +10,10 @@ from four MAC rows to five, rows R21 to R27 from the review of the
 from the review of the functional ECO, ``sge_eco1`` (Plan, Functional ECO: level sge_eco1),
 rows R33 to R35 from the review of the same ECO on the grade,
 ``sge_1250_eco1`` (Plan, Functional ECO of the grade: level sge_1250_eco1),
-and rows R36 to R40 from the review of the cost-down derivative,
-``sge_compact`` (Plan, Cost-down derivative: level sge_compact).
+rows R36 to R40 from the review of the cost-down derivative,
+``sge_compact`` (Plan, Cost-down derivative: level sge_compact), and rows R41
+to R44 from the review of the spare cells and the metal-only ECO (Plan, Spare
+cells and a metal-only ECO: levels sge_spare and sge_spare_eco1).
 Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
@@ -456,3 +458,57 @@ here belongs to the bench and is selected by ``+test=NAME``.
        ``runs/release_1_3.sha256`` before any shared script changes.
      - The comparison of the release run's build with
        ``runs/release_1_3.sha256`` by ``make check-released``
+   * - R41
+     - The spine is 30 um wide with a 10 um pin channel and a 2.16 um halo on
+       each side, so 5.68 um of it is free. A 20 um grid that avoids
+       macros, halos and channels puts a cluster into that strip only 28% of
+       the time. Otherwise the nearest cluster lies past a bank's outer halo,
+       and the crossbar's capture registers and word selects are 20 to 34 um
+       from any spare.
+     - Serious
+     - Clusters are placed by region, with one every 20 um along the spine's
+       free strip, and the spare check holds every standard-cell site to
+       within 20 um Manhattan distance of a cluster.
+     - The spare check on ``sge_spare``'s placed and final layouts, and its
+       failing case with the spine's clusters left out (run 017)
+   * - R42
+     - The lite-domain part of ``sge_eco1``'s change takes about 12 gates of
+       five types beside a lite spare flop, and the core side about 6 more.
+       A 15 um disc on a 20 um grid holds 1.8 clusters on average, so 2 to 4
+       NOR2 against about 5, and a nearest-spare binding with no stated
+       reach stops at the first type that runs out.
+     - Serious
+     - The grid's density is doubled over ``sge_ctrl`` and
+       ``sge_axil_regs``, the binding's reach is stated (30 um Manhattan),
+       and the spare plan is tried on the placed base with the binding of
+       ``sge_eco1``'s cones. A shortfall changes a region's cluster rule,
+       with its reason. The trial found the change mapped onto 47 gates, and
+       3 AOI21 and 4 OAI21 short near the register file, so the control
+       region covers the reach around the units and its clusters hold a
+       second AOI21 and OAI21.
+     - The trial binding's record (run 017) and the ECO's own binding at
+       ``sge_spare_eco1`` (run 018)
+   * - R43
+     - The functional patch fails on any register of the start netlist that
+       the patched synthesis lacks, and ``sge_spare`` carries spare flops
+       that the synthesis has none of. It also creates the scan twins of
+       added registers and inverters for matched complements as new cells,
+       which the frozen check's target of no added cell forbids.
+     - Minor
+     - The patch stage reads the cluster table, leaves the spares out of the
+       register comparison, and binds added registers to spare flops and
+       complement inverters to spare inverters.
+     - The frozen figures of ``sge_spare_eco1``, with no cell added,
+       removed, resized or moved (run 018)
+   * - R44
+     - The cluster mix gives 12 cells a cluster, so 48 clusters are 576
+       cells, not about 530. The flow bars the xp cells, so the smallest
+       drives are x1, 1.33 um2 a cluster, and 48 clusters are 63.7 um2, not
+       45 um2. The free area includes about 4,126 um2 of pin channels that
+       the spares avoid.
+     - Minor
+     - The count is derived from the floorplan in the plan, with the spine's
+       and the control region's clusters and those that the keep-outs need,
+       and the cells, area and shares are restated from the cluster table.
+     - The cluster table that the placement stage writes, and the size
+       check of ``sge_spare`` (run 017)

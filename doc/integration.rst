@@ -627,6 +627,89 @@ and ``ID`` of each file.
    * - Idle standard-cell power over full load
      - 2.28% (0.568 of 24.93 mW)
 
+The base with spare cells sge_spare
+-----------------------------------
+
+``sge_spare`` is ``sge`` laid out again with clusters of spare cells (Plan,
+Spare cells and a metal-only ECO: levels sge_spare and sge_spare_eco1). Its
+RTL, ports, outline, pins, supplies, port budgets and constraints are
+``sge``'s, and ``ID`` reads 0x53474501, so the chip takes it in ``sge``'s
+place. ``make check-abstracts`` found its LEF equal to ``sge``'s but for the
+cell's name. Its clock tree reaches the spare flops too, so its insertion
+delays and skew bounds are its own, given in the tables under Clocks. The
+figures below are from run 017.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sge_spare``
+   * - Spare cells
+     - 75 clusters, 912 cells and 100.9 um2, every standard-cell site within
+       20 um Manhattan distance of one
+   * - Scan chains
+     - 1,212 or 1,213 flops each, the 75 spare flops among them. Chain 0
+       holds the flops of both clocks, with two lockup latches
+   * - Static IR drop, VDD and VSS
+     - 1.08%, 1.09%, with ``sge``'s SRAM power
+   * - Power at TT, workload
+     - 72.8 mW with the SRAMs
+   * - Hold slack at FF, block alone
+     - +6.4 ps
+   * - Idle standard-cell power over full load
+     - 3.51% (0.897 of 25.56 mW)
+
+A fix on ``sge_spare`` after its masks are made is a metal-only ECO, with
+spare cells in place of new ones. ``sge_spare_eco1`` is the first, and the
+cluster table in ``build/sge_spare/place/spare_clusters.txt`` lists every
+spare with its place, type and clock.
+
+The metal-only revision sge_spare_eco1
+--------------------------------------
+
+``sge_spare_eco1`` is ``sge_spare`` with the change of ``sge_eco1`` made in
+metal only (Plan, Metal-only ECO: level sge_spare_eco1). ``ID`` reads
+0x53474502 and ``STATUS`` bit 7 is ``SATURATED`` (Interface, Saturation
+flag). Every cell, tap, tie and filler of ``sge_spare`` keeps its place and
+master, and the base layers, M1, V7, V8, M8 and M9 are unchanged, so a chip
+built with ``sge_spare`` takes the revision with new masks for the changed
+layers alone. Outline, pins, supplies, the clock tree and the wires of every
+unchanged net are those of ``sge_spare``, so the level drops into
+``sge_spare``'s place with ``sge_spare``'s port budgets, and its LEF equals
+``sge_spare``'s but for the cell's name. The top times it with its own
+views. The figures below are from run 018.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sge_spare_eco1``
+   * - Masks
+     - M2 to M7 and V1 to V6, 12 layers
+   * - Spares used
+     - 47 gates (11 AOI21, 10 OAI21, 10 NAND2, 7 NOR2 and 9 INV), 2 flops
+       and one BUF for hold, each within 26.8 um of the centre of the pins
+       that it connects
+   * - Spares left
+     - 70 AOI21, 71 OAI21, 140 NAND2, 143 NOR2, 141 INV, 75 XOR2, 74 BUF and
+       73 flops, of which 8 AOI21 and 9 OAI21 lie within 30 um of a used
+       spare
+   * - Scan chains
+     - ``sge_spare``'s, since the two new registers took spare flops in
+       their chains
+   * - Skew bounds at the pins, routed layout with the flow's extraction
+     - A ``lite_clk`` edge at most 70.9 ps after ``clk`` and 70.8 ps
+       before it at SS, 28.7 and 24.0 ps at FF, so ``sge_spare``'s
+       bounds still hold
+   * - Clock insertion delays
+     - ``sge_spare``'s figures, each within 0.3 ps
+   * - Static IR drop, VDD and VSS
+     - 1.08%, 1.09%, with ``sge``'s SRAM power
+   * - Hold slack at FF, block alone
+     - +6.4 ps
+   * - Idle standard-cell power over full load
+     - 3.52% (0.899 of 25.56 mW)
+
 What the views leave out
 ------------------------
 

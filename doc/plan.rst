@@ -1496,3 +1496,280 @@ Targets of sge_compact
      - ``make signoff`` builds and signs off the five levels from a clean
        checkout
      - Sign-off command at every level
+
+Spare cells and a metal-only ECO: levels sge_spare and sge_spare_eco1
+---------------------------------------------------------------------
+
+None of the five levels of release 1.4 carries spare cells, so a change to any
+of them after its masks are made needs new base layers. A block that goes to
+production carries spares, so that a fix found later can be made in the metal
+layers alone. Release 1.5 lays out the base of release 1.0 again with spare
+cells, as the sixth level ``sge_spare``, and then makes ``sge_eco1``'s change
+(Interface, Saturation flag) on its routed database in metal only, as the
+seventh level ``sge_spare_eco1``. ``sge_spare`` has ``sge``'s RTL, bench,
+constraints, outline, pins, floorplan, grid and clock structure, and reads
+``ID`` 0x53474501, since it is a layout revision and not a function revision.
+The five released levels stay as released, byte for byte.
+
+Spare cells
+^^^^^^^^^^^
+
+The spares stand in clusters, placed by region from the floorplan, so that
+every standard-cell site lies within 20 um Manhattan distance of a cluster's
+centre, the operand spine's sites included. The placement stage places them
+after its first global placement, when the control units' cells have their
+places:
+
+* The grid takes every other point of a square grid of 19 um over the core,
+  the points whose row and column numbers have an even sum. A point's
+  Manhattan reach then tiles the core, and the pitch is 1 um under the 20 um
+  to leave room for each cluster's snap to the rows and sites. Each point is
+  moved to the nearest free place within half a pitch, outside the macros,
+  their halos, the pin channels and the spine.
+* The spine's free strip between the two pin channels of the operand banks,
+  5.68 um wide, takes a cluster every 20 um of its height, since the grid
+  reaches few of its sites (R41).
+* Over the control logic and the register file the grid's other points are
+  added, which doubles the density there, because the fixes of a block's life
+  land mostly in control and register logic (R42). They are taken within the
+  binding's reach of 30 um around the placed area of ``sge_ctrl`` and
+  ``sge_axil_regs``, the box of their cells' centres between the 5th and the
+  95th percentile on each axis.
+* Beside the macros' keep-outs and pin channels the regions leave sites
+  beyond the 20 um. Each such gap takes a grid cluster of its own, at the free
+  place within reach of its first site that covers most of the others, and
+  inside a pin channel only where no other place is within reach. The
+  coverage is taken 0.5 um short of the 20 um, for the sites' width.
+
+Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a fix
+   * - INV, NAND2, NOR2
+     - 2 each
+     - Any function, in two levels
+   * - AOI21, OAI21
+     - 1 each, 2 each in the control region
+     - An enable, a 2-to-1 select, a read multiplexer
+   * - XOR2
+     - 1
+     - A compare or a parity
+   * - BUF
+     - 1
+     - A long wire, or a hold delay
+   * - Scan flop, ``SDFHx1``
+     - 1
+     - A new register
+   * - Tie cell, ``TIELOx1``
+     - 1
+     - Holds every spare input of the cluster
+
+The gates are the kit's RVT cells, the flavour of 80% of ``sge``'s placed
+cells, except in the spine's clusters, which are LVT because the spine's
+paths set the frequency. Each is at the smallest drive that the flow allows,
+x1, and BUFx2 for the buffer, since the flow bars the xp cells. The flop is
+``SDFHx1``, the design's own scan flop, in the cluster's flavour. A cluster
+is 4.91 um of cells in two rows, 1.33 um2, and 5.78 um and 1.56 um2 in the
+control region.
+
+The count follows from the floorplan. The core of 27,019 um2 holds 38 points
+of the grid, one for each 722 um2, of which 8 lie inside the operand cluster
+or the psum bank with no free place within half a pitch. The spine's strip
+is 95 um high and takes 5 clusters, and the control region takes 6 of its 8
+points. The keep-outs of the eight macros, the port strips and the pin
+channels leave thin strips of sites beyond the reach of the grid, which take
+34 more clusters. The plan's first estimate, about 50 clusters, counted the
+grid by the 14,990 um2 of free area alone and did not allow for those strips.
+The stage gives 75 clusters with 912 cells and 100.9 um2, 2.0% of ``sge``'s
+45,824 routed cells and 1.4% of its 7,312 um2 of routed cell area (R44). The
+starting utilization is taken before the spares and stays at 46.1%.
+
+The spares are created on the site and row grid with status FIRM, so every
+later placement keeps them where they are. The gates are dont_touch, so that
+no repair removes or resizes them, and so is each tie net. The flops are not,
+because a dont_touch flop stops the tree builder, but each drives its scan
+chain, so no repair takes one as dead. Every gate input and every flop's D is
+tied low by the cluster's tie cell. No gate output is connected, and each
+flop's QN continues its chain.
+
+The spare flops are stitched into the eight chains by location with the other
+flops, so the chains stay balanced, and a spare that a fix uses stays testable
+in its chain without the fix touching the chains. Each spare flop hangs on the
+free part of its clock. The control region's flops within the reach of the
+register file take ``lite_clk``'s net, and every other spare flop takes the
+ungated ``clk`` net that ``sge_ctrl``'s flops use. The control logic and the
+register file share one area in the north-east corner, so the grid's flops
+there keep ``clk`` and each clock has a spare flop about every 13 um over it.
+A used spare can take any register of its domain, with the register's enable
+made in logic from the gates beside it.
+
+The spare flops see every edge while the engine waits, and the ungated tree
+grows to reach them across the core. The idle check measures what they cost
+against its 15% limit (``sge`` 2.21%).
+
+The placement stage writes a table of the clusters, with each cluster's
+region, centre, clock and cells with their masters, places and orientations.
+The floorplan and scan check holds the placed and final layouts to it: every
+cluster at its place with its cells, every standard-cell site within 20 um
+Manhattan distance of a cluster's centre, every spare input tied, no spare
+output loaded but the chain's, and every spare flop in a chain on its planned
+clock, with no clock gate on its way from the port. It is seen failing with
+the spine's clusters left out, with one spare input untied and with one spare
+flop out of its chain.
+
+The spare plan was tried on the placed base with the binding of
+``sge_eco1``'s change (step 2 of the ECO below), which counts by type the
+spares that the change needs against the free ones in reach. With one AOI21
+and one OAI21 a cluster and the doubled density over the units' own area, 3
+AOI21 and 4 OAI21 near the register file found no free spare within reach,
+since its read selects map onto those two types. The control region was
+therefore widened to the binding's reach around the units, and its clusters
+given a second AOI21 and OAI21, after which every cell of the change found a
+spare (run 017). No spare is placed for a named gate.
+
+Base layout: sge_spare
+^^^^^^^^^^^^^^^^^^^^^^
+
+``sge``'s floorplan script runs with ``sge``'s settings, so the outline,
+macros, pins and M8 and M9 mesh are ``sge``'s and the abstract equals
+``sge``'s but for the cell's name. The clock tree is built by ``sge``'s script
+with the spare flops among its sinks, so its insertion delays and the skew
+bounds between ``clk`` and ``lite_clk`` at the pins are the level's own. The
+integration notes give them, and the insertion and bound checks run against
+the level's rows. Setup and hold close at SS and FF in both modes at
+943.4 ps with ``sge``'s uncertainty, OCV and port budgets, and the hold and
+ECO stages follow as for ``sge``. The level's settings add only the spare
+plan's pitch, grid and reach to ``sge``'s.
+
+Metal-only ECO: level sge_spare_eco1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal-only fix keeps every cell, tap, tie and filler of its start layout in
+its place with its master. It makes the change with spare cells alone, and
+changes only the wires of the nets that the change needs.
+
+#. The level builds its own patched copy of the RTL and bench from the patches
+   in ``eco/``, applied unchanged, with its own case folder (R33), and
+   synthesizes it with ``sge``'s script and settings at 943.4 ps. This netlist
+   is the reference for equivalence.
+#. A second synthesis of the patched copy may use the spare types alone:
+   INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, BUFx2 and the plain flop
+   whose scan twin is the spare flop. The functional patch is found from it as
+   for ``sge_eco1``, from the fan-in cones of the new and changed registers
+   against ``sge_spare``'s routed netlist. The patch stage reads the cluster
+   table and leaves the spares out of the register comparison, since the
+   patched synthesis has none of them (R43).
+#. Each new gate is bound to the free spare of its type nearest to the centre
+   of the pins that it connects, within 30 um Manhattan distance, and its
+   inputs are taken off the cluster's tie net. Each new register is bound to a
+   spare flop of its clock in reach, chosen by its leaf's arrival so that the
+   new paths between ``clk`` and ``lite_clk`` do not tighten ``sge_spare``'s
+   quoted skew bounds, and keeps the spare's scan enable, scan input and
+   place in its chain. A complement inverter is bound to a spare inverter.
+   Where the nearest-first binding leaves a gate with no spare in reach, a
+   bound gate that has another spare in reach gives its spare up. Where no
+   spare of a type lies within reach, the stage fails and names the cell. No
+   cell is added.
+#. The gates that drive nothing after the patch stay in place, since the base
+   layers cannot change, and the record lists them.
+#. Hold repair and padding on the new endpoints can use free spare buffers
+   only. A miss that no spare can mend is listed, and is not mended by a new
+   cell.
+#. Only the changed nets are routed, and every other net keeps its wires, the
+   clock nets included, as in ``sge_eco1``'s route stage. The fillers stay.
+#. GDS and the hand-off views follow as for ``sge_eco1``, from the start
+   layout's fillers as they stand.
+
+The sign-off configuration of ``sge_spare_eco1`` includes its locked limits,
+which equal ``sge``'s, describes the patched copy, and has a frozen table
+whose start is ``sge_spare``'s final layout. It keeps ports, pins and their
+order, the outline, the placement of every cell, the clock tree, and the
+wires, vias and fill of every layer from M1 to M9. Its exceptions name only
+the changed nets, each with its reason, and the frozen figures must show no
+cell added, removed, resized or moved. The record gives the spares used by
+type with their distance from their pins, the spares left in reach, the dead
+gates, the changed nets, and the shapes changed on each layer, which are the
+masks that the fix needs. M1 and the supply layers above M7 must not change.
+It also compares the fix with ``sge_eco1``'s on cells added, nets rerouted,
+setup, hold and idle power.
+
+Flow and records
+^^^^^^^^^^^^^^^^
+
+The levels' settings stand in ``flow/sge_spare.mk`` and
+``flow/sge_spare_eco1.mk``, and they build into ``build/sge_spare`` and
+``build/sge_spare_eco1``. A script shared with another level changes only
+behind a setting that the other levels leave at their old value. The full
+SHA-256 of the ten final DEF and GDS files of the five released levels, from
+a clean build of release 1.4, was recorded in ``runs/release_1_4.sha256``
+before any shared script changed, and the release run compares its build with
+it through ``make check-released``. CI takes ``sge_spare`` through global
+placement with its spares, runs its floorplan, scan and spare check with that
+check's failing cases and an early sign-off on its placed DEF, compares the
+patched copy of ``sge_spare_eco1`` with ``sge_eco1``'s, and runs an early
+sign-off on its patched synthesis. ``make signoff`` and ``make handoff`` cover
+the seven levels, and the hand-off manifest gives the level and ``ID`` of each
+view.
+
+Targets of sge_spare and sge_spare_eco1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``sge_spare``
+     - ``sge_spare_eco1``
+     - Measured by
+   * - Every target of ``sge``
+     - At 943.4 ps, in ``sge``'s outline
+     - At 943.4 ps, in ``sge``'s outline
+     - Sign-off command and the project's own checks
+   * - Spare cells
+     - Clusters by region, every site within 20 um Manhattan distance of
+       one, every input tied, flops in the chains on free clocks
+     - The spares left after the fix, listed
+     - Project's own check and report
+   * - Frozen
+     - None
+     - Every cell, tap, tie and filler of ``sge_spare`` in place with its
+       master, pins, outline, clock tree, and every unchanged net's wires on
+       M1 to M9
+     - Frozen check of the sign-off command, with no cell added, removed,
+       resized or moved
+   * - Clock at the pins
+     - Insertion delays and skew bounds quoted for the level
+     - Insertion delays within 1 ps of ``sge_spare``'s, skew bounds no
+       tighter than ``sge_spare``'s
+     - Project's own checks on the routed layout
+   * - Abstract
+     - Equal to ``sge``'s but for the cell's name
+     - Equal to ``sge_spare``'s but for the cell's name
+     - Project's own script on the two hand-off LEFs
+   * - Function
+     - ``sge``'s bench, coverage and mutants
+     - The patched bench, with coverage and mutants of the patched RTL
+     - Sign-off command
+   * - Equivalence
+     - The final netlist equals ``sge``'s RTL
+     - The final netlist equals the patched RTL
+     - Sign-off command and the project's own proof
+   * - Masks
+     - All
+     - The layers that the changed nets use, within V1 to M7
+     - Run record, from the two final DEFs
+   * - Released levels
+     - Final DEF and GDS of the five released levels equal to those of
+       release 1.4
+     -
+     - ``make check-released`` in the release run, against the recorded
+       SHA-256
+   * - Release run
+     - ``make signoff`` builds and signs off the seven levels from a clean
+       checkout
+     -
+     - Sign-off command at every level

@@ -435,3 +435,36 @@ and fill. Area is standard-cell area.
      - 0
      - 46,100
      - 7,339
+   * - 017
+     - d692de2
+     - ``sge_spare`` layout 2 with 75 spare clusters, whole sign-off with
+       ``--record``, own checks passed
+     - +16.1 (sign-off)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 47,048
+     - 7,437
+   * - 018
+     - 0353542
+     - ``sge_spare_eco1``, metal-only ECO on run 017's final database, whole
+       sign-off with ``--record``, own checks passed
+     - +16.1 (sign-off)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 47,048
+     - 7,437
+   * - 019
+     - 2051185
+     - Row-wire report corrected, ``sge`` and ``sge_compact`` measured again
+       on their placed layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
