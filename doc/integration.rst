@@ -8,13 +8,17 @@ the same place. Releases 1.2 and 1.3 add ``sge_eco1`` and ``sge_1250_eco1``,
 the two grades with a functional ECO that adds ``STATUS.SATURATED``, each of
 which drops into its start level's place. Release 1.4 adds ``sge_compact``,
 the function of ``sge_eco1`` at 1.06 GHz in a smaller outline for the chip's
-cost-down derivative, with its own pin positions. Function and ports are specified
+cost-down derivative, with its own pin positions. Release 1.5 adds
+``sge_spare``, ``sge`` laid out again with spare cells in ``sge``'s place,
+and ``sge_spare_eco1``, the change of ``sge_eco1`` made on it in metal only.
+Function and ports are specified
 in the plan and in Interface. This document gives what the top needs to place, supply, clock
 and time either grade. Figures for ``sge`` come from the routed layout of
 release 1.0 (run 006, five MAC rows), which release 1.1 rebuilds unchanged,
 figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
-and figures for ``sge_compact`` from its first routed layout (run 015),
-with the views that ``make handoff`` wrote from them.
+figures for ``sge_compact`` from its first routed layout (run 015), and
+figures for ``sge_spare`` and ``sge_spare_eco1`` from runs 017 and 018, with
+the views that ``make handoff`` wrote from them.
 
 Views
 -----
@@ -726,9 +730,15 @@ Open items
 * Every timing and power figure that rests on the SRAMs is an estimate, since
   their views are typical only.
 * Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off, 4.9 ps in
-  ``sge_1250``'s, 4.0 ps in ``sge_1250_eco1``'s and 5.5 ps in
-  ``sge_compact``'s. Timing the block flat inside the top can read hold a few
+  ``sge_1250``'s, 4.0 ps in ``sge_1250_eco1``'s, 5.5 ps in
+  ``sge_compact``'s and 6.4 ps in ``sge_spare``'s and
+  ``sge_spare_eco1``'s. Timing the block flat inside the top can read hold a few
   picoseconds worse, so the top should check the block's hold flat, from the
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
   verification notes.
+* ``sge_spare``'s registers are clocked about 40 ps later than ``sge``'s, so
+  the top that takes it in ``sge``'s place balances its tree against the
+  level's own insertion delays and allows the level's own skew bounds.
+* A later metal-only fix on ``sge_spare_eco1`` finds 8 AOI21 and 9 OAI21
+  within 30 um of those that the first fix took near the register file.

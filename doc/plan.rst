@@ -1687,8 +1687,8 @@ changes only the wires of the nets that the change needs.
 The sign-off configuration of ``sge_spare_eco1`` includes its locked limits,
 which equal ``sge``'s, describes the patched copy, and has a frozen table
 whose start is ``sge_spare``'s final layout. It keeps ports, pins and their
-order, the outline, the placement of every cell, the clock tree, and the
-wires, vias and fill of every layer from M1 to M9. Its exceptions name only
+order, the outline, the base layers, the placement of every cell, the clock
+tree, and the wires, vias and fill of every layer from M1 to M9. Its exceptions name only
 the changed nets, each with its reason, and the frozen figures must show no
 cell added, removed, resized or moved. The record gives the spares used by
 type with their distance from their pins, the spares left in reach, the dead

@@ -365,6 +365,16 @@ as ``make check-floorplan-fails``.
    * - ``make check-abstracts``
      - The grade's hand-off LEF against ``sge``'s in size, signal and supply
        pins and obstructions, all but the cell's name
+   * - ``make check-floorplan`` and ``make check-spares-final`` at a level
+       with spare cells
+     - The placed and the final DEF against the spare clusters' table: every
+       cluster at its place with its cells, every site within 20 um
+       Manhattan distance of a cluster, every spare input tied, no spare
+       output loaded but the chain's, every spare flop in a chain on its
+       planned clock. At ``sge_spare_eco1`` the spares that the fix took are
+       held to their place, master, chain and clock alone. ``make
+       check-spares-fails`` runs it on copies with the spine's clusters left
+       out, one input untied and one flop out of its chain
 
 Mutants
 -------
@@ -523,6 +533,16 @@ Its bench runs at 943.4 ps like ``sge_eco1``'s, so the function checks of
 and mutants on its copy. In run 015 the bench alone caught 26 of 30 mutants
 over all modules and 18 of 20 in control logic, and with the extra bench 29
 of 30 and 19 of 20, as at ``sge_eco1``.
+
+The level ``sge_spare`` has ``sge``'s RTL and bench, so the function checks
+of ``sge`` in CI stand for it, and its own sign-off runs them again on its
+netlist, in which the spare cells are extra logic with every input tied. In
+run 017 the benches caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic, as at ``sge``. The level ``sge_spare_eco1`` applies the same
+patches as ``sge_eco1`` to a copy of its own in
+``build/sge_spare_eco1/patched``, which CI compares with ``sge_eco1``'s copy,
+and its bench reads its own copy's cases. In run 018 the benches caught 29 of
+30 and 19 of 20 on its copy.
 
 The case files of the patch are written by ``eco/bench_cases.py`` from the
 reference model at the level ``sge_eco1``. Word 13 of each job in the job

@@ -141,13 +141,24 @@ Layout 2
      - 3.51% (0.897 of 25.56 mW)
 
 The 75 spare flops spread over the core, 69 of them on the ungated ``clk``
-net that also feeds the root gate. The tree builder reached them with 119
-more buffers and one more level on layout 2, which put the root gate and
-every engine register about 40 ps later than in ``sge``. Layout 1 had the
-same spare flops on the same net and kept ``sge``'s latency, so the extra
-level follows from where the tree builder's clustering fell, and was not
-traced further. The later tree took 333 more hold buffers, mostly on SRAM
-inputs, and the spares' flops and their branches raised the idle power by
+net that also feeds the root gate. On layout 2 the tree builder gave ``clk``
+119 more buffers and one more level than in ``sge``, which put the root gate
+and every engine register about 40 ps later. To find whether the spare flops
+as sinks caused it, the tree stage ran again on layout 2's placement with
+every spare flop's clock pin taken off its net. It gave 666 buffers, 11
+levels and a mean ``clk`` latency of 322.2 ps at SS, against 680, 10 and
+328.7 ps with the spares:
+
+.. code-block:: text
+
+   clk        slow        9466    318.3    322.2    331.2     12.8
+   [INFO CTS-0017]     Max level of the clock tree: 11.
+
+The spare flops therefore cost about 14 buffers and 6 ps, and the deeper tree
+follows from the placement of the other cells around the clusters, which the
+tree builder clusters differently from ``sge``'s. Layout 1 had the same
+spares and kept ``sge``'s latency. The later tree took 333 more hold buffers,
+mostly on SRAM inputs, and with the spares' flops raised the idle power by
 0.35 mW to 3.51% of full load, within the 15% limit. The level's insertion
 delays and skew bounds are its own and are quoted in the integration notes.
 
@@ -165,7 +176,7 @@ untied, one flop out of its chain) each failed for its own rule.
 Not done
 --------
 
-The extra tree level of layout 2 was not traced to its cause in the tree
-builder, and no layout kept the spare flops off the root gate's net. The
+Why the tree builder takes one more level on layout 2's placement was not
+traced inside the tree builder, and no placement was tried to avoid it. The
 cluster count, 75, is half again the plan's first estimate of about 50
 (R44). The stage does not search the grid's phase.

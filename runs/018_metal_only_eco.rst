@@ -136,6 +136,11 @@ slack to spare at 943.4 ps.
 Not done
 --------
 
+The stage's failure where a cell has no spare of its type in reach was seen
+on layout 1's database of run 017, which ended with "no free AOI21x1 within
+30 um of the pins of eco_cell_28 (nearest 33.7 um)", and has no test case of
+its own.
+
 The stage lists, and does not fail on, a spare whose distance on the final
 connections exceeds the reach (none did). The spare flops were chosen by
 their leaves' arrival and the padding stage held the ends between the clocks
