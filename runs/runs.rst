@@ -468,3 +468,14 @@ and fill. Area is standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - 020
+     - 67a35cf
+     - Release 1.5, the seven levels from a clean checkout, whole sign-off
+       and own checks passed, the five released levels equal to release 1.4
+     - +16.1 (``sge_spare``)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 47,048
+     - 7,437
