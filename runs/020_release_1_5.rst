@@ -127,10 +127,46 @@ with 18 passed, 0 failed in 19.8 minutes, beside the layouts and sign-offs
 of runs 017 and 018. Its new steps took 147 s (``sge_spare`` through
 placement with the spare check, its failing cases and the early checks) and
 49 s (``sge_spare_eco1``'s patched copy, compared with ``sge_eco1``'s, and
-the early checks on its synthesis).
+the early checks on its synthesis). On a clean clone of b2449e3 it ended with
+18 passed, 0 failed in 29.8 minutes, beside the two release-bar runs below,
+which took most of the machine.
+
+Its time rests on the load beside it. Alone it would be about the sum of its
+steps on an idle machine, which neither run measured.
+
+Failing cases
+-------------
+
+After the release run the checkout was brought to commit b2449e3, which
+changes only documents and records, and ``make own-check-fails`` ran at
+``sge_spare`` and ``sge_spare_eco1``. Every bad input was caught at both:
+the RTL without the output register's reset, the bypassed scan flop, the
+small SLVT netlist on a wide floorplan, the workload taken as idle, the
+insertion delay moved by 10 ps, the moved abstract pin, the quoted bounds
+widened by 10 ps, and the spare check's three cases (the spine's clusters
+left out, one input untied, one flop out of its chain). The other five
+levels' failing cases were not run again, since their scripts' results are
+those of release 1.4.
+
+Release bars
+------------
+
+``signoff run --release`` at ``sge_spare`` and at ``sge_spare_eco1`` ran in
+folders of their own on the same checkout and gave SIGNOFF PASS at both.
+With the bench alone the mutants are caught as at the earlier levels, exactly
+at the bar:
+
+.. code-block:: text
+
+   sge_spare       mutants all 86.667 % (at least 85), 26 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+   sge_spare_eco1  mutants all 86.667 % (at least 85), 26 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+   SIGNOFF PASS sge_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge_spare_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other five levels' release bars were not run again.
 
 Not checked in the run
 ----------------------
 
 The failing cases of the own checks and the release bars are not part of
-``make signoff``, and ran after it (see below).
+``make signoff``, and ran after it.
