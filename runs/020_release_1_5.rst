@@ -131,9 +131,6 @@ the early checks on its synthesis). On a clean clone of b2449e3 it ended with
 18 passed, 0 failed in 29.8 minutes, beside the two release-bar runs below,
 which took most of the machine.
 
-Its time rests on the load beside it. Alone it would be about the sum of its
-steps on an idle machine, which neither run measured.
-
 Failing cases
 -------------
 
