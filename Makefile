@@ -2,9 +2,10 @@ PYTHON ?= python3
 
 # level: sge, the 1.06 GHz block of release 1.0, sge_1250, its 1.25 GHz grade, sge_eco1, the functional ECO of
 # sge, sge_1250_eco1, the same ECO of the grade, sge_compact, the cost-down derivative, sge_spare, sge laid out
-# again with spare cells, or sge_spare_eco1, sge_eco1's change on it in metal only, each with a settings file
+# again with spare cells, sge_spare_eco1, sge_eco1's change on it in metal only, or sge_low_power, sge_eco1's
+# function laid out anew for power, each with a settings file
 LEVEL ?= sge
-LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact sge_spare sge_spare_eco1
+LEVELS = sge sge_1250 sge_eco1 sge_1250_eco1 sge_compact sge_spare sge_spare_eco1 sge_low_power
 LEVEL_SETTINGS = $(if $(filter sge,$(LEVEL)),flow/settings.mk,flow/$(LEVEL).mk)
 
 # what a grade's settings change, as sge has it, and not taken from the environment of a calling make
@@ -26,6 +27,7 @@ ECO_METAL_ONLY =
 ECO_SPARE_TABLE =
 ECO_SPARE_REACH =
 SPARE_SYNTH_CELLS =
+KEEP_PORT_BUFFERS =
 BUILD = build/flow
 HANDOFF = build/handoff
 CHECKS = build/checks
@@ -69,11 +71,11 @@ export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PINS_WEST PINS_EAST PINS_NORTH P
 export RAIL_WIDTH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 MESH_PITCH MESH_WIDTH
 export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
 export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES PORT_STRIP_WEST PORT_STRIP_EAST REGION_FILL MIN_START_UTILIZATION
-export SPARE_PITCH SPARE_GRID SPARE_REACH
+export SPARE_PITCH SPARE_GRID SPARE_REACH KEEP_PORT_BUFFERS
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact ci-spare clean signoff report slack-screen cross-clock-bounds FORCE
+.PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact ci-spare ci-low-power clean signoff report slack-screen cross-clock-bounds FORCE
 
 all: place
 
@@ -130,7 +132,7 @@ $(GRID)/$(DESIGN).odb: $(GRID)/inputs.sha
 place: $(PLACE)/$(DESIGN).odb
 
 $(PLACE)/inputs.sha: $(GRID)/$(DESIGN).odb FORCE
-	$(call stamp,$@,place$(if $(SPARE_PITCH), spares $(SPARE_PITCH) $(SPARE_GRID) $(SPARE_REACH)),flow/place.tcl \
+	$(call stamp,$@,place$(if $(SPARE_PITCH), spares $(SPARE_PITCH) $(SPARE_GRID) $(SPARE_REACH))$(if $(KEEP_PORT_BUFFERS), keep port buffers),flow/place.tcl \
 	  $(if $(SPARE_PITCH),flow/spares.tcl) $(layout_inputs) $<)
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
@@ -344,8 +346,11 @@ endif
 
 # continuous integration
 # At an ECO level the sign-off reads the patched copy of the RTL and the bench.
+# CI runs several of these side by side, each on a share of the cores.
+CI_JOBS =
+
 ci-signoff: $(RTL_FILES)
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants$(if $(CI_JOBS), -j $(CI_JOBS))
 
 ci-flow: place equivalence check-floorplan check-floorplan-fails early
 
@@ -361,6 +366,11 @@ ci-compact:
 # cases and the early checks
 ci-spare:
 	$(MAKE) --no-print-directory LEVEL=sge_spare place check-floorplan check-spares-fails early
+
+# the power recovery level through placement, from its patched copy, with its floorplan check, the equivalence of
+# its placed netlist and the early checks
+ci-low-power:
+	$(MAKE) --no-print-directory LEVEL=sge_low_power place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(CHECKS) build/bench
@@ -380,6 +390,9 @@ endif
 
 # the project's own sign-off checks
 include checks/checks.mk
+
+# register activity on the workload, by RTL register vector
+include checks/activity.mk
 
 # whole sign-off of every level, one after the other: every stage from the RTL to the hand-off views, the
 # sign-off command, then the own checks

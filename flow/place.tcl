@@ -215,7 +215,24 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # repair at the slow corner
 estimate_parasitics -placement
+set cells_before_ports [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before_ports [$inst getName] 1
+}
 buffer_ports
+
+# Setup repair may take a port's buffer out as it would any other, which leaves the port on logic. Where the
+# level asks for it, the port buffers are kept from the repairs.
+if {$::env(KEEP_PORT_BUFFERS) ne ""} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before_ports [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "place: $kept port buffers kept from the repairs"
+}
 repair_design
 repair_timing -setup
 detailed_placement
