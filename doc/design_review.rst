@@ -13,7 +13,9 @@ rows R33 to R35 from the review of the same ECO on the grade,
 rows R36 to R40 from the review of the cost-down derivative,
 ``sge_compact`` (Plan, Cost-down derivative: level sge_compact), and rows R41
 to R44 from the review of the spare cells and the metal-only ECO (Plan, Spare
-cells and a metal-only ECO: levels sge_spare and sge_spare_eco1).
+cells and a metal-only ECO: levels sge_spare and sge_spare_eco1), and rows R45
+to R50 from the review of the power recovery (Plan, Power recovery: level
+sge_low_power).
 Each row gives the failing case, its severity, the
 fix now in the plan, and the bench run or flow run that covers it. A run named
 here belongs to the bench and is selected by ``+test=NAME``.
@@ -512,3 +514,69 @@ here belongs to the bench and is selected by ``+test=NAME``.
        and the cells, area and shares are restated from the cluster table.
      - The cluster table that the placement stage writes, and the size
        check of ``sge_spare`` (run 017)
+   * - R45
+     - The budget was counted on ``sge``'s layout, but the level is a new
+       layout. The goal is fixed in mW, 92% of ``sge_eco1``'s 24.21 mW, so
+       22.27 mW and a cut of 1.94 mW. ``sge_spare``, ``sge``'s RTL laid out
+       again with ``sge``'s settings, gave 24.92 mW with 680 clock buffers
+       against 561 and 1,041 hold buffers against 708, so from such a
+       baseline the cut is about 2.3 mW.
+     - Serious
+     - The level is laid out once with ``sge_eco1``'s function and ``sge``'s
+       settings before any recovery, its power by group is recorded, and the
+       recovery is sized from it.
+     - The baseline layout's record (run 021)
+   * - R46
+     - The delay line is gated by stage: stage ``k`` loads every row's lane
+       when any row holds a position in stage ``k-1``, and the gradient of a
+       row without a grant is still taken from the feed's window. With a
+       grant of 3 to rows 0 to 2, idle row 3 has a held window in cycle 5
+       but a new gradient into its multiplier, so its input logic keeps
+       switching, and the crossbar gates gain about 0.5 mW, not 0.8 mW.
+     - Serious
+     - The delay line is gated by row, lane ``r`` of stage ``k`` opening
+       when stage ``k-1`` holds row ``r``, with the marker on its own
+       enable.
+     - The level's power by unit against the baseline layout, and the bench
+       on the level's RTL (runs 021 and 022)
+   * - R47
+     - The threshold-voltage gain compared different bits. The LVT
+       accumulator flops are mostly bits 0 to 12, which toggle, and the RVT
+       ones bits 13 to 31, which hold the sign, so 1.69 against 1.24 uW is not
+       equal activity. At the same bit in different rows LVT draws 1.426 uW
+       and RVT 1.360 uW, 4.6% less, and the kit's tables give RVT over LVT
+       about 0.95 for SDFHx1, 0.94 for FAx1 and 0.93 for AO32x1.
+     - Serious
+     - The swap's gain is restated at 0.1 to 0.2 mW and taken from the kit's
+       tables for each swapped cell at its workload activity.
+     - The recovery stage's record by threshold voltage (run 022)
+   * - R48
+     - Grouped per gate, the 1,513 registers with a data enable fall into the
+       root gate's group with the crossbar's 920 flops, which change every
+       cycle, so no group qualifies. The free-clock registers of
+       ``sge_ctrl`` and the lite domain were left out.
+     - Serious
+     - The report is made per register vector with its gate or data enable
+       and includes the free-clock registers. A vector of at least 16 flops
+       whose enable is low in more than a quarter of its clocked cycles gets
+       a finer gate or a listed reason.
+     - ``make register-activity`` on the baseline and final RTL, and its
+       failing cases (runs 021 and 022)
+   * - R49
+     - CI took 19.8 minutes at release 1.5. The level's RTL differs from
+       ``sge_eco1``'s, so its design, bench, coverage and mutant checks
+       cannot be shared (81, 71, 52 and 463 s at ``sge``), and its placement
+       with the floorplan check takes about 147 s, about 30 minutes in all.
+     - Minor
+     - CI runs its independent steps side by side and the record gives its
+       time.
+     - The CI time in the release record (run 023)
+   * - R50
+     - The sign-off's mutant build reads the RTL without assertions and
+       flattens it, so an enable stuck at 1 survives whatever the RTL
+       asserts.
+     - Minor
+     - The claim of assertions is dropped. A mutant that only holds a gate
+       open survives, counts against the mutant bars and is listed with its
+       reason.
+     - The level's mutant figures (run 022)
