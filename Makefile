@@ -28,6 +28,10 @@ ECO_SPARE_TABLE =
 ECO_SPARE_REACH =
 SPARE_SYNTH_CELLS =
 KEEP_PORT_BUFFERS =
+CLOCK_LEAF_RESIZE =
+CLOCK_LEAF_SLEW =
+CLOCK_LEAF_MARGIN =
+POWER_RECOVERY =
 BUILD = build/flow
 HANDOFF = build/handoff
 CHECKS = build/checks
@@ -48,6 +52,7 @@ PLACE = $(BUILD)/place
 CTS = $(BUILD)/cts
 ROUTE = $(BUILD)/route
 ECO = $(BUILD)/eco
+RECOVER = $(BUILD)/recover
 TIMING = $(BUILD)/timing
 FINAL = $(BUILD)/final
 EQUIVALENCE_DIR = $(BUILD)/equivalence
@@ -73,6 +78,7 @@ export SCAN_CHAINS SCAN_FLOPS LOCKUP_CELL SCAN_EXCLUDE PLACE_DENSITY
 export SGE_GRADE PIN_SOURCE_DEF ROW_GUIDES PORT_STRIP_WEST PORT_STRIP_EAST REGION_FILL MIN_START_UTILIZATION
 export SPARE_PITCH SPARE_GRID SPARE_REACH KEEP_PORT_BUFFERS
 export RCX_RULES FAST_LIBS CLOCK_PORT ROOT_GATE BALANCED_CLOCKS CLOCK_WIRE_LAYER CLOCK_BUFFERS CTS_ARGS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_REPAIR_ARGS FILL_CELLS
+export CLOCK_LEAF_RESIZE CLOCK_LEAF_SLEW CLOCK_LEAF_MARGIN
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan grid place cts route eco timing final gds layout equivalence early picture check-floorplan check-floorplan-fails ci-signoff ci-flow ci-grade ci-compact ci-spare ci-low-power clean signoff report slack-screen cross-clock-bounds FORCE
@@ -149,7 +155,8 @@ corners = STAGE_CORNERS="$(TIMING_CORNERS)"
 cts: $(CTS)/$(DESIGN).odb
 
 $(CTS)/inputs.sha: $(PLACE)/$(DESIGN).odb FORCE
-	$(call stamp,$@,cts $(FAST_LIBS) $(CTS_ARGS),flow/cts.tcl scripts/clock_report.tcl scripts/timing_summary.tcl $(layout_inputs) $<)
+	$(call stamp,$@,cts $(FAST_LIBS) $(CTS_ARGS)$(if $(CLOCK_LEAF_RESIZE), leaf resize $(CLOCK_LEAF_RESIZE) $(CLOCK_LEAF_SLEW) $(CLOCK_LEAF_MARGIN)),flow/cts.tcl \
+	  scripts/clock_report.tcl scripts/timing_summary.tcl $(layout_inputs) $<)
 
 $(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha
 	$(corners) STAGE_DIR=$(CTS) STAGE_INPUT=$(PLACE)/$(DESIGN).odb $(call layout,$(CTS),cts,flow/cts.tcl)
@@ -177,12 +184,53 @@ $(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha
 	cat $(ECO)/eco.txt
 endif
 
+# power recovery on the routed database: cells downsized and moved to RVT where the timing leaves room, judged
+# with the activity of the bench's workload run on the hold-repaired netlist
+ifneq ($(POWER_RECOVERY),)
+LAYOUT_DB = $(RECOVER)
+
+# The sign-off's setup slack came within 1.3 ps of the flow's at every end with under 200 ps of flow slack on the
+# level's routed layout, and wires routed again around resized cells moved ends by up to 11 ps.
+RECOVERY_SETUP_GUARD ?= 4
+RECOVERY_REROUTE_MARGIN ?= 12
+
+.PHONY: recover
+
+recover: $(RECOVER)/$(DESIGN).odb
+
+recovery_corners = STAGE_CORNERS="$(TIMING_CORNERS) typical" TYPICAL_LIBS="$(call corner_libs,TT) $(MACRO_LIBS)"
+flavour_report = $(PYTHON) scripts/cell_report.py $(1)/$(DESIGN).v $(SLOW_LIBS) --slvt-max $(SLVT_MAX_SHARE)
+
+# The workload's pin activity comes from the idle-power check's netlist simulation, run on the hold-repaired
+# netlist in a folder of the stage by a make without the stage, whose own rule for the file would call itself.
+RECOVERY_ACTIVITY = $(RECOVER)/activity/power/workload.vcd
+RECOVERY_ACTIVITY_SCOPE = activity_tb/bench/dut
+
+$(RECOVERY_ACTIVITY): $(ECO)/$(DESIGN).odb
+	$(MAKE) --no-print-directory POWER_RECOVERY= CHECKS=$(RECOVER)/activity CHECK_NETLIST=$(ECO)/$(DESIGN).v $@
+
+$(RECOVER)/inputs.sha: $(ECO)/$(DESIGN).odb $(RECOVERY_ACTIVITY) FORCE
+	$(call stamp,$@,recover $(FAST_LIBS) $(call corner_libs,TT) $(RCX_RULES) $(RECOVERY_SETUP_GUARD) \
+	  $(RECOVERY_REROUTE_MARGIN) $(ECO_HOLD_MARGIN),flow/power_recovery.tcl scripts/timing_summary.tcl $(layout_inputs) \
+	  $< $(RECOVERY_ACTIVITY))
+
+$(RECOVER)/$(DESIGN).odb: $(RECOVER)/inputs.sha
+	$(recovery_corners) RECOVERY_ACTIVITY=$(RECOVERY_ACTIVITY) RECOVERY_ACTIVITY_SCOPE=$(RECOVERY_ACTIVITY_SCOPE) \
+	  RECOVERY_SETUP_GUARD=$(RECOVERY_SETUP_GUARD) RECOVERY_REROUTE_MARGIN=$(RECOVERY_REROUTE_MARGIN) STAGE_DIR=$(RECOVER) STAGE_INPUT=$(ECO)/$(DESIGN).odb \
+	  $(call layout,$(RECOVER),recover,flow/power_recovery.tcl)
+	(echo "cells by flavour before the recovery"; $(call flavour_report,$(ECO)); echo; \
+	  echo "cells by flavour after the recovery"; $(call flavour_report,$(RECOVER))) > $(RECOVER)/flavours.txt
+	cat $(RECOVER)/recovery.txt $(RECOVER)/flavours.txt
+else
+LAYOUT_DB = $(ECO)
+endif
+
 # timing of the layout on extracted wires, in both modes
 timing: $(TIMING)/timing.txt
 
 mode_sdc = constraints/$(DESIGN)_$(1).sdc
 
-$(TIMING)/inputs.sha: $(ECO)/$(DESIGN).odb FORCE
+$(TIMING)/inputs.sha: $(LAYOUT_DB)/$(DESIGN).odb FORCE
 	$(call stamp,$@,timing $(FAST_LIBS) $(RCX_RULES),flow/timing.tcl scripts/clock_report.tcl scripts/timing_summary.tcl \
 	  scripts/hold_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(layout_inputs) $<)
 
@@ -190,7 +238,7 @@ $(TIMING)/timing.txt: $(TIMING)/inputs.sha
 	rm -f $@.part
 	for mode in $(MODES); do \
 	  mkdir -p $(TIMING)/$$mode && \
-	  $(corners) STAGE_SDC=$(call mode_sdc,$$mode) STAGE_DIR=$(TIMING)/$$mode STAGE_INPUT=$(ECO)/$(DESIGN).odb \
+	  $(corners) STAGE_SDC=$(call mode_sdc,$$mode) STAGE_DIR=$(TIMING)/$$mode STAGE_INPUT=$(LAYOUT_DB)/$(DESIGN).odb \
 	    $(call layout,$(TIMING)/$$mode,timing,flow/timing.tcl) || exit 1; \
 	  (echo "mode $$mode"; cat $(TIMING)/$$mode/timing.txt; echo) >> $@.part; \
 	done
@@ -202,10 +250,10 @@ final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
 gds: final
 
-$(FINAL)/$(DESIGN).def: $(ECO)/$(DESIGN).odb
+$(FINAL)/$(DESIGN).def: $(LAYOUT_DB)/$(DESIGN).odb
 	mkdir -p $(FINAL)
-	cp $(ECO)/$(DESIGN).v $(FINAL)/$(DESIGN).v
-	cp $(ECO)/$(DESIGN).def $@
+	cp $(LAYOUT_DB)/$(DESIGN).v $(FINAL)/$(DESIGN).v
+	cp $(LAYOUT_DB)/$(DESIGN).def $@
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
@@ -220,7 +268,7 @@ layout: final timing
 
 # a report script on one stage's database: make report STAGE=place REPORT_SCRIPT=FILE
 report: $(BUILD)/$(STAGE)/$(DESIGN).odb
-	$(if $(filter cts route eco,$(STAGE)),$(corners)) STAGE_DIR=$(BUILD)/$(STAGE) STAGE_INPUT=$< \
+	$(if $(filter cts route eco recover,$(STAGE)),$(corners)) STAGE_DIR=$(BUILD)/$(STAGE) STAGE_INPUT=$< \
 	  $(call layout,$(BUILD)/$(STAGE),report,$(REPORT_SCRIPT))
 
 # Setup endpoints that a period 143.4 ps shorter on clk and 286.8 ps on lite_clk would fail, which is what the
@@ -235,7 +283,7 @@ slack-screen:
 # how far the top may skew lite_clk against clk at the pins, from the routed layout's hold slack between them
 cross-clock-bounds: $(TIMING)/timing.txt
 	BOUNDS_SPEF_DIR=$(TIMING)/func BOUNDS_REPORT=$(TIMING)/cross_clock_bounds.txt STAGE_SDC=$(call mode_sdc,func) \
-	  $(MAKE) --no-print-directory report STAGE=eco REPORT_SCRIPT=scripts/cross_clock_bounds.tcl
+	  $(MAKE) --no-print-directory report STAGE=$(if $(POWER_RECOVERY),recover,eco) REPORT_SCRIPT=scripts/cross_clock_bounds.tcl
 	cat $(TIMING)/cross_clock_bounds.txt
 
 # equivalence of the placed netlist with the RTL, or at an ECO level of the final netlist with the patched RTL,

@@ -106,6 +106,79 @@ foreach pair $macro_clocks {
     incr hung
 }
 
+# Where the level names cells for it, each leaf buffer that drives registers alone takes the smallest of them that
+# keeps the slew at each of its registers within CLOCK_LEAF_SLEW at the slow corner and clocks each of them at least
+# CLOCK_LEAF_MARGIN before the latest register of its clock at both corners. The margin keeps the skew from growing
+# once routing has slowed the long leaf nets more than the estimate did.
+if {$::env(CLOCK_LEAF_RESIZE) ne ""} {
+    source scripts/clock_report.tcl
+    estimate_parasitics -placement
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set leaf_cells [lsort -command {apply {{a b} {
+        expr {[[[ord::get_db] findMaster $a] getArea] < [[[ord::get_db] findMaster $b] getArea] ? -1 : 1}
+    }}} $::env(CLOCK_LEAF_RESIZE)]
+
+    proc leaf_fits {pins clock bounds} {
+        foreach pin $pins {
+            if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW)} {
+                return 0
+            }
+            dict for {scene time} $bounds {
+                if {[clock_arrival $pin $clock $scene] > $time} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
+
+    set resized {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set leaves {}
+        foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} continue
+            set net [get_nets -of_objects $pin]
+            set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+            if {[llength $driver] == 1 && [get_property $driver is_buffer]} {
+                dict lappend leaves [get_full_name $driver] $pin
+            }
+        }
+        set bounds {}
+        foreach scene $scenes {
+            set times {}
+            dict for {leaf pins} $leaves {
+                foreach pin $pins {
+                    lappend times [clock_arrival $pin $name $scene]
+                }
+            }
+            dict set bounds $scene [expr {[tcl::mathfunc::max {*}$times] - $::env(CLOCK_LEAF_MARGIN)}]
+        }
+
+        # leaves that also drive a gate, a buffer or a macro keep their cell
+        dict for {leaf pins} $leaves {
+            set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            if {[llength $loads] != [llength $pins]} continue
+            set original [get_property [get_lib_cells -of_objects [get_cells $leaf]] name]
+            set area [[[ord::get_db] findMaster $original] getArea]
+            foreach cell $leaf_cells {
+                if {[[[ord::get_db] findMaster $cell] getArea] >= $area} break
+                replace_cell [get_cells $leaf] $cell
+                if {[leaf_fits $pins $name $bounds]} {
+                    dict incr resized "$original $cell"
+                    break
+                }
+                replace_cell [get_cells $leaf] $original
+            }
+        }
+    }
+    dict for {change count} $resized {
+        puts "cts: $count leaf buffers from [lindex $change 0] to [lindex $change 1]"
+    }
+}
+
 # The lite clock is aligned with the core clock at the ports, but its tree is far smaller, so buffers at its root
 # delay it until its registers are clocked with the core's at the slow corner.
 set ::clock_tree_built 1

@@ -17,3 +17,16 @@ RTL_FILES = $(addprefix $(PATCHED)/,$(shell $(PYTHON) -c 'import json; print(" "
 # placement
 # Setup repair took the buffer of s_axis_tvalid out on the level's first layout, which left the port on logic.
 KEEP_PORT_BUFFERS = 1
+
+# clock tree
+# The tree builder sizes its leaves for a slew well below the limit. Each leaf that drives registers alone then takes
+# the smallest buffer that keeps its registers within 54 ps at the slow corner on estimated wires, below the limit of
+# 60 ps at that corner once routed, and no register later than the latest of its clock.
+CLOCK_LEAF_RESIZE = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CLOCK_LEAF_SLEW = 54
+CLOCK_LEAF_MARGIN = 0
+
+# power recovery
+# A stage after the last hold repair downsizes cells and moves them to RVT where the slack allows, judged with the
+# workload's activity on the hold-repaired netlist.
+POWER_RECOVERY = 1
