@@ -14,6 +14,11 @@ ECO_PATCHES += $(LOW_POWER_PATCH)
 PATCHED = $(BUILD)/patched
 RTL_FILES = $(addprefix $(PATCHED)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# floorplan
+# The pin placer follows the netlist, so every signal pin is taken from sge's floorplan, as at the grade.
+PIN_SOURCE_LEVEL = sge
+PIN_SOURCE_DEF = build/flow/floorplan/sge.def
+
 # placement
 # Setup repair took the buffer of s_axis_tvalid out on the level's first layout, which left the port on logic.
 KEEP_PORT_BUFFERS = 1
