@@ -11,14 +11,17 @@ the function of ``sge_eco1`` at 1.06 GHz in a smaller outline for the chip's
 cost-down derivative, with its own pin positions. Release 1.5 adds
 ``sge_spare``, ``sge`` laid out again with spare cells in ``sge``'s place,
 and ``sge_spare_eco1``, the change of ``sge_eco1`` made on it in metal only.
-Function and ports are specified
+``sge_low_power``, the function of ``sge_eco1`` laid out anew in ``sge``'s
+place for less power, is signed off for release 1.6. Function and ports are
+specified
 in the plan and in Interface. This document gives what the top needs to place, supply, clock
 and time either grade. Figures for ``sge`` come from the routed layout of
 release 1.0 (run 006, five MAC rows), which release 1.1 rebuilds unchanged,
 figures for ``sge_1250`` from the routed layout of release 1.1 (run 009),
 figures for ``sge_compact`` from its first routed layout (run 015), and
-figures for ``sge_spare`` and ``sge_spare_eco1`` from runs 017 and 018, with
-the views that ``make handoff`` wrote from them.
+figures for ``sge_spare`` and ``sge_spare_eco1`` from runs 017 and 018, and
+figures for ``sge_low_power`` from run 022, with the views that ``make
+handoff`` wrote from them.
 
 Views
 -----
@@ -257,6 +260,14 @@ the ``lite_clk`` to ``clk`` paths.
      - ``lite_clk`` early at most
      - 69.6 ps
      - 23.6 ps
+   * - ``sge_low_power``
+     - ``lite_clk`` late at most
+     - 81.0 ps
+     - 34.7 ps
+   * - ``sge_low_power``
+     - ``lite_clk`` early at most
+     - 84.0 ps
+     - 25.7 ps
 
 ``make cross-clock-bounds`` measures the bounds on a level's routed layout,
 and ``make check-cross-clock-bounds`` holds them to the rows of the level, or
@@ -346,6 +357,22 @@ block as to any other cell.
      - ``lite_clk``, routed timing with the SDC's derates
      - 289.3 to 336.6 ps
      - 169.0 to 195.5 ps
+   * - ``sge_low_power``
+     - ``clk``, in the views
+     - 238.5 to 295.7 ps
+     - 145.2 to 183.9 ps
+   * - ``sge_low_power``
+     - ``clk``, routed timing with the SDC's derates
+     - 226.6 to 310.4 ps
+     - 138.0 to 193.1 ps
+   * - ``sge_low_power``
+     - ``lite_clk``, in the views
+     - 273.8 to 284.3 ps
+     - 160.0 to 166.3 ps
+   * - ``sge_low_power``
+     - ``lite_clk``, routed timing with the SDC's derates
+     - 260.1 to 298.5 ps
+     - 152.0 to 174.6 ps
 
 The insertion delays are at zero slew at the pins, and the views agree with
 the routed timing without derates to 0.1 ps. The hold times at the inputs
@@ -714,6 +741,44 @@ views. The figures below are from run 018.
    * - Idle standard-cell power over full load
      - 3.52% (0.899 of 25.56 mW)
 
+The power recovery level sge_low_power
+--------------------------------------
+
+``sge_low_power`` has the function and registers of ``sge_eco1`` (Plan,
+Power recovery: level sge_low_power), so ``ID`` reads 0x53474502 and
+``STATUS.SATURATED`` is present. It differs in its clock gates, its clock
+tree and its cells, and draws 10.3% less standard-cell power than
+``sge_eco1`` on the workload. It drops into ``sge``'s place: outline, pins,
+supply stripes, ports, port budgets, periods and constraints are ``sge``'s,
+and ``make check-abstracts`` found its LEF equal to ``sge``'s but for the
+cell's name. Its insertion delays and skew bounds are its own, in the tables
+under Clocks, so the top that takes it in ``sge``'s place balances its tree
+against them and allows its bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What changes for the top
+     - ``sge_low_power``
+   * - Scan chains
+     - Eight chains of 1,203 or 1,204 flops, chain 0 passing between the
+       clocks through one of the two lockup latches
+   * - Skew bounds at the pins, routed layout with the flow's extraction
+     - A ``lite_clk`` edge at most 81.0 ps after ``clk`` and 84.0 ps
+       before it at SS, 34.7 and 25.7 ps at FF
+   * - Static IR drop, VDD and VSS
+     - 1.15%, 1.14%, with ``sge``'s SRAM power
+   * - Standard-cell power at TT, workload
+     - 21.71 mW (clock tree 3.69, registers 9.67, logic 8.36), 69.6 mW with
+       the SRAMs, against 24.21 and 72.1 mW at ``sge_eco1``
+   * - Hold slack at FF, block alone
+     - +4.8 ps
+   * - Setup slack at SS, block alone
+     - +7.3 ps, since the recovery stage spends the slack beyond a guard of
+       4 ps
+   * - Idle standard-cell power over full load
+     - 2.54% (0.568 of 22.34 mW)
+
 What the views leave out
 ------------------------
 
@@ -731,8 +796,8 @@ Open items
   their views are typical only.
 * Hold at FF has 5.5 ps of slack in ``sge``'s own sign-off, 4.9 ps in
   ``sge_1250``'s, 4.0 ps in ``sge_1250_eco1``'s, 5.5 ps in
-  ``sge_compact``'s and 6.4 ps in ``sge_spare``'s and
-  ``sge_spare_eco1``'s. Timing the block flat inside the top can read hold a few
+  ``sge_compact``'s, 6.4 ps in ``sge_spare``'s and
+  ``sge_spare_eco1``'s and 4.8 ps in ``sge_low_power``'s. Timing the block flat inside the top can read hold a few
   picoseconds worse, so the top should check the block's hold flat, from the
   netlist and the parasitics.
 * Two surviving mutants that no input or port can show are listed in the
@@ -742,3 +807,116 @@ Open items
   level's own insertion delays and allows the level's own skew bounds.
 * A later metal-only fix on ``sge_spare_eco1`` finds 8 AOI21 and 9 OAI21
   within 30 um of those that the first fix took near the register file.
+
+``sge`` and every level built from it
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two surviving mutants that no input or port can show are listed with their
+reasons in Verification, Mutants. The sign-off's release bars count the bench
+alone, which catches 26 of 30 mutants, exactly the bar. The project's
+equivalence proof of the placed netlist takes unknown values of the RTL as
+don't care (Tools, Notes on the tools). The kit has one set of RC rules, so
+the SS and FF parasitics are identical, and no antenna rules or SRAM layouts,
+so the GDS holds the SRAMs as empty cells. The grade's drop was estimated on
+its first routed layout, since the sign-off's power needs routed wires, and
+not on its first placement (run 007). The gain of a stripe for each MAC row
+rests on one placement of each kind (run 008). The own checks' failing cases
+run beside the release run, not in it (runs 009, 012, 014, 016 and 020).
+
+``sge_eco1``
+^^^^^^^^^^^^
+
+The leaf choice keeps 1.0 ps from each clock's latest register and from the
+skew bounds' paths, a margin taken from the shifts seen in runs 010 and 011
+rather than derived for any patch, and the new flop's own clock wire is
+estimated from its distance alone (run 011). ``job_saturated`` sits between
+two flops of different clock branches in chain 4, since no chain of 1,203
+flops holds two neighbouring ungated ``clk`` flops. The changed nets' coupling
+to unchanged data nets cost the worst setup path 1 ps against ``sge`` (+32.1
+against +33.1 ps).
+
+``sge_1250_eco1``
+^^^^^^^^^^^^^^^^^
+
+The changed nets' wires on M2 and M3 beside the grade's ``lite_clk`` leaves
+and delay line delayed that tree by up to 0.31 ps and took the late skew
+bounds 0.3 ps (SS) and 0.1 ps (FF) below ``sge_1250``'s. The padding stage now
+holds every end between the clocks to the start level's bound, which padded
+two unchanged paths, but the coupling itself is not kept away (run 013). Its
+FF hold slack is 0.9 ps below ``sge_1250``'s, because the register that the
+port budgets count from, the one nearest the mean clock arrival, moved with
+the two new flops. The leaf guards are ``sge_eco1``'s, and the shifts seen on
+the grade's layout, up to 0.31 ps, stay inside them, but they are not derived
+for any patch.
+
+``sge_compact``
+^^^^^^^^^^^^^^^
+
+The plan asks that no MAC row's longest wire to the spine or to write-back be
+longer than in release 1.0. The row-wire report now measures both levels alike
+(run 019): every row of ``sge_compact`` meets the rule to write-back, and rows
+2 and 4 miss it from the spine (124.5 and 116.5 um against 95.1 and 92.6 um).
+Row 0 to write-back passes only because the shared buffer tree of its
+``drain_loaded`` flop counts at both levels; without it row 0 would miss by
+11.6 um. Their paths keep about 47 ps of placed setup slack. Row 4 has 80% of
+its cells in its band, exactly the floorplan check's bound. The pin channels
+were sized from release 1.0's hold-buffer area and not narrowed to the one
+SRAM-input hold buffer of the level's first layout. Trial D (placement density
+0.70), which gave shorter row wires, was not routed. The specification's
+starting utilization of 46% binds the released levels; ``sge_compact`` starts
+at 60%, as its plan section sets for the derivative's slot, and its own checks
+hold it to that. Its floorplan script repeats about 40 lines of ``sge``'s
+(macro checks, keep-outs, taps, pin channels and row guides), since ``sge``'s
+script stays as released. Run 008's choice of band for row 4 rested on the old
+row-wire report and was not measured again.
+
+``sge_spare``
+^^^^^^^^^^^^^
+
+The stage places 75 clusters, half again the plan's first estimate of about
+50, because the strips that the macros' keep-outs, the port strips and the pin
+channels leave take 34 clusters of their own (run 017). One cluster stands in
+the psum bank's pin channel, where no other row is within reach. The tree
+builder gave ``clk`` one more level than in ``sge`` (680 clock buffers against
+561), which put every register about 40 ps later, took 1,041 hold buffers
+against 708, and with the always-clocked spare flops raised the idle power
+from 2.21% to 3.51%. With the spare flops taken off the tree the same
+placement still gave 666 buffers and 11 levels, so the depth comes from the
+placement around the clusters, and an earlier layout of the same spares kept
+``sge``'s latency (run 017). The cause inside the tree builder was not traced.
+
+``sge_spare_eco1``
+^^^^^^^^^^^^^^^^^^
+
+The binding needed a swap step, since the nearest-first binding on the final
+database missed one AOI21 by 1.1 um, and only 8 AOI21 and 9 OAI21 stay within
+30 um of the used ones near the register file. The stage lists, and does not
+fail on, a spare whose distance on the final connections exceeds the reach
+(none did). The leaf guards of ``sge_eco1`` only mark a chosen spare flop,
+since no sink joins a leaf. The metal-only stages repeat about 100 lines of
+the functional ECO's scripts (fan-in and fan-out walks, list reading, padding
+and routing blocks), since those scripts stay as released (run 018).
+
+``sge_low_power``
+^^^^^^^^^^^^^^^^^
+
+Release 1.6, the whole sign-off of the eight levels from a clean checkout,
+has not been run. The level's own sign-off, own checks and figures come from
+its layout in the working tree (run 022). The recovery stage spends the setup
+slack down to its guard, so setup at SS keeps +7.3 ps, and hold at FF keeps
++4.8 ps, less than the other levels. The depth of the ``clk`` tree follows
+the placement: with ``sge``'s pins the tree builder gave 605 buffers in 11
+levels and 1,050 hold buffers, and with the pins that the pin placer chose
+for the same netlist 375 buffers in 9 levels and 750 hold buffers (runs 021
+and 022). The cause inside the tree builder was not traced. The leaf pass of
+the tree widened the routed skew of ``clk`` at SS from 23.8 to 38.9 ps, which
+the level's own skew bounds carry. The recovery stage takes no activity from
+the VCD for the 364 pins on port nets, whose buses are dumped as vectors, and
+the timer gives the clock network its clocks' activity, so its own power
+count of each change is an estimate, which the sign-off's power replaces. It
+repeats about 24 lines of the hold stage's retry of the router and its fill
+steps, since that script stays as released. The register activity report
+reads a data enable only where the elaborated RTL feeds a register back
+through a multiplexer. One hand-made mutant that is not a gate held open
+survives the bench, the crossbar word gate without its ``engine_clear``
+term (Verification, Patched bench of sge_low_power).

@@ -696,6 +696,52 @@ open only in the cycles that the table gives, in which a flop behind it loads.
      - Write-back offers a beat, the output register or the skid entry holds
        one, the done pulse is high, or the early core reset is asserted
 
+At ``sge_low_power`` (Power recovery: level sge_low_power) the delay line's
+two stage rows above give way to gates by lane, and the level adds the gates
+below, 91 in all against 47. Each is also open while ``engine_clear`` or
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at ``sge_low_power``
+     - Open in a cycle in which
+     - Registers
+   * - Crossbar word gate, one a row
+     - Delay-line stage 3 holds a position of the row
+     - The row's low and high words, 128 flops
+   * - Crossbar window gate, one a row
+     - Stage 4 holds a position of the row
+     - The row's operand window, 64 flops
+   * - Scheduler bank address gate
+     - A grant is made
+     - The bank read address, 32 flops
+   * - Delay line stage 1, lane ``r``
+     - Row ``r`` gets a grant
+     - The lane's gradient, word and shift, 13 flops
+   * - Delay line stage ``k`` from 2 to 5, lane ``r``
+     - Stage ``k-1`` holds a position of row ``r``
+     - The lane's gradient, and word and shift where the stage carries them,
+       13, 13, 11 and 8 flops
+   * - SRAM hold gate, one a wrapper
+     - The macro was read in the cycle before
+     - The held read word, 512 flops over the eight wrappers
+   * - Ingress mask word gate
+     - The mask stage holds a beat
+     - The mask word stage, 49 flops
+   * - Ingress length gate
+     - A mask's count of positions is final
+     - The last length and the empty flag, 20 flops
+   * - Ingress error gate
+     - An input error is found
+     - The error record, 19 flops
+   * - Ingress tile gate
+     - A job starts, or a tile's last gradient segment is taken
+     - The gradient tile count and its flags, 18 flops
+   * - Compressor half gate
+     - The half stage takes a half word
+     - The half word, its index and last flag, 26 flops
+
 The root gate adds insertion delay on the way to the SRAM clock pins. The SRAM
 clock pins are therefore connected to the register tree after clock tree
 synthesis, at the point that balances each macro's read path against its
@@ -1772,4 +1818,259 @@ Targets of sge_spare and sge_spare_eco1
      - ``make signoff`` builds and signs off the seven levels from a clean
        checkout
      -
+     - Sign-off command at every level
+
+Power recovery: level sge_low_power
+-----------------------------------
+
+Every released level closes at its clock with slack left over, and none was
+built to a power target beyond the idle ratio. ``sge_low_power`` takes the
+function of ``sge_eco1`` (Interface, Saturation flag) into ``sge``'s slot,
+pins and abstract with its full-load standard-cell power at least 8% below
+``sge_eco1``'s, at most 22.27 mW against 24.21 mW on the bench workload at
+TT. The power is recovered where it is spent: in the RTL where a register
+loads a value that nothing uses, in the clock tree where it drives more than
+the slew needs, and in the cells where the timing leaves slack. ``ID`` reads
+0x53474502, since the registers and their values are ``sge_eco1``'s and only
+the clock gates and cells differ. The seven released levels stay as
+released.
+
+Baseline
+^^^^^^^^
+
+A new layout costs or gains power by itself, so the level was first laid out
+with ``sge_eco1``'s function and ``sge``'s settings, before any change (run
+021). It gave 24.90 mW, 0.70 mW more than ``sge_eco1``, and the cut needed
+from it is 2.63 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``sge_eco1``
+     - Baseline
+     - Note
+   * - Clock tree
+     - 4.13 mW
+     - 4.57 mW
+     - 664 buffers in 12 levels against 561 in 9 for ``clk``
+   * - Registers
+     - 10.81 mW
+     - 10.93 mW
+     - 9,645 flops and latches
+   * - Logic
+     - 9.26 mW
+     - 9.40 mW
+     - 1,229 hold buffers against 708
+   * - Total
+     - 24.21 mW
+     - 24.90 mW
+     -
+
+The standard cells leak about 0.05 mW in all, so the power is dynamic and a
+threshold voltage matters only through its internal power. By unit the
+crossbar draws 3.2 mW, the scheduler 2.6 mW and each MAC row about 2.0 mW,
+with each unnamed cell counted to the unit of the nearest named cell that it
+drives (``scripts/power_breakdown.py``). The crossbar's word and window
+registers load in every engine cycle, also in the about 26% of a row's cycles
+in which the row has no position in flight (3.688 positions a cycle over five
+rows). The delay line loads every row's lane when any row holds a position,
+so an idle row's multiplier still sees a new gradient and byte shift in most
+cycles with a grant (Design review, R46). The register activity report
+(``make register-activity``) gives each RTL register vector with its clock,
+its innermost clock gate, its data enable and the workload's clocked,
+enable-low and changed cycles. On the baseline it names 22 vectors of at
+least 16 flops whose enable is low in more than a quarter of their clocked
+cycles, 1,026 flops in all.
+
+Recovery
+^^^^^^^^
+
+Each change is given with the gain that its layout showed against the layout
+before it (runs 021 and 022).
+
+1. Each row's crossbar registers get two gates. The word registers open in a
+   cycle in which delay-line stage 3, which carries the row's word select,
+   holds a position of the row, and the window register in a cycle in which
+   stage 4 holds one.
+2. The delay line is gated by lane. Lane ``r`` of stage 1 opens when row
+   ``r`` gets a grant, and lane ``r`` of stage ``k`` when stage ``k-1``
+   holds a position of row ``r``. The marker and the valid bits keep their
+   own clocking, and the bank read address keeps a gate with the old enable.
+   An idle row's window, gradient and byte shift then hold, so its
+   multiplier's input logic stops.
+3. Of the report's 22 vectors, 13 get a gate on their enable: the held read
+   word of each of the eight SRAM wrappers, ingress's mask word, length,
+   error and tile records, and the compressor's half stage. The other nine
+   are left. Egress's output and skid words and write-back's pass tile sit
+   behind gates that open in 33 and 130 of the workload's 17,786 engine
+   cycles, so a gate at about 2 uW would cost more than it saves. The lite
+   domain's cycle, position, read-data, configuration and error registers and
+   ``sge_ctrl``'s tile count run on free clocks, where a gate would have to
+   pass edges while the engine waits.
+
+Together the three took the level from 24.90 mW to 22.51 mW: the clock tree
+from 4.57 to 4.31 mW, the registers from 10.93 to 9.70 mW and the logic from
+9.40 to 8.50 mW. The gates are 91 in all, against 47. The tree builder gave
+``clk`` 605 buffers in 11 levels, and the hold repair took 1,189 buffers. A
+first layout of the same RTL with the pins that the pin placer chose for it
+gave 21.96 mW with 375 buffers in 9 levels and 750 hold buffers, so the
+depth of the tree follows the placement that the pins lead to. The level
+takes ``sge``'s pins, since its abstract must equal ``sge``'s.
+
+Function and timing
+^^^^^^^^^^^^^^^^^^^
+
+The new gates change no value at a port or in a register that the model sees.
+Whenever a lane's valid bit is set, the lane holds what it held before the
+change, since it loads on the same edge from the same source. A MAC row's
+multiply stages may load stale operands only in a cycle without a position,
+and the accumulator adds a product only with its valid bit and otherwise
+clears for the marker or ``engine_clear``. The level's bench is therefore
+``sge_eco1``'s patched bench, unchanged, with coverage and mutants taken on
+the level's RTL. The level builds its own patched copy from ``eco/rtl.patch``
+and ``eco/bench.patch`` and adds ``eco/low_power.patch`` after them. A mutant
+that only holds a gate open costs power and changes no result, so the bench
+cannot catch it. Such survivors count against the sign-off's mutant bars and
+are listed in Verification, Mutants.
+
+The floorplan script runs with ``sge``'s settings, so the outline, macros,
+pins and M8 and M9 mesh are ``sge``'s, and the abstract equals ``sge``'s but
+for the cell's name. The pin placer follows the netlist, so the level takes
+every signal pin from ``sge``'s floorplan, as the grade does. The level keeps
+its port buffers from the repairs, since
+setup repair took out the buffer of ``s_axis_tvalid`` on the baseline. Its
+clock insertion delays and skew bounds between ``clk`` and ``lite_clk`` are
+its own and stand in the integration notes. Setup and hold close at SS and FF
+in both modes at 943.4 ps with ``sge``'s uncertainty, OCV and port budgets,
+and the recovery spends only the slack left beyond these.
+
+4. The clock tree keeps its structure: the root gate near the root, the finer
+   gates beside their registers, the SRAM clock pins hung on copies of the
+   nearest leaf buffer and ``lite_clk`` balanced at its root. After the tree
+   is built, each leaf buffer that drives registers alone takes the smallest
+   buffer that keeps the slew at its registers within 54 ps at SS on
+   estimated wires and clocks none of them later than the latest register of
+   its clock, so that the routed slew stays below the limit of 60 ps and the
+   skew does not grow at its late end. The trunk keeps the strong buffers. On
+   the level 417 of the 462 leaves took a smaller buffer, which cut the clock
+   tree from 4.31 to 3.69 mW and the level to 22.02 mW. Trials on the
+   ungated baseline showed why the other ways were left: leaves limited to
+   x4 to x6f buffers made the builder form smaller clusters, with 775
+   buffers and 380 more hold buffers, and larger clusters of x12f and x16f
+   leaves moved the SRAM clock pins 20 ps earlier, after which setup repair
+   put back more SLVT cells than the trunk saved.
+5. A stage after the last hold repair (``flow/power_recovery.tcl``)
+   downsizes cells and moves SLVT and LVT cells to their RVT twins, from the
+   cell with the most setup slack down, off the clock network. A change stays
+   where every path through the cell and its nets keeps 4 ps of setup slack
+   at SS, 16 ps where the cell changes size and its nets are routed again,
+   and hold keeps the 6 ps margin at SS and FF, and where the cell and its
+   neighbours draw less at TT on the workload's activity. The guard covers
+   the difference between the flow's extraction and the sign-off's, which
+   was at most 1.3 ps at every end within 200 ps of failing on the baseline.
+   The activity comes from the idle-power check's simulation of the bench's
+   workload run on the hold-repaired netlist. Only changed cells move and
+   only their nets are routed again. At equal activity the kit's RVT cells
+   draw about 5% less internal power than LVT and 20% less than SLVT (Design
+   review, R47), so the stage gains a few tenths of a milliwatt.
+
+The recovery stage took the level from 22.02 mW to 21.71 mW (run 022), 10.3%
+below ``sge_eco1``'s 24.21 mW. It changed 7,472 cells, 4,717 from LVT and
+2,335 from SLVT to RVT and 574 downsized, and its own count at TT gave
+0.31 mW. The setup slack at SS fell from +39.8 ps to +7.3 ps, which the
+stage spends by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT, sign-off
+     - ``sge_eco1``
+     - Baseline
+     - Gates (1 to 3)
+     - Tree (1 to 4)
+     - Final (1 to 5)
+   * - Clock tree
+     - 4.13
+     - 4.57
+     - 4.31
+     - 3.69
+     - 3.69
+   * - Registers
+     - 10.81
+     - 10.93
+     - 9.70
+     - 9.72
+     - 9.67
+   * - Logic
+     - 9.26
+     - 9.40
+     - 8.50
+     - 8.61
+     - 8.36
+   * - Total
+     - 24.21
+     - 24.90
+     - 22.51
+     - 22.02
+     - 21.71
+
+Flow and records
+^^^^^^^^^^^^^^^^
+
+The level's settings stand in ``flow/sge_low_power.mk`` and it builds into
+``build/sge_low_power``. The port buffers kept from the repairs, the leaf
+pass of the clock tree and the recovery stage are settings that the released
+levels leave empty, so their commands and final files are unchanged. The
+full SHA-256 of the fourteen final DEF and GDS files of the seven released
+levels, from a clean build of release 1.5, stands in
+``runs/release_1_5.sha256``, and ``make check-released`` compares the
+release run's build with it. CI takes the level's patched copy through its
+design, bench, coverage and mutant checks and the register activity report's
+failing cases, and the level through global placement with its floorplan
+check, the equivalence of its placed netlist and an early sign-off on its
+placed DEF. CI runs its independent steps side by side. ``make signoff`` and
+``make handoff`` cover the eight levels, and the hand-off manifest gives the
+level and ``ID`` of each view.
+
+Targets of sge_low_power
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``sge_low_power``
+     - Measured by
+   * - Every target of ``sge``
+     - At 943.4 ps, in ``sge``'s outline, with ``sge``'s uncertainty, OCV
+       and port budgets
+     - Sign-off command and the project's own checks
+   * - Standard-cell power
+     - At most 92% of ``sge_eco1``'s on the bench workload, 22.27 mW
+     - Sign-off goal on the sum of its clock, register and logic power
+   * - Idle power
+     - At most 15% of full-load standard-cell power
+     - Project's own check
+   * - Abstract
+     - Equal to ``sge``'s but for the cell's name
+     - Project's own script on the two hand-off LEFs
+   * - Function
+     - ``sge_eco1``'s patched bench, with coverage and mutants of the
+       level's RTL
+     - Sign-off command
+   * - Equivalence
+     - The final netlist equals the level's RTL
+     - Sign-off command and the project's own proof of the placed netlist
+   * - Clock at the pins
+     - Insertion delays and skew bounds quoted for the level
+     - Project's own checks on the routed layout
+   * - Released levels
+     - Final DEF and GDS of the seven released levels equal to those of
+       release 1.5
+     - ``make check-released`` in the release run, against the recorded
+       SHA-256
+   * - Release run
+     - ``make signoff`` builds and signs off the eight levels from a clean
+       checkout
      - Sign-off command at every level

@@ -751,3 +751,66 @@ The checks of the flag rest on the following, which is not covered:
 - The flag is checked at the ports only. No bound checker compares
   ``job_saturated`` with the partial-sum writes.
 - The hand-made mutants are not part of the sign-off and are not kept.
+
+Patched bench of sge_low_power
+------------------------------
+
+The level ``sge_low_power`` applies ``sge_eco1``'s two patches and its own
+``eco/low_power.patch`` to a copy in ``build/sge_low_power/patched``. Its RTL
+differs from ``sge_eco1``'s only in its clock gates, and its bench is
+``sge_eco1``'s patched bench, unchanged, reading its own copy's cases. CI
+runs the level's design, bench, coverage and mutant checks on the copy, since
+the RTL differs. The bench's pin checkers bind to every ``ICGx2_ASAP7_75t_L``
+cell, so every new gate is held to the rules of all gates: its test enable
+follows ``scan_en`` and it passes no edge while the engine waits.
+
+The figures below come from ``signoff run --only
+design,bench,coverage,mutants`` on the level's copy of commit f871cca.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Bench, twelve runs
+     - All pass, with ``FIGURE indices_per_cycle`` 3.688 as at ``sge_eco1``
+   * - Mutants, all modules
+     - 29 of 30 caught, one more proved equivalent, 26 of 30 by the bench
+       alone
+   * - Mutants, control logic
+     - 19 of 20 caught, 18 of 20 by the bench alone
+   * - Line coverage
+     - 100%, 1,093 of 1,093 lines, by the bench alone
+   * - Branch coverage
+     - 100%, 434 of 434 branches, by the bench alone
+
+The survivors are mutants 15 and 103 of the scheduler, the two of ``sge``'s
+draw with the answers given under Mutants (103 is numbered 102 at
+``sge_eco1``). The draw holds no mutant of a new gate's enable, so these were
+made by hand in a scratch copy of the patched RTL and run through all twelve
+runs, the bench built as the sign-off builds it, without assertions, and
+again with the pin checkers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - Each of the 14 kinds of new gate held open (enable tied high)
+     - Survives. An open gate clocks registers whose new value nothing
+       uses, so no port, register of the model or checker sees it. Such a
+       mutant costs power only (Design review, R50).
+   * - Each gate held shut, opened a cycle late or early, or given another
+       row's enable
+     - Caught, by a wrong sum or a pin checker
+   * - The crossbar word gate without its ``engine_clear`` term
+     - Survives. The words are data of the current position only and are
+       loaded before use, so a clear that does not reach them changes no
+       result. This is a weakness of the bench against a finer gate's clear
+       term, listed here, and the design is not changed for it.
+
+A mutant that only holds a gate open would count against the sign-off's bars
+if the draw held one. The draw of the level's RTL holds none, so its figures
+equal ``sge_eco1``'s. The hand-made mutants are not part of the sign-off and
+are not kept.

@@ -479,3 +479,46 @@ and fill. Area is standard-cell area.
      - 0
      - 47,048
      - 7,437
+   * - 021
+     - efc4709
+     - ``sge_low_power`` baseline with ``sge_eco1``'s function, routed, whole
+       sign-off failed on the power goal and one unbuffered port
+     - +18.7 (sign-off)
+     - 0
+     - +5.7 (FF, sign-off)
+     - 0
+     - 0
+     - 46,670
+     - 7,388
+   * - 022
+     - 7ee6953
+     - ``sge_low_power`` with gates and ``sge``'s pins, routed, 22.51 mW
+     - +17.4 (sign-off)
+     - 0
+     - +4.7 (FF, sign-off)
+     - 0
+     - 0
+     - 46,411
+     - 7,377
+   * - 022
+     - 7ee6953
+     - ``sge_low_power`` with the leaf pass of the clock tree, routed,
+       22.02 mW
+     - +39.8 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0
+     - 46,495
+     - 7,353
+   * - 022
+     - 7ee6953
+     - ``sge_low_power`` final, with the recovery stage, whole sign-off and
+       own checks passed, 21.71 mW
+     - +7.3 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0
+     - 46,495
+     - 7,337

@@ -89,6 +89,25 @@ sge_eco1,setup_slack_ns,0.032075
 sge_eco1,synth_cells,42012
 sge_eco1,timed_endpoints,40142
 sge_eco1,wire_length_um,395530
+sge_low_power,bench_idle_end_ns,9235.2
+sge_low_power,bench_idle_start_ns,1683.2
+sge_low_power,bench_indices_per_cycle,3.688
+sge_low_power,bench_workload_end_ns,16906.1
+sge_low_power,bench_workload_start_ns,72.7
+sge_low_power,cell_area_um2,7337.37
+sge_low_power,core_area_um2,27019.4
+sge_low_power,die_area_um2,28458.3
+sge_low_power,excepted_endpoints,3696
+sge_low_power,exceptions,12
+sge_low_power,hold_slack_ns,0.004837
+sge_low_power,max_delays_ns,4.9434
+sge_low_power,period_ns,0.9434
+sge_low_power,power_mw,69.5747
+sge_low_power,setup_slack_ns,0.007277
+sge_low_power,standard_cell_power_mw,21.7108
+sge_low_power,synth_cells,41968
+sge_low_power,timed_endpoints,40231
+sge_low_power,wire_length_um,401629
 sge_spare,bench_idle_end_ns,9235.2
 sge_spare,bench_idle_start_ns,1683.2
 sge_spare,bench_indices_per_cycle,3.688
