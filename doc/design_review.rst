@@ -570,7 +570,7 @@ here belongs to the bench and is selected by ``+test=NAME``.
      - Minor
      - CI runs its independent steps side by side and the record gives its
        time.
-     - The CI time in the release record (run 023)
+     - The CI time in the level's record (run 022)
    * - R50
      - The sign-off's mutant build reads the RTL without assertions and
        flattens it, so an enable stuck at 1 survives whatever the RTL

@@ -213,6 +213,35 @@ and counted. The stage took 3.5 to 4 minutes on 8 threads, and
 ``repair_timing -recover_power`` gave no change on the baseline's database at 50 and
 100% (run in a scratch folder).
 
+Register activity
+-----------------
+
+``make LEVEL=sge_low_power register-activity`` on the level's copy found 359
+vectors with 9,676 flops on 93 clock nets, in the same window as the
+baseline's. The gated vectors now open only in their cycles, and the
+report's candidates are the nine that the plan leaves ungated (Power
+recovery, item 3):
+
+::
+
+   vector                                 flops  gate                                     clocked  enable_low  changed
+   u_crossbar.g_row[0].low_word              64  u_crossbar.g_row[0].u_word_gate            13110           0    12492
+   u_crossbar.g_row[0].window                64  u_crossbar.g_row[0].u_window_gate          13110           0    13110
+   u_operand_banks.u_bank_0.held_data        64  u_operand_banks.u_bank_0.u_hold_gate       10909           0     4098
+   u_grad_feed.u_ram_grad.held_data          64  u_grad_feed.u_ram_grad.u_hold_gate          8212           0     8212
+   u_mask_compress.u_ram_mask_0.held_data    32  u_mask_compress.u_ram_mask_0.u_hold_gate    2048           0     2048
+   u_scheduler.g_stage[2].g_lane[0].gradient  8  u_scheduler.g_stage[2].g_lane[0].u_lane_gate 13110        0    13062
+   u_scheduler.slot_position                130  u_engine_gate                              17786        2242    15544
+
+   candidates: 9 vectors, 416 flops
+   u_axil_regs.cycles, .positions, .s_axil_rdata, .cfg_tiles, .error_tile   free (lite_clk)
+   u_ctrl.job_tiles                                                         free (clk)
+   u_egress.m_axis_tdata, .skid_data                                        u_egress.u_egress_gate, 33 clocked cycles
+   u_writeback.pass_tile                                                    u_writeback.u_control_gate, 130 clocked cycles
+
+``u_scheduler.slot_position``, the largest vector on the root gate, holds in
+12.6% of its clocked cycles and is no candidate.
+
 Sign-off
 --------
 
@@ -246,10 +275,25 @@ is above the sign-off's 21.71 mW. It takes its activity from the
 four-state simulator's VCD, which annotated 99.8% of the pins, not from the
 sign-off's run, and the difference between the two was not traced.
 
+The own checks' failing cases ran at the level after the own checks, and
+every bad input was caught (``make LEVEL=sge_low_power own-check-fails``
+exited 0).
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of 7ee6953 with an empty ``HOME`` passed
+all 22 steps in 7.9 minutes, while the level's own-check failing cases ran
+beside it. The patched copies take 10 s before the lanes. The lanes then ran
+side by side: the function checks of ``sge``, ``sge_eco1`` and
+``sge_low_power`` took 274, 289 and 288 s, the layout lane of ``sge``, the
+grade, ``sge_compact`` and ``sge_low_power`` 133, 116, 98 and 118 s,
+and ``sge_spare``'s placement 140 s. The time on an idle machine was not
+measured.
+
 Not run
 -------
 
-The release run of the eight levels. The own checks' failing cases were run
-at the level after the own checks (@FAILS@). Run 021's baseline was not
-rebuilt with ``sge``'s pins, so the baseline and the final layout also differ
-in their pins.
+The release run of the eight levels. Run 021's baseline was not rebuilt with
+``sge``'s pins, so the baseline and the final layout also differ in their
+pins.
