@@ -7,9 +7,10 @@ in the working tree on 8 threads, and signed the final layout off whole with
 ``signoff run signoff/sge_low_power.toml -j 10 --record``. The layouts that
 decided something were signed off with ``--only slack,power,goals``. The
 scripts and settings of the final layout are those of commit 7ee6953.
-``sge``'s layout, rebuilt in a folder of its own with every
-shared script changed, kept its release 1.5 checksums (99b422e6... and
-6836f37d...).
+The layouts of ``sge``, ``sge_1250``, ``sge_compact`` and ``sge_spare``,
+rebuilt in folders of their own with every shared script of commit 7ee6953,
+kept their release 1.5 checksums (``runs/release_1_5.sha256``). The four ECO
+levels were not rebuilt.
 
 Layouts
 -------
