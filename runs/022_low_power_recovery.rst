@@ -7,10 +7,12 @@ in the working tree on 8 threads, and signed the final layout off whole with
 ``signoff run signoff/sge_low_power.toml -j 10 --record``. The layouts that
 decided something were signed off with ``--only slack,power,goals``. The
 scripts and settings of the final layout are those of commit 7ee6953.
-The layouts of ``sge``, ``sge_1250``, ``sge_compact`` and ``sge_spare``,
-rebuilt in folders of their own with every shared script of commit 7ee6953,
-kept their release 1.5 checksums (``runs/release_1_5.sha256``). The four ECO
-levels were not rebuilt.
+The seven released levels, rebuilt to GDS in folders of their own with every
+shared script of commit 7ee6953 (the ECO levels from their start levels'
+builds, which make brought up to date with the changed placement script),
+kept all fourteen final files' release 1.5 checksums
+(``runs/release_1_5.sha256``). This is no release run: it was not a clean
+checkout and ran no sign-off of those levels.
 
 Layouts
 -------
