@@ -32,6 +32,7 @@ CLOCK_LEAF_RESIZE =
 CLOCK_LEAF_SLEW =
 CLOCK_LEAF_MARGIN =
 POWER_RECOVERY =
+GATE_ENABLE_CHECKER =
 BUILD = build/flow
 HANDOFF = build/handoff
 CHECKS = build/checks
@@ -441,6 +442,9 @@ include checks/checks.mk
 
 # register activity on the workload, by RTL register vector
 include checks/activity.mk
+
+# the finer gates of a level that adds its own, against the plan's opening rule
+include checks/gate_enables.mk
 
 # whole sign-off of every level, one after the other: every stage from the RTL to the hand-off views, the
 # sign-off command, then the own checks

@@ -28,6 +28,11 @@ endif
 check-spares-final:
 	$(floorplan_check) $(FINAL)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)$(spare_options)
 
+# A level that adds clock gates of its own holds each to the opening rule of the plan's table in its patched bench.
+ifneq ($(GATE_ENABLE_CHECKER),)
+OWN_CHECKS += check-gate-enables
+endif
+
 # The skew bounds between clk and lite_clk are held to the rows of the level in the integration notes, or at an
 # ECO level to those of its start level.
 OWN_CHECKS += check-cross-clock-bounds

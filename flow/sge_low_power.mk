@@ -14,6 +14,11 @@ ECO_PATCHES += $(LOW_POWER_PATCH)
 PATCHED = $(BUILD)/patched
 RTL_FILES = $(addprefix $(PATCHED)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# function
+# A checker bound into the patched bench holds each new gate's enable to the plan's table, since the bench's own
+# checks cannot see a gate held open.
+GATE_ENABLE_CHECKER = tb/gate_enable_checks.sv
+
 # floorplan
 # The pin placer follows the netlist, so every signal pin is taken from sge's floorplan, as at the grade.
 PIN_SOURCE_LEVEL = sge
