@@ -28,9 +28,11 @@ endif
 check-spares-final:
 	$(floorplan_check) $(FINAL)/$(DESIGN).def --start $(CHECK_START)/$(DESIGN).def $(floorplan_lefs)$(spare_options)
 
-# A level that adds clock gates of its own holds each to the opening rule of the plan's table in its patched bench.
+# A level that adds clock gates of its own holds each to the opening rule of the plan's table in its patched bench,
+# and the check must catch a gate held open.
 ifneq ($(GATE_ENABLE_CHECKER),)
 OWN_CHECKS += check-gate-enables
+OWN_CHECK_FAILS += check-gate-enables-fails
 endif
 
 # The skew bounds between clk and lite_clk are held to the rows of the level in the integration notes, or at an

@@ -1,0 +1,2 @@
+# sge_mask_compress.sv
+s/\.enable      ((half_ready \& emit) | clear)/.enable      (1'b1)/
