@@ -760,9 +760,10 @@ The level ``sge_low_power`` applies ``sge_eco1``'s two patches and its own
 differs from ``sge_eco1``'s only in its clock gates, and its bench is
 ``sge_eco1``'s patched bench, unchanged, reading its own copy's cases. CI
 runs the level's design, bench, coverage and mutant checks on the copy, since
-the RTL differs. The bench's pin checkers bind to every ``ICGx2_ASAP7_75t_L``
-cell, so every new gate is held to the rules of all gates: its test enable
-follows ``scan_en`` and it passes no edge while the engine waits.
+the RTL differs, and the gate enable check below with its failing cases. The
+bench's pin checkers bind to every ``ICGx2_ASAP7_75t_L`` cell, so every new
+gate is held to the rules of all gates: its test enable follows ``scan_en``
+and it passes no edge while the engine waits.
 
 The figures below come from ``signoff run --only
 design,bench,coverage,mutants`` on the level's copy of commit f871cca.
@@ -789,28 +790,116 @@ draw with the answers given under Mutants (103 is numbered 102 at
 ``sge_eco1``). The draw holds no mutant of a new gate's enable, so these were
 made by hand in a scratch copy of the patched RTL and run through all twelve
 runs, the bench built as the sign-off builds it, without assertions, and
-again with the pin checkers:
+again with the pin checkers. The last column gives the gate enable check
+below on the mutants of its failing cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 40 30
 
    * - Change
-     - Result
+     - Bench and pin checkers
+     - Gate enable check
    * - Each of the 14 kinds of new gate held open (enable tied high)
      - Survives. An open gate clocks registers whose new value nothing
        uses, so no port, register of the model or checker sees it. Such a
        mutant costs power only (Design review, R50).
+     - Caught. One gate of each kind held open is named alone, at the
+       first checked edge at which its condition and ``engine_clear`` are
+       low
    * - Each gate held shut, opened a cycle late or early, or given another
        row's enable
      - Caught, by a wrong sum or a pin checker
+     - Not run with the check
    * - The crossbar word gate without its ``engine_clear`` term
      - Survives. The words are data of the current position only and are
        loaded before use, so a clear that does not reach them changes no
-       result. This is a weakness of the bench against a finer gate's clear
-       term, listed here, and the design is not changed for it.
+       result. The bench alone still misses it, and the design is not
+       changed for it.
+     - Caught at the word gates of all five rows, at the first edge of
+       ``engine_clear`` at which stage 3 holds no position
 
 A mutant that only holds a gate open would count against the sign-off's bars
 if the draw held one. The draw of the level's RTL holds none, so its figures
-equal ``sge_eco1``'s. The hand-made mutants are not part of the sign-off and
-are not kept.
+equal ``sge_eco1``'s. The hand-made mutants are not part of the sign-off. Those
+of the check's failing cases are kept as ``tests/cases/gate_mutant_*.sed``,
+the others are not kept.
+
+Gate enable check
+^^^^^^^^^^^^^^^^^
+
+``make LEVEL=sge_low_power check-gate-enables`` builds the patched bench in
+two states as ``tb/bench.mk`` builds it, with the checker of
+``tb/gate_enable_checks.sv`` bound into the block, and runs all twelve runs.
+The checker holds each of the 49 gates that the level adds to the rule of
+the level's clock gating table (Plan, Clock gating and idle power). The 14
+kinds are the crossbar word and window gates of each row, the bank address
+gate, the lane gates of each of the five delay-line stages, the hold gates of
+the eight SRAM wrappers, the ingress mask word, length, error and tile gates,
+and the compressor's half gate. At every rising edge of a gate's clock after
+the bench arms its checks, the ICG cell's enable or test enable must be high
+exactly when the table's condition holds, ``engine_clear`` is high or
+``scan_en`` is high. A gate that differs is an error of the bench, printed
+with the gate's instance path, the edge's time and both values, so the run
+ends in ``BENCH FAIL``. The check passes only when every run ends in ``BENCH
+PASS``.
+
+The conditions are rebuilt in the checker and are not read from the enable
+nets. A row's grant is seen after its edge in the row's stage 1 valid bit,
+and the later stages are shifted from it by the checker. An SRAM read is
+taken at the macro's inputs. The mask stage's four busy cycles and each tile's
+last gradient segment are counted from the beats taken from the input
+register, and a mask's count of positions is final in the cycle after its
+word 255 is written into the mask bank. An input error is seen after its edge
+in ingress's error event, and the half stage's take is the compressor's
+handshake. Each run also counts, for every gate, the edges opened by its
+condition, those opened by ``engine_clear`` alone and those closed, and the
+check fails unless the runs together give every gate all three.
+
+``make LEVEL=sge_low_power check-gate-enables-fails`` builds 15 scratch copies
+of the patched RTL, each changed by one of ``tests/cases/gate_mutant_*.sed``,
+and passes only when the check fails on each at the gates that
+``tests/cases/gate_mutants.expected`` names. Fourteen mutants hold one gate of
+each kind open, and one takes the ``engine_clear`` term off the crossbar word
+gates. Each runs ``review_errors`` alone, which on the unchanged RTL opens,
+forces and closes every gate, and its bench is built without C++
+optimization, since the run ends at the bench's tenth error. Without the
+checker, each of the 15 mutants passes all twelve runs of the bench with its
+pin and unit checkers bound (``+bound_checks=all``).
+
+The figures below come from the two targets on commit 708242e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - ``check-gate-enables``, unchanged RTL
+     - Passes. Twelve runs, 49 gates, no edge differs. 43 s, of which the
+       build takes about 40 s
+   * - Edges opened by ``engine_clear`` alone
+     - 765 to 771 for each gate
+   * - Edges opened by the input error gate's condition
+     - 5, four in ``review_errors`` and one in ``saturation``
+   * - ``check-gate-enables-fails``
+     - Passes. 15 of 15 mutants caught at the mutated gates, in 3.9 minutes
+
+The check holds the enable at each gate's pins in the RTL. It does not hold
+the following:
+
+- The gated clock itself, its glitches or the power that a gate saves.
+- A netlist or the sign-off's flat mutant build, since it binds by the RTL's
+  hierarchy. The sign-off's mutant figures therefore stay as they are (Design
+  review, R50).
+- The ``scan_en`` term at a high level. ``scan_en`` is low in every run, so
+  only the pin checkers' rule that the test enable follows ``scan_en`` covers
+  it.
+- Edges before the bench arms its checks after the first reset, and
+  mismatches after the bench's tenth error, at which the run ends.
+- Faults that move a condition's source and the enable together. The check
+  takes the stage 1 valid bits, the beats taken from the input register,
+  ingress's error event and the compressor's handshake from the RTL, and the
+  half gate's condition is that handshake itself, so such a fault is left to
+  the bench.
+- Gates held shut, opened late or early, or given another row's enable. The
+  failing cases hold no such mutant.
