@@ -917,6 +917,8 @@ count of each change is an estimate, which the sign-off's power replaces. It
 repeats about 24 lines of the hold stage's retry of the router and its fill
 steps, since that script stays as released. The register activity report
 reads a data enable only where the elaborated RTL feeds a register back
-through a multiplexer. One hand-made mutant that is not a gate held open
-survives the bench, the crossbar word gate without its ``engine_clear``
-term (Verification, Patched bench of sge_low_power).
+through a multiplexer. The bench alone lets every hand-made mutant that
+holds a new gate open, and the crossbar word gate without its
+``engine_clear`` term, pass. The gate enable check catches the 15 of its
+failing cases, but it binds by the RTL's hierarchy, so the sign-off's mutant
+build does not run it (Verification, Patched bench of sge_low_power).

@@ -375,6 +375,12 @@ as ``make check-floorplan-fails``.
        held to their place, master, chain and clock alone. ``make
        check-spares-fails`` runs it on copies with the spine's clusters left
        out, one input untied and one flop out of its chain
+   * - ``make check-gate-enables`` at ``sge_low_power``
+     - The patched bench with a checker that holds each of the level's finer
+       gates to its row of the clock gating table at every edge (Patched
+       bench of sge_low_power, Gate enable check). ``make
+       check-gate-enables-fails`` runs it on 15 copies of the RTL with one
+       gate held open or without its ``engine_clear`` term
 
 Mutants
 -------
