@@ -730,7 +730,7 @@ below, 91 in all against 47. Each is also open while ``engine_clear`` or
      - The mask stage holds a beat
      - The mask word stage, 49 flops
    * - Ingress length gate
-     - A mask's count of positions is final
+     - A mask's count of positions becomes final, one cycle a mask
      - The last length and the empty flag, 20 flops
    * - Ingress error gate
      - An input error is found
