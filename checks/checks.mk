@@ -176,6 +176,7 @@ $(POWER)/%.vcd: $(POWER)/%_rtl.log $(wildcard $(CHECK_NETLIST)) $(SRAM_MODELS) $
 
 $(POWER)/%_power.txt: $(POWER)/%.vcd checks/idle_power.tcl $(FLOW_SDC)
 	@POWER_LIBS="$(TYPICAL_LIBS)" POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=$(FLOW_SDC) POWER_SPEF="$(CHECK_SPEF)" \
+	  POWER_CLOCKS=$(if $(wildcard $(FINAL)/$(DESIGN).v),propagated,ideal) \
 	  POWER_SCOPE=activity_tb/bench/dut POWER_VCD=$< \
 	  openroad -exit -no_splash -threads $(CHECK_THREADS) checks/idle_power.tcl > $@.part 2>&1 \
 	  || { echo "FAIL idle_power: power analysis of $< stopped, see $@.part"; exit 1; }
@@ -188,11 +189,20 @@ check-idle-power: $(POWER)/idle_power.txt $(POWER)/workload_power.txt
 	@$(idle_power) --idle $(POWER)/idle_power.txt --idle-log $(POWER)/idle_netlist.log \
 	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log
 
-# the check must fail when the idle window is the workload's own
-check-idle-power-fails: $(POWER)/workload_power.txt
+# the check must fail when the idle window is the workload's own, and when the clocks do not match the netlist's
+# stage, taken here as the other stage
+other_stage = $(if $(wildcard $(FINAL)/$(DESIGN).v),--before-clock-tree)
+other_stage_line = $(if $(wildcard $(FINAL)/$(DESIGN).v),propagated clocks on a netlist without,ideal clocks on a netlist with)
+
+check-idle-power-fails: $(POWER)/idle_power.txt $(POWER)/workload_power.txt
 	@$(idle_power) --idle $(POWER)/workload_power.txt --idle-log $(POWER)/workload_netlist.log --idle-run workload \
 	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log > $(POWER)/bad.txt; test $$? -eq 1
 	@$(PYTHON) scripts/expect_lines.py $(POWER)/bad.txt tests/cases/idle_power_workload.expected
+	@$(PYTHON) checks/idle_power.py --limit $(IDLE_POWER_LIMIT_PCT) $(other_stage) \
+	  --idle $(POWER)/idle_power.txt --idle-log $(POWER)/idle_netlist.log \
+	  --full $(POWER)/workload_power.txt --full-log $(POWER)/workload_netlist.log > $(POWER)/bad_clocks.txt; test $$? -eq 1
+	@sed 's/@CLOCKS_ON_STAGE@/$(other_stage_line)/' tests/cases/idle_power_clocks.expected > $(POWER)/bad_clocks.expected
+	@$(PYTHON) scripts/expect_lines.py $(POWER)/bad_clocks.txt $(POWER)/bad_clocks.expected
 
 # clock insertion delays in the integration notes against the routed layout, one timer session per corner
 # An ECO level is held to the rows of its start level, since the chip was timed against that level's figures.

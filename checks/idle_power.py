@@ -41,6 +41,7 @@ def standard_cell_power(report_path):
     text = read(report_path)
     values = {}
     for key, pattern in (("netlist", r"^POWER netlist (\S+)$"), ("parasitics", r"^POWER parasitics (\S+)$"),
+                         ("clocks", r"^POWER clocks (propagated|ideal)$"),
                          ("activity", r"^POWER activity (\S+)$"), ("macros", r"^POWER macros (\d+)$"),
                          ("annotated", r"^vcd\s+(\d+)$"), ("unannotated", r"^unannotated\s+(\d+)$"),
                          ("total", r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)")):
@@ -84,7 +85,7 @@ def main():
     for values, label in ((idle, "idle"), (full, "workload")):
         if values["annotated_pct"] < MIN_ANNOTATED_PCT:
             fail(f"the {label} activity covers only {values['annotated_pct']:.1f}% of the pins")
-    for key in ("netlist", "parasitics"):
+    for key in ("netlist", "parasitics", "clocks"):
         if idle[key] != full[key]:
             fail(f"the two runs read different inputs ({key} {idle[key]} and {full[key]})")
     if full["standard_w"] <= 0.0:
@@ -102,6 +103,9 @@ def main():
         print(f"parasitics {full['parasitics']}")
     if args.before_clock_tree:
         print("estimate: the placed netlist has no clock tree, so the tree's buffers are left out")
+    if args.before_clock_tree != (full["clocks"] == "ideal"):
+        fail(f"{full['clocks']} clocks on a netlist {'without' if args.before_clock_tree else 'with'} its clock tree")
+    print(f"{full['clocks']} clocks")
     print("estimate: the activity comes from a zero-delay simulation, so glitches are not counted")
 
     ratio = 100.0 * idle["standard_w"] / full["standard_w"]
