@@ -455,8 +455,8 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; $(MAKE) --no-print-directory check-released || status=1; exit $$status
 
-# The seven levels of release 1.5 come out of every build with the final DEF and GDS that were released.
-RELEASED_SUMS = runs/release_1_5.sha256
+# The eight levels of release 1.6 come out of every build with the final DEF and GDS that were released.
+RELEASED_SUMS = runs/release_1_6.sha256
 
 .PHONY: check-released
 
