@@ -492,9 +492,9 @@ taken from the netlist, the SPEF and ``sge_shift.sdc``.
 Measurements
 ------------
 
-The figures come from the routed netlists of release 1.0 (run 006) for
-``sge`` and of release 1.1 (run 009) for ``sge_1250``, run in the four-state
-simulator with zero delay by ``make check-idle-power`` at each level's clock.
+The figures come from the routed netlists of release 1.6 (run 023), run in
+the four-state simulator with zero delay by ``make check-idle-power`` at
+each level's clock, with propagated clocks (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -503,13 +503,13 @@ simulator with zero delay by ``make check-idle-power`` at each level's clock.
      - Result
      - Basis
    * - Idle standard-cell power over full load, ``sge``
-     - 2.21% (0.548 of 24.83 mW), limit 15%
-     - TT libraries, router-extracted wires, zero-delay activity of the
+     - 2.20% (0.540 of 24.59 mW), limit 15%
+     - TT libraries, router-extracted wires, propagated clocks, zero-delay activity of the
        ``idle`` run (engine waiting, AXI4-Lite polling ``STATUS`` for
        7.6 us) against the ``workload`` run, SRAMs left out. An estimate,
        since glitches are not counted
    * - Idle standard-cell power over full load, ``sge_1250``
-     - 2.51% (0.748 of 29.83 mW), limit 15%
+     - 2.49% (0.738 of 29.64 mW), limit 15%
      - The same at 1.25 GHz, with 6.4 us of polling
    * - Throughput on the bench workload, either grade
      - 3.688 positions per cycle, target 3.2
@@ -656,7 +656,7 @@ and ``ID`` of each file.
    * - Hold slack at FF, block alone
      - +5.5 ps
    * - Idle standard-cell power over full load
-     - 2.28% (0.568 of 24.93 mW)
+     - 2.26% (0.558 of 24.67 mW), run 024
 
 The base with spare cells sge_spare
 -----------------------------------
@@ -688,7 +688,7 @@ figures below are from run 017.
    * - Hold slack at FF, block alone
      - +6.4 ps
    * - Idle standard-cell power over full load
-     - 3.51% (0.897 of 25.56 mW)
+     - 3.49% (0.884 of 25.32 mW), run 024
 
 A fix on ``sge_spare`` after its masks are made is a metal-only ECO, with
 spare cells in place of new ones. ``sge_spare_eco1`` is the first, and the
@@ -739,7 +739,7 @@ views. The figures below are from run 018.
    * - Hold slack at FF, block alone
      - +6.4 ps
    * - Idle standard-cell power over full load
-     - 3.52% (0.899 of 25.56 mW)
+     - 3.50% (0.886 of 25.32 mW), run 024
 
 The power recovery level sge_low_power
 --------------------------------------
@@ -777,7 +777,7 @@ against them and allows its bounds.
      - +7.3 ps, since the recovery stage spends the slack beyond a guard of
        4 ps
    * - Idle standard-cell power over full load
-     - 2.54% (0.568 of 22.34 mW)
+     - 2.52% (0.557 of 22.08 mW), run 024
 
 What the views leave out
 ------------------------
@@ -900,9 +900,9 @@ and routing blocks), since those scripts stay as released (run 018).
 ``sge_low_power``
 ^^^^^^^^^^^^^^^^^
 
-Release 1.6, the whole sign-off of the eight levels from a clean checkout,
-has not been run. The level's own sign-off, own checks and figures come from
-its layout in the working tree (run 022). The recovery stage spends the setup
+The release run of release 1.6 rebuilt the level's layout of run 022 to the
+byte from a clean checkout and signed it off with every own check (run 023).
+The recovery stage spends the setup
 slack down to its guard, so setup at SS keeps +7.3 ps, and hold at FF keeps
 +4.8 ps, less than the other levels. The depth of the ``clk`` tree follows
 the placement: with ``sge``'s pins the tree builder gave 605 buffers in 11
@@ -921,4 +921,8 @@ through a multiplexer. The bench alone lets every hand-made mutant that
 holds a new gate open, and the crossbar word gate without its
 ``engine_clear`` term, pass. The gate enable check catches the 15 of its
 failing cases, but it binds by the RTL's hierarchy, so the sign-off's mutant
-build does not run it (Verification, Patched bench of sge_low_power).
+build does not run it (Verification, Patched bench of sge_low_power). With
+the bench alone, the release bars catch 26 of 30 mutants, at the bar of 85%,
+and 18 of 20 in control logic (run 023). The idle check's workload figure,
+22.08 mW, stands 0.37 mW above the sign-off's, since it reads the timing
+stage's parasitics and the workload's marked window (run 024).

@@ -750,7 +750,8 @@ capture registers.
 Idle standard-cell power is measured on the bench's ``idle`` run, between its
 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` marks, while no job is
 active and AXI4-Lite polls ``STATUS``. It is divided by the standard-cell
-power of the ``workload`` run between its own marks.
+power of the ``workload`` run between its own marks. Both are taken with
+propagated clocks once the netlist has its clock tree.
 
 Hold repair
 -----------

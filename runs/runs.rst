@@ -522,3 +522,25 @@ and fill. Area is standard-cell area.
      - 0
      - 46,495
      - 7,337
+   * - 023
+     - 00e1e84
+     - Release 1.6, the eight levels from a clean checkout, whole sign-off
+       and own checks passed, the seven released levels equal to release 1.5
+     - +7.3 (``sge_low_power``)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 46,495
+     - 7,337
+   * - 024
+     - 29ae21c
+     - Idle check with propagated clocks on the release 1.6 build, all
+       eight levels passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

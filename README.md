@@ -26,29 +26,26 @@ in cyan, the scheduler in blue, write-back in green and ingress in brown,
 with the macros named and the supply mesh left out. Rows 0 and 1 stand north
 of the operand-bank cluster and rows 2 to 4 south of it.
 
-The last release is 1.5, at commit 67a35cf, with seven levels (`sge`,
-`sge_1250`, `sge_eco1`, `sge_1250_eco1`, `sge_compact`, `sge_spare` and
-`sge_spare_eco1`). Run 020, `make signoff` on a clean checkout of 67a35cf,
-gave SIGNOFF PASS at all seven with every own check. The eighth level,
-`sge_low_power` (Plan, Power recovery: level sge_low_power), gave SIGNOFF
-PASS with every own check on its layout in the working tree at commit
-7ee6953 (run 022), at 21.71 mW against the goal of 22.27 mW. Release 1.6,
-`make signoff` of the eight levels from a clean checkout with the seven
-released levels' final files compared with `runs/release_1_5.sha256`, has
-not been run, so `sge_low_power` is not released. The plan, interface,
+The last release is 1.6, at commit 00e1e84, with eight levels (`sge`,
+`sge_1250`, `sge_eco1`, `sge_1250_eco1`, `sge_compact`, `sge_spare`,
+`sge_spare_eco1` and `sge_low_power`). Run 023, `make signoff` on a clean
+checkout of 00e1e84, gave SIGNOFF PASS at all eight with every own check,
+and the seven levels of release 1.5 kept their final DEF and GDS to the
+byte. `sge_low_power` (Plan, Power recovery: level sge_low_power) draws
+21.71 mW against the goal of 22.27 mW. The plan, interface,
 integration and verification notes are in `doc/`, and the integration notes
 give what the top needs to take any level.
 
 ## Targets
 
-Figures come from run 020, the release run at commit 67a35cf, whose record
-is in `runs/`. Each level's layout and sign-off figures are those of its
-first release to the last digit: `sge`'s of release 1.0 (run 006),
-`sge_1250`'s of release 1.1 (run 009), `sge_eco1`'s of release 1.2 (run 011),
-`sge_1250_eco1`'s of run 013, `sge_compact`'s of run 015, `sge_spare`'s of
-run 017 and `sge_spare_eco1`'s of run 018. The standard-cell power of the
-seven released levels is that of run 020. `sge_low_power`'s figures come from
-run 022, its sign-off on its layout in the working tree at commit 7ee6953.
+Figures come from run 023, the release run at commit 00e1e84, whose record
+is in `runs/`, and the idle figures from run 024, the idle check with
+propagated clocks on that build at commit 29ae21c. Each level's layout and
+sign-off figures are those of its first release to the last digit: `sge`'s
+of release 1.0 (run 006), `sge_1250`'s of release 1.1 (run 009),
+`sge_eco1`'s of release 1.2 (run 011), `sge_1250_eco1`'s of run 013,
+`sge_compact`'s of run 015, `sge_spare`'s of run 017, `sge_spare_eco1`'s of
+run 018 and `sge_low_power`'s of run 022.
 
 | Target | Limit | `sge` | `sge_1250` | `sge_eco1` | `sge_1250_eco1` | `sge_compact` | `sge_spare` | `sge_spare_eco1` | `sge_low_power` | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -61,7 +58,7 @@ run 022, its sign-off on its layout in the working tree at commit 7ee6953.
 | Abstract | the grade's and the spare base's equal to `sge`'s, each ECO's to its start level's | the reference | equal, but the cell's name | equal, but the cell's name | equal to `sge_1250`'s, but the cell's name | own size, `sge`'s pin edges, layers and order | equal, but the cell's name | equal to `sge_spare`'s, but the cell's name | equal, but the cell's name | `make check-abstracts`, `make check-abstract-edges` |
 | SLVT share | at most 35% of cells | 5.2% as placed | 8.0% as placed | 7.6% as routed | 11.7% as routed | 6.4% as placed | 4.7% as placed | 5.8% as routed | 4.8% as placed, 4.1% as routed | `make check-size` |
 | Static IR drop | at most 2% per rail | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 1.42% VDD, 1.24% VSS | 1.17% VDD, 1.11% VSS | 0.70% VDD, 0.66% VSS | 1.08% VDD, 1.09% VSS | 1.08% VDD, 1.09% VSS | 1.15% VDD, 1.14% VSS | sign-off command |
-| Idle standard-cell power | at most 15% of full load | 2.21% (0.548 of 24.83 mW) | 2.51% (0.748 of 29.83 mW at 1.25 GHz) | 2.22% (0.553 of 24.84 mW) | 2.52% (0.752 of 29.83 mW at 1.25 GHz) | 2.28% (0.568 of 24.93 mW) | 3.51% (0.897 of 25.56 mW) | 3.52% (0.899 of 25.56 mW) | 2.54% (0.568 of 22.34 mW) | `make check-idle-power` |
+| Idle standard-cell power | at most 15% of full load | 2.20% (0.540 of 24.59 mW) | 2.49% (0.738 of 29.64 mW at 1.25 GHz) | 2.21% (0.544 of 24.60 mW) | 2.50% (0.741 of 29.65 mW at 1.25 GHz) | 2.26% (0.558 of 24.67 mW) | 3.49% (0.884 of 25.32 mW) | 3.50% (0.886 of 25.32 mW) | 2.52% (0.557 of 22.08 mW) | `make check-idle-power` |
 | Standard-cell power on the workload at TT | `sge_low_power` at most 22.27 mW, 92% of `sge_eco1`'s | 24.20 mW | 29.20 mW at 1.25 GHz | 24.21 mW | 29.21 mW at 1.25 GHz | 24.28 mW | 24.92 mW | 24.92 mW | 21.71 mW | sign-off goal |
 | Throughput | at least 3.2 indices per cycle | 3.688 | 3.688 | 3.688 | 3.688 | 3.688 | 3.688 | 3.688 | 3.688 | sign-off goal, `make check-idle-power` |
 | Spare cells | every site within 20 um of a cluster, inputs tied, flops in the chains on free clocks | n/a | n/a | n/a | n/a | n/a | 75 clusters, 912 cells, 100.9 um2, worst site 19.5 um | 49 spares and one buffer used, 12 masks (M2 to M7, V1 to V6) | n/a | `make check-floorplan`, `make check-spares-final`, run record |
@@ -77,15 +74,12 @@ without delays, so they are estimates.
 Closed: the specification (Plan and Interface, in `doc/`), the review table
 with R1 to R50 (Design review), the verification and integration notes, the
 reference model, the RTL, the bench with its coverage and mutants, the
-constraints of both modes and grades, the flow to GDS, the ECO and spare
-stages, the hand-off views, and the whole sign-off of the seven released
-levels with every own check (run 020). `sge_low_power` has its patch, its
-clock tree and recovery stages, and a whole sign-off with every own check on
-its layout (run 022).
+constraints of both modes and grades, the flow to GDS, the ECO, spare and
+power recovery stages, the hand-off views, and the whole sign-off of the
+eight levels of release 1.6 with every own check (run 023).
 
-Open: release 1.6, `make signoff` of the eight levels from a clean checkout,
-has not been run. The open items of each level are written in the
-integration notes, under Open items, one section a level:
+Open: no target is unmet. The open items and known weaknesses of each level
+are written in the integration notes, under Open items, one section a level:
 
 - `sge`, `sge_1250` and every level built from them: Open items, `sge` and
   every level built from it
@@ -94,7 +88,7 @@ integration notes, under Open items, one section a level:
 - `sge_compact`: Open items, `sge_compact` (runs 015 and 019)
 - `sge_spare`: Open items, `sge_spare` (run 017)
 - `sge_spare_eco1`: Open items, `sge_spare_eco1` (run 018)
-- `sge_low_power`: Open items, `sge_low_power` (runs 021 and 022)
+- `sge_low_power`: Open items, `sge_low_power` (runs 021 to 024)
 
 ## Use
 
@@ -107,14 +101,15 @@ on the grade with `LEVEL=sge_1250`, on the ECOs with `LEVEL=sge_eco1` and
 base with spare cells with `LEVEL=sge_spare` and on its metal-only ECO with
 `LEVEL=sge_spare_eco1` and on the power recovery level with
 `LEVEL=sge_low_power`, except `make signoff` and `make handoff`, which run
-all eight. `make signoff` ends by comparing the seven released levels' final
-DEF and GDS with their release 1.5 checksums (`make check-released`). At an ECO level, `make layout` applies the patches in `eco/` to
+all eight. `make signoff` ends by comparing the eight released levels' final
+DEF and GDS with their release 1.6 checksums (`make check-released`). At an ECO level, `make layout` applies the patches in `eco/` to
 the level's copy, builds its start level's layout if needed, and runs the
 ECO stages on it.
 
 | Command | Does |
 |---|---|---|
-| `bash .ci/run` | The test command: model tests, the patched copies, compared with `sge_eco1`'s where they apply the same patches, then side by side the sign-off function checks of `sge`, `sge_eco1` and `sge_low_power`, the register activity report's failing cases, `sge` to placement with equivalence, floorplan check and early sign-off, the grade, `sge_compact`, `sge_spare` and `sge_low_power` to placement with their floorplan checks and early sign-off, and early sign-off on the ECO levels' synthesis |
+| `bash .ci/run` | The test command: model tests, the patched copies, compared with `sge_eco1`'s where they apply the same patches, then side by side the sign-off function checks of `sge`, `sge_eco1` and `sge_low_power`, the register activity report's failing cases, `sge_low_power`'s gate enable check and its failing cases, `sge` to placement with equivalence, floorplan check and early sign-off, the grade, `sge_compact`, `sge_spare` and `sge_low_power` to placement with their floorplan checks and early sign-off, and early sign-off on the ECO levels' synthesis |
+| `make LEVEL=sge_low_power check-gate-enables` | Each of the level's finer clock gates held to its row of the clock gating table in the patched bench |
 | `make register-activity` | Each RTL register vector's clock, gate, data enable, and clocked, enable-low and changed cycles on the workload |
 | `python3 scripts/power_breakdown.py LABEL=RUN[=NETLIST] ...` | Standard-cell power of sign-off runs by group, unit and threshold voltage |
 | `make bench`, `make bench-sim` | The bench in the two-state and four-state simulators |
