@@ -7,13 +7,15 @@ the scan ports. This document gives what is seen at the ports and in the
 registers, and the outcome wherever two requests meet on one address or
 resource. The function itself is specified in the plan.
 
-The block comes in five levels with the same ports. ``sge`` is release 1.0
+The block comes in eight levels with the same ports. ``sge`` is release 1.0
 at 1.06 GHz, ``sge_1250`` its 1.25 GHz grade with the same logic, and
 ``sge_eco1`` and ``sge_1250_eco1`` are the two grades revised by a
 functional ECO that adds the field ``STATUS.SATURATED``. ``sge_compact`` has
-the revised function at 1.06 GHz in a smaller outline. Software tells the
-revised block by ``ID``, and the levels with one ``ID`` differ only in
-timing and layout.
+the revised function at 1.06 GHz in a smaller outline. ``sge_spare`` is
+``sge`` laid out again with spare cells, ``sge_spare_eco1`` takes the revised
+function on it in metal only, and ``sge_low_power`` has the revised function
+with finer clock gates. Software tells the revised block by ``ID``, and the
+levels with one ``ID`` differ only in timing, layout and power.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +31,22 @@ timing and layout.
      - Core clock 800 ps, lite clock 1,600 ps
    * - ``sge_eco1``
      - 0x53474502
-     - ``STATUS.SATURATED``; ``STATUS`` bit 7 reads 0 in ``sge`` and
-       ``sge_1250``
+     - ``STATUS.SATURATED``
    * - ``sge_1250_eco1``
      - 0x53474502
      - ``STATUS.SATURATED``, core clock 800 ps, lite clock 1,600 ps
    * - ``sge_compact``
      - 0x53474502
      - ``STATUS.SATURATED``, outline of 148.608 by 149.040 um
+   * - ``sge_spare``
+     - 0x53474501
+     - Spare cells for changes in metal only
+   * - ``sge_spare_eco1``
+     - 0x53474502
+     - ``STATUS.SATURATED``, made in metal only on ``sge_spare``
+   * - ``sge_low_power``
+     - 0x53474502
+     - ``STATUS.SATURATED``, finer clock gates and lower power
 
 Ports
 -----
@@ -250,16 +260,20 @@ operand banks.
 The single gradient beat of a pass with an empty mask is accepted and
 dropped, so it never reaches the gradient ring.
 
+Outside a job's input and a discard, ``s_axis_tready`` is low and an offered
+beat waits.
+
 Errors and discard
 ^^^^^^^^^^^^^^^^^^
 
 An order or length error ends the job. ``STATUS.ERROR`` is set,
 ``ERROR_INFO`` records the beat, no output beat of the job is sent and the
-contents of the job's channels in the partial-sum bank are undefined. Ingress
-then keeps ``s_axis_tready`` high and drops every beat up to and including
-the next end-of-job beat, while ``STATUS.DISCARD`` reads 1. If the beat in
-error is itself an end-of-job beat, no discard follows. A start is refused
-while a discard is active.
+contents of the job's channels in the partial-sum bank are undefined. From at
+most eight ``clk`` cycles after the beat in error, ingress keeps
+``s_axis_tready`` high and drops every beat up to and including the next beat
+of type 3, whether or not it carries ``s_axis_tlast``, while
+``STATUS.DISCARD`` reads 1. If the beat in error is itself of type 3, no
+discard follows. A start is refused while a discard is active.
 
 Output stream
 -------------
@@ -324,7 +338,8 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
    * - 0x00
      - ``ID``
      - RO
-     - 0x53474501, or 0x53474502 in ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact``
+     - 0x53474501, or 0x53474502 at the levels with ``STATUS.SATURATED`` in
+       the level table above
      - Block identifier
    * - 0x04
      - ``CTRL``
@@ -337,7 +352,8 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - 0
      - [0] ``BUSY`` (RO), [1] ``DONE`` (W1C), [2] ``ERROR`` (W1C),
        [3] ``DISCARD`` (RO), [4] ``REFUSED`` (W1C), [5] ``CORE_RESET`` (RO),
-       [6] ``ABORTED`` (W1C), [7] ``SATURATED`` (W1C, ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact`` only)
+       [6] ``ABORTED`` (W1C), [7] ``SATURATED`` (W1C, at the levels with
+       ``STATUS.SATURATED`` in the level table above, and 0 at the others)
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
@@ -364,19 +380,20 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - RO
      - 0
      - [1:0] type of the beat in error, [2] 1 for a length error and 0 for
-       an order error, [31:16] the tile whose gradients were being
-       received, or ``T`` once the gradients of every pass were complete
+       an order error, [31:16] the number of tiles whose passes had all
+       received their gradients when the beat in error came
    * - 0x20
      - ``POSITIONS``
      - RO
      - 0
-     - Set positions issued by the last job
+     - Set positions issued by the last job with a done event
    * - 0x24
      - ``CYCLES``
      - RO
      - 0
-     - Core cycles of the last job, from the edge that accepts its first
-       input beat to the edge that accepts its last output beat
+     - Core cycles of the last job with a done event, from the edge that
+       accepts its first input beat to the edge that accepts its last output
+       beat (the second edge's number minus the first's)
 
 ``STATUS`` fields:
 
@@ -397,7 +414,7 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - Writing 1
    * - ``DISCARD``
      - An error that is followed by a discard
-     - The end-of-job beat that ends the discard, or a core reset
+     - The beat of type 3 that ends the discard, or a core reset
    * - ``REFUSED``
      - A start that is refused
      - Writing 1
@@ -412,24 +429,25 @@ write-one-to-clear or start bit acts only when byte lane 0 is strobed.
      - Writing 1
 
 ``irq`` is ``(DONE and IRQ_ENABLE.DONE) or (ERROR and IRQ_ENABLE.ERROR)``,
-registered in the lite domain.
+registered in the lite domain one lite cycle after ``STATUS`` and
+``IRQ_ENABLE``.
 
-``POSITIONS``, ``CYCLES`` and ``ERROR_INFO`` are copied into the lite
-domain when the done or error event arrives there, and hold until the next
-such event or a lite reset. ``POSITIONS`` and ``CYCLES`` count modulo 2^32.
-The bench's throughput figure is ``POSITIONS`` divided by ``CYCLES``.
-Register bits that no field names read 0.
+``POSITIONS`` and ``CYCLES`` are copied into the lite domain when a done
+event arrives there, and ``ERROR_INFO`` when an error event arrives. Each
+holds until the next event of its kind or a lite reset. ``POSITIONS`` and
+``CYCLES`` count modulo 2^32. The bench's throughput figure is ``POSITIONS``
+divided by ``CYCLES``. Register bits that no field names read 0.
 
 Saturation flag
 ^^^^^^^^^^^^^^^
 
-In ``sge_eco1``, ``sge_1250_eco1`` and ``sge_compact`` the core keeps one clamp flag for the
-running job. The flag
-is cleared when the core takes a job's start. It is set by every write of a
-write-back to the partial-sum bank in which at least one of the word's four
-sums was clamped by ``sat32``, in either direction (see Arithmetic). A sum
-that ends exactly on ``2^31 - 1`` or ``-2^31`` is not clamped, and the drain
-of a job only reads the bank, so neither sets the flag.
+At the levels with ``STATUS.SATURATED`` in the level table above the core
+keeps one clamp flag for the running job. The flag is cleared when the core
+takes a job's start. It is set by every write of a write-back to the
+partial-sum bank in which at least one of the word's four sums was clamped by
+``sat32``, in either direction (see Arithmetic). A sum that ends exactly on
+``2^31 - 1`` or ``-2^31`` is not clamped, and the drain of a job only reads
+the bank, so neither sets the flag.
 
 The flag reaches the lite domain with the job's done event, as ``POSITIONS``
 and ``CYCLES`` do, and ``STATUS.SATURATED`` is set at that event when the
@@ -455,9 +473,9 @@ A write of 1 to ``CTRL.START`` is accepted when the core domain is out of
 reset, no job is busy, no discard is active, ``1 <= T`` and
 ``1 <= M <= 128``. The job then takes ``TILES``, ``MASKS`` and ``CHANNEL``
 as they are at that write, and later writes to them apply to the next job.
-``BUSY`` reads 1 from the first read whose address is accepted after the
-start's write response. A start that is not accepted sets ``REFUSED`` and
-changes nothing else.
+``BUSY``, or ``REFUSED`` for a refused start, reads 1 from the first read
+whose address is accepted after the start's write response. A start that is
+not accepted sets ``REFUSED`` and changes nothing else.
 
 Write and read channels
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -490,6 +508,15 @@ Requests that meet
        domain enters reset
      - The job does not run. Either ``REFUSED`` or ``ABORTED`` is set, and
        which one is free
+   * - A start whose write is accepted in the lite cycle in which the core
+       domain leaves reset
+     - Refused, or taken and run, and which is free
+   * - A start whose write is accepted in the lite cycle in which a done or
+       error event, or the end of a discard, arrives
+     - Refused, or taken and run, and which is free
+   * - A core reset and a job's done event that reach the lite domain close
+       together
+     - ``DONE``, ``ABORTED`` or both are set, and which is free
    * - Several rows whose windows need one operand word
      - The bank reads the word once, and every such row takes its bytes
        from that read
@@ -515,7 +542,9 @@ edge 1, the domain leaves reset after edge 3, and its ready outputs may rise
 after edge 4 at the earliest. The stream and AXI4-Lite ready outputs are
 cleared one clock before the rest of their domain enters reset and are
 released after it, so no port completes a handshake while the logic behind it
-is in reset.
+is in reset. Unlike AMBA AXI's reset rule, ``bvalid`` and ``rvalid`` can stay
+high until edge 3, so the master must ignore them while ``lite_rst_n`` is
+low.
 
 .. list-table::
    :header-rows: 1

@@ -57,10 +57,11 @@ still precedes the first gradient beat of its own pass. A tile's operand
 segment follows the gradients of the previous tile's last pass, because the
 engine could otherwise deadlock on a full gradient ring.
 
-Every job's input ends with a single end-of-job beat (type 3, with
-``s_axis_tlast``). It marks the end of the job's input in the stream whatever
-came before it. The output drain waits for it, and after an input error
-ingress discards beats up to and including it. When the last pass has been
+Every job's input ends with a single end-of-job beat, of type 3, which must
+carry ``s_axis_tlast``. It marks the end of the job's input in the stream
+whatever came before it. The output drain waits for it, and after an input
+error ingress discards beats up to and including the next beat of type 3,
+whether or not it carries ``s_axis_tlast``. When the last pass has been
 written back and the end-of-job beat has been accepted, the job's ``M``
 channels leave on the output stream (see Interface, Output stream).
 
