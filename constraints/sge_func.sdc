@@ -40,9 +40,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # test controls
 # The layout flow sets flow_scan_free to time the shift paths at the core clock as well, so that they get hold repair.
 if {![info exists flow_scan_free]} {
-    # functional mode: scan shift and the test bypasses are off
+    # functional mode: scan shift and clock gate test enables off
     set_case_analysis 0 [get_ports scan_en]
-    # functional mode: reset synchronizers and clock gates are not bypassed
+    # functional mode: reset synchronizer bypass off
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$grade ne "sge"} {
     # The grades after sge leave only scan_en free in the flow, for the hold repair of the shift paths. The bypasses
