@@ -29,10 +29,13 @@ of the operand-bank cluster and rows 2 to 4 south of it.
 The last release is 1.6, at commit 00e1e84, with eight levels (`sge`,
 `sge_1250`, `sge_eco1`, `sge_1250_eco1`, `sge_compact`, `sge_spare`,
 `sge_spare_eco1` and `sge_low_power`). Run 023, `make signoff` on a clean
-checkout of 00e1e84, gave SIGNOFF PASS at all eight with every own check,
-and the seven levels of release 1.5 kept their final DEF and GDS to the
-byte. `sge_low_power` (Plan, Power recovery: level sge_low_power) draws
-21.71 mW against the goal of 22.27 mW. The plan, interface,
+checkout of 00e1e84, gave SIGNOFF PASS at all eight with every own check, and
+the seven levels of release 1.5 kept their final DEF and GDS to the byte.
+`sge_low_power` (Plan, Power recovery: level sge_low_power) draws 21.71 mW
+against the goal of 22.27 mW. Commits after the release add the gate enable
+check and the idle check's fix (run 024), the limits of `sge_wide_feed`, and
+changes to records, documents and comments. No RTL, layout script or
+constraint changed, so the layout figures still stand. The plan, interface,
 integration and verification notes are in `doc/`, and the integration notes
 give what the top needs to take any level.
 
@@ -78,8 +81,10 @@ constraints of both modes and grades, the flow to GDS, the ECO, spare and
 power recovery stages, the hand-off views, and the whole sign-off of the
 eight levels of release 1.6 with every own check (run 023).
 
-Open: no target is unmet. The open items and known weaknesses of each level
-are written in the integration notes, under Open items, one section a level:
+Open: no target is unmet. The limits of `sge_wide_feed`, a derivative with a
+wider gradient port, stand in `signoff/` as specified, but the level is not
+built and no configuration reads them. The open items and known weaknesses of
+each level are written in the integration notes, under Open items, one section a level:
 
 - `sge`, `sge_1250` and every level built from them: Open items, `sge` and
   every level built from it
